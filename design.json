@@ -1,0 +1,47 @@
+{
+  "top": "burst_rx",
+  "files": [
+    "rtl/burst_rx_pkg.sv",
+    "rtl/phase_table_pkg.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/stream_input.sv",
+    "rtl/spectrogram_writer.sv",
+    "rtl/burst_detector.sv",
+    "rtl/bank_crossbar.sv",
+    "rtl/candidate_queue.sv",
+    "rtl/hypothesis_lane.sv",
+    "rtl/lane_scheduler.sv",
+    "rtl/burst_tracker.sv",
+    "rtl/copy_combiner.sv",
+    "rtl/stream_output.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/control_registers.sv",
+    "rtl/burst_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "burst_rx_tb",
+    "files": ["tb/burst_rx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/burst_rx_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

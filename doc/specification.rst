@@ -1,0 +1,372 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst : burst_rx block specification
+   ----------------------------------------------------------------------------
+
+==================================
+burst_rx differential burst receiver
+==================================
+
+1 Design
+========
+
+burst_rx is one slice of the uplink demodulator of an ultra-narrowband IoT base
+station. It receives 512 complex FFT bins of 100 Hz every 10 ms frame, finds
+DBPSK bursts (one symbol per frame) by their 32-symbol preamble and sync word,
+follows each burst through its payload, combines the three copies of each
+message and sends the combined soft bits to the host. The chip places four
+slices, each covering a 51.2 kHz quarter of the band.
+
+The block is one flat level in IHP SG13G2 with 15 single-port SRAM macros. The
+core clock ``clk`` runs at 117.5 MHz (8.51 ns) and the APB clock ``pclk`` at
+50 MHz, asynchronous to it. Ports, register map and stream formats are given in
+the interface specification (burst_rx interface, all sections).
+
+The units, in data-flow order:
+
+.. table:: Units
+
+   =====================  =========================================================
+   Unit                   Function
+   =====================  =========================================================
+   stream_input           AXI4-Stream slave, frame check, exponent capture
+   spectrogram_writer     writes frames into the eight banks, exponent file, mask
+   burst_detector         differential energy along four drift lines, candidates
+   candidate_queue        16 candidates, due frames, duplicate drop
+   lane_scheduler         search order, start cache, winner selection
+   bank_crossbar          bank port arbitration and read pipelines
+   hypothesis_lane        one hypothesis-frame per cycle, correlation
+   burst_tracker          64 bursts, soft bits, burst table and soft-bit store
+   copy_combiner          copy matching, SNR weighting, message formatting
+   stream_output          AXI4-Stream master
+   apb_bridge             APB3 slave on pclk, handshake to the core
+   control_registers      configuration, status, counters, interrupt
+   =====================  =========================================================
+
+2 Numbers and conventions
+=========================
+
+All arithmetic is two's complement. ``x >>> n`` is an arithmetic shift right
+(floor division by 2^n). ``floor(a / b)`` rounds towards minus infinity.
+``sat(x, n)`` limits x to the range -n to +n. ``msb(x)`` is the index of the
+highest set bit of a positive x. Frame numbers are 16 bits and wrap. Two frame
+numbers are compared through their 16-bit difference taken as signed.
+
+A sample ``z = (I, Q, e)`` is an 8-bit signed I and Q with the 5-bit block
+exponent e of its frame. Its value is (I + jQ) x 2^e.
+
+The preamble and sync word is the 32-bit constant ``P = 0xB2D5AAAA``. Bit w of P
+is the phase of symbol w (1 means a phase of pi), symbol 0 in bit 0. Symbols 0
+to 15 are the alternating preamble and symbols 16 to 31 the sync word. The
+differential sign of frame w (1 to 31) is ``g(w) = P[w] xor P[w-1]``.
+
+3 Frames
+========
+
+3.1 Stream input
+----------------
+
+A frame is 128 beats. Beat j carries bins 4j to 4j+3, bin 4j+i in bits
+16i+15:16i, I in the low byte and Q in the high byte. ``s_axis_tuser`` of beat 0
+is the frame's block exponent; ``s_axis_tuser`` of the other beats is ignored.
+``s_axis_tlast`` must be set on beat 127 and on no other beat.
+
+A frame is malformed when ``s_axis_tlast`` is set on beat j < 127, or is clear
+on beat 127. A malformed frame is discarded: it is not counted, it does not
+change the detector sums, and the candidates that its bins posted are removed
+from the queue. After tlast on an early beat the next beat is beat 0 of a new
+frame. After beat 127 without tlast, beats are discarded up to and including
+the next beat with tlast, and the beat after it is beat 0. Each malformed frame
+raises ``ev_malformed``.
+
+stream_input accepts at most one beat in four cycles, because the detector
+handles one bin per cycle. ``s_axis_tready`` is driven by a register. It is low
+during reset, while CTRL.ENABLE is clear, and while the writer or the detector
+cannot take a beat.
+
+3.2 Frame numbers and storage
+-----------------------------
+
+The first complete frame after reset is frame 0. ``frame_current`` is the
+number of the frame being received, ``frame_newest`` the number of the newest
+complete frame. Frame f is stored in bank f mod 8, word
+((f div 8) mod 4) x 128 + j for beat j. Its slot is s = f mod 32. The
+writer keeps a 32-entry exponent file and a 32-bit written mask, both indexed by
+slot. The mask bit of a slot is cleared when beat 0 of a frame is written into
+it and set when the frame completes. A sample of a frame whose mask bit is clear
+reads as zero, with exponent 0. No logic reads a frame that it has not written
+since reset.
+
+3.3 Writer hold
+---------------
+
+Frame f overwrites frame f - 32. The writer starts frame f only while
+f - 32 is older than every frame still needed:
+
+* by the running search: its window start S, or S + 2 once its start cache is
+  loaded (section 6.6);
+* by each queued candidate: the window start of its next search;
+* by each active burst: the next frame that the tracker reads for it.
+
+The hold is tested before beat 0 is accepted, so a frame is never partly
+written over a needed one. With the hold, every search result and every soft
+bit is a function of the frame data alone, independent of timing.
+
+4 Burst detector
+================
+
+4.1 Energy
+----------
+
+The detector works on mantissas and ignores the block exponent. The magnitude
+of a sample is
+
+``a(z) = max(|I|, |Q|) + (min(|I|, |Q|) >> 2) + (min(|I|, |Q|) >> 3)``
+
+(at most 176). For bin k of frame t and drift line c (0 to 3), the energy is
+
+``E = a(z_t(k)) x a(z_(t-1)(k - s_c(t)))``,
+
+``e = min(255, E >> ENERGY_SHIFT)``,
+
+with z of a bin outside 0 to 511, or of an unwritten frame, taken as zero.
+
+4.2 Drift lines
+---------------
+
+Line c has the slope q_c / 8 bins per frame, q = (-3, -1, +1, +3). Its shift at
+frame t, with u = t mod 8, is
+
+``s_c(t) = floor(q_c x u / 8) - floor(q_c x (u - 1) / 8)``,
+
+which is -1, 0 or +1 and sums to q_c over eight frames.
+
+4.3 Leaky sum
+-------------
+
+Each bin and line keeps an 8-bit sum A. The previous sum is
+``p = A_(t-1)(k - s_c(t), c)``, or 0 for a bin outside 0 to 511 and for the
+first frame after reset. The new sum is
+
+* ``A = min(255, p + e)`` when e > p (fast attack),
+* ``A = min(255, p - (p >> LEAK) + e)`` otherwise.
+
+The sums live in the accumulator memory, in two pages of 256 words. Frame t
+writes page t mod 2 and reads page (t - 1) mod 2. Word n of a page holds bins
+2n and 2n+1, bin 2n+b, line c in bits 32b + 8c + 7 : 32b + 8c.
+
+4.4 Candidates
+--------------
+
+A line crosses at bin k when ``p < THRESHOLD <= A``. When one or more lines cross
+at bin k, the detector posts one candidate (bin k, line c, frame t) for the
+crossing line with the largest A, the lowest c among equals. Bins are posted in
+increasing order.
+
+5 Candidate queue
+=================
+
+The queue holds 16 candidates. A posted candidate is dropped (``ev_cand_duplicate``)
+when its bin lies within 2 bins of a queued candidate's bin or of an active
+burst's current bin (section 7.4), and is dropped (``ev_cand_dropped``) when the
+queue is full. Otherwise it enters the queue (``ev_cand_posted``) with its due
+frame ``D = t + DUE_DELAY``. Candidates of a malformed frame are removed when the
+frame is discarded.
+
+Each candidate is searched SEARCH_COUNT times, on the windows whose last frame
+is N_k = D + k, k = 0 to SEARCH_COUNT - 1, and leaves the queue after its last
+search. SEARCH_COUNT 0 counts as 1.
+
+6 Search
+========
+
+6.1 Order
+---------
+
+A search k of a candidate is ready when frame N_k is complete. A search whose
+window would start before frame 0 (S < 0, judged at posting time, while fewer
+than 32 frames have completed since reset) is skipped, so that no search reads a
+frame older than reset. A candidate all of whose searches are skipped is not
+queued and raises no event. The scheduler runs one search at a time, and
+takes the ready search with the oldest N_k, then the lowest bin. Searches of
+several candidates therefore interleave, and every candidate is searched on all
+its windows, whatever the correlation of the earlier ones.
+
+6.2 Window and hypotheses
+-------------------------
+
+The window of search k is frames S + w, w = 0 to 31, with S = N_k - 31. The
+crossing frame lies at window frame ``w_c = t - S`` (signed). The estimated bin
+at window frame 0 is
+
+``est = k_c - floor((q_c x w_c + 4) / 8)``
+
+for the candidate's bin k_c and line c. A search tests 192 hypotheses
+h = 4j + i (j = 0 to 47, i = 0 to 3) with
+
+* start bin ``b = est - 1 + i``,
+* drift ``m = 8 q_c + j - 24``, in 1/64 bin per frame (-48 to +47),
+* bin at window frame w: ``k_h(w) = b + floor((m x w + 32) / 64)``.
+
+6.3 Lane arithmetic
+-------------------
+
+For each hypothesis and w = 1 to 31 a lane forms, from z_(w-1) and z_w at their
+bins:
+
+1. Alignment. ``E = max(e_w, e_(w-1))``. Each sample's I and Q are shifted
+   ``>>> min(E - e, 8)`` with its own e, giving a and b.
+2. Differential product ``p = a x conj(b)``:
+   ``pI = aI bI + aQ bQ``, ``pQ = aQ bI - aI bQ`` (17 bits).
+3. Derotation by the drift. ``r = (m x (2w - 1)) mod 128``, with C and S from the
+   phase table (section 6.4):
+   ``dI = sat((pI C[r] + pQ S[r] + 128) >>> 8, 16383)``,
+   ``dQ = sat((pQ C[r] - pI S[r] + 128) >>> 8, 16383)`` (15 bits).
+4. Preamble sign. When g(w) = 1, d is negated.
+5. Accumulation. ``acc = sum of d over w = 1 to 31``, 20 bits per part, from zero
+   at w = 0. It cannot overflow, since 31 x 16,383 < 2^19.
+
+The magnitude of a hypothesis is
+``mag = max(|accI|, |accQ|) + (min >> 2) + (min >> 3)`` (20 bits unsigned).
+
+6.4 Phase table
+---------------
+
+Entry r (0 to 127) is ``C[r] = floor(127 cos(2 pi r / 128) + 0.5)`` and
+``S[r] = floor(127 sin(2 pi r / 128) + 0.5)``. The table is generated by
+scripts/phase_table.py, which writes rtl/phase_table.svh.
+
+6.5 Winner
+----------
+
+The winner of a candidate is its hypothesis of largest magnitude over all its
+searches; among equals the earlier search, then the lower h, wins. It is passed
+to the tracker with N (the last frame of its window), b, m, mag and
+``accI >>> 4``, ``accQ >>> 4``, when mag >= CORR_THRESHOLD. Otherwise it is
+rejected (``ev_winner_rejected``).
+
+6.6 Lanes and start cache
+-------------------------
+
+Lane l takes hypotheses l, l + LANES, l + 2 LANES and so on, and starts l cycles
+after lane 0, so that at search cycle n it reads window frame (n - l) mod 32.
+Frames of one window lie in consecutive banks, so the lanes always read distinct
+banks, and 8 - LANES banks are free in every cycle.
+
+At its start a search copies into the start cache the words of window frames 0
+and 1 that any hypothesis can read (bins est - 1 to est + 2 of frame S, bins
+est - 2 to est + 3 of frame S + 1, at most five words) with their exponents and
+mask bits. The lanes read those two frames from the cache, so the writer may
+run two frames ahead of a running search.
+
+A search takes 6144 / LANES + LANES - 1 cycles plus the pipeline depth. The
+register SEARCH_CYCLES holds the cycles of the most recent search from its first
+bank read (the first cache load) to its result.
+
+7 Burst tracker
+===============
+
+7.1 Allocation
+--------------
+
+A winner takes the lowest free entry of the 64-entry burst table. With no free
+entry it is dropped (``ev_burst_dropped``). The entry keeps N, b, m, the phase
+offset, the scale shift, the phase reference, the symbol count and the SNR sums.
+
+The phase offset ``a0`` is the entry r of the phase table that maximises
+``(accI >>> 4) C[r] + (accQ >>> 4) S[r]``, the lowest r among equals. It is the
+quantised angle of the winning correlation, which holds the burst's constant
+offset from its bin centre.
+
+The scale shift is ``ks = max(0, msb(mag) - 11)``, or 0 for mag = 0.
+
+7.2 Symbols
+-----------
+
+The tracker first reads the sample at frame N, bin k_h(31), as the phase
+reference. Payload symbol n (0 to L - 1) is frame f = N + 1 + n, w = 32 + n, at
+bin ``k(w) = b + floor((m x w + 32) / 64)``. For each symbol the tracker aligns
+the new sample with the reference, forms the product and derotates it as in
+section 6.3 with ``r = (m x (2w - 1) + a0) mod 128``, giving dI and dQ. Then
+
+* soft bit ``s = sat(dI >>> ks, 127)``,
+* quadrature value ``v = sat(dQ >>> ks, 127)``,
+* the new sample (unaligned) becomes the reference.
+
+A positive soft bit stands for a data bit 0. The hard decision is 1 when s < 0.
+For n < 32 the tracker sets bit n of the match field to the hard decision and
+adds |s| to the signal sum and |v| to the noise sum.
+
+Each active burst processes its frames in order. Bursts are processed in any
+order, but no frame is skipped, including frames that arrived while the burst
+was being searched.
+
+7.3 Completion
+--------------
+
+After symbol L - 1 the burst is complete and passed to the combiner with its
+SNR weight
+
+``q = min(15, max(1, L2(signal) - L2(noise)))``,
+
+where ``L2(x) = 2 msb(x) + x[msb(x) - 1]`` for x >= 2, 1 for x = 1 and 0 for x = 0
+(twice log2, in half-octave steps).
+
+7.4 Active bursts
+-----------------
+
+A burst is active from allocation to completion. Its current bin is the bin of
+the last frame that it read, limited to 0 to 511.
+
+8 Copy combiner
+===============
+
+8.1 Matching
+------------
+
+A completed burst with completion frame F = N + L joins the pending message
+whose head's match field is nearest in Hamming distance, when that distance is
+at most MATCH_DISTANCE and F - F_head <= MATCH_WINDOW; among equals the oldest
+head wins. Otherwise it becomes the head of a new message. A message is ready
+when it holds three copies, or when the frame up to which every active burst is
+processed lies more than MATCH_WINDOW frames after F_head.
+
+8.2 Combining
+-------------
+
+For soft bit n, ``sum = sum over copies of q x s``, and the combined soft bit is
+``sat((sum + 4) >>> 3, 127)``.
+
+8.3 Message
+-----------
+
+A message is one header beat and L / 8 soft-bit beats, with tlast on the last.
+
+.. table:: Header beat
+
+   ========  =================================================================
+   Bits      Field
+   ========  =================================================================
+   31:0      match field of the head
+   40:32     head's bin at payload symbol 0, mod 512
+   47:41     head's drift m
+   49:48     copy count, 1 to 3
+   55:50     sum of the copies' q
+   61:56     L / 8
+   63:62     0
+   ========  =================================================================
+
+Beat j of the payload holds soft bits 8j to 8j + 7, soft bit 8j + i in bits
+8i + 7 : 8i. Messages are sent in the order in which they become ready. The
+order of messages that become ready by time-out in the same frame is free.
+After a message is sent its bursts are freed.
+
+9 Bank ports
+============
+
+Each bank serves one access per cycle. Priority is lanes and start cache loads,
+then the writer, the detector (previous frame), and the tracker (newest frames).
+A read granted in cycle t returns its word in cycle t + 3: SRAM access into the
+capture register, capture to transport register, rotation multiplexer into the
+requester's input register. A lane's datapath takes six more stages, so a bank
+read reaches its accumulator in nine cycles.

@@ -52,7 +52,8 @@ and reset on the south edge.
 
 A frame is 128 beats of four bins each (bins 4j to 4j+3 in beat j), with the
 block exponent on ``s_axis_tuser`` of beat 0 and tlast on beat 127. I is in the
-low byte and Q in the high byte of each 16-bit bin, both two's complement. A
+low byte and Q in the high byte of each 16-bit bin, both two's complement. Bin
+phases are referred to the centre of the frame (specification, section 3.1). A
 frame with tlast on another beat, or without tlast on beat 127, is discarded and
 counted (specification, section 3.1). The slice takes at most one beat in four
 cycles, so a frame takes at least 512 cycles.

@@ -71,6 +71,13 @@ A frame is 128 beats. Beat j carries bins 4j to 4j+3, bin 4j+i in bits
 is the frame's block exponent; ``s_axis_tuser`` of the other beats is ignored.
 ``s_axis_tlast`` must be set on beat 127 and on no other beat.
 
+The phase of every bin is referred to the centre of the frame, as an FFT
+gives it when its input is rotated by half a frame (equivalently, bin k of a
+plain FFT multiplied by (-1)^k). A tone then has the same phase in its two
+nearest bins, so a path that steps from one bin to the next keeps the sign of
+its differential products. With the phase referred to the frame start, every
+such step would invert one product.
+
 A frame is malformed when ``s_axis_tlast`` is set on beat j < 127, or is clear
 on beat 127. A malformed frame is discarded: it is not counted, it does not
 change the detector sums, and the candidates that its bins posted are removed
@@ -160,18 +167,55 @@ writes page t mod 2 and reads page (t - 1) mod 2. Word n of a page holds bins
 
 A line crosses at bin k when ``p < THRESHOLD <= A``. When one or more lines cross
 at bin k, the detector posts one candidate (bin k, line c, frame t) for the
-crossing line with the largest A, the lowest c among equals. Bins are posted in
-increasing order.
+crossing line with the largest A. Among equal sums the line with the slope
+nearest zero wins, in the order 1, 2, 0, 3, because a burst that crosses in its
+first frame gives every line the same sum and most bursts drift slowly. Bins are
+posted in increasing order.
+
+4.5 Operating range
+-------------------
+
+The defaults (LEAK 3, ENERGY_SHIFT 6, THRESHOLD 96) are chosen so that a burst
+crosses in one of the first three frames of its preamble over the whole level
+range that the block serves. The table below gives the crossing frame against
+the sample magnitude |z| of a burst without noise, as the reference model
+computes it.
+
+.. table:: Crossing frame against level
+
+   ==========================  ===========  ===========  ===========  ===========
+   Burst                       Frame 1      Frame 2      Frame 3      Frames 4-9
+   ==========================  ===========  ===========  ===========  ===========
+   bin centre, phase 0         79 to 127    58 to 78     48 to 57     38 to 47
+   bin centre, phase 45 deg    82 to 127    61 to 81     51 to 60     39 to 50
+   40 Hz above centre          103 to 127   72 to 102    62 to 71     50 to 61
+   ==========================  ===========  ===========  ===========  ===========
+
+The specified level range is therefore |z| = 48 to 127 at a bin centre (-8.5 dB
+to full scale), and 62 to 127 at 40 Hz from it. A burst whose preamble starts
+in frame P0 crosses in frame P0 + 1 to P0 + 3. With DUE_DELAY = 28 the three
+searches end at P0 + 29 + c to P0 + 31 + c for a crossing in frame P0 + c, so
+one of them ends exactly on the last preamble frame P0 + 31 for every crossing
+in the range. The winner magnitude is 35,433 at |z| = 48 and 248,031 at
+|z| = 127 on an axis, above the default CORR_THRESHOLD of 12,000.
 
 5 Candidate queue
 =================
 
-The queue holds 16 candidates. A posted candidate is dropped (``ev_cand_duplicate``)
-when its bin lies within 2 bins of a queued candidate's bin or of an active
-burst's current bin (section 7.4), and is dropped (``ev_cand_dropped``) when the
-queue is full. Otherwise it enters the queue (``ev_cand_posted``) with its due
+The queue holds 16 candidates. A candidate (bin k, frame t) posted while a
+queued candidate (bin k_q, line c_q, frame t_q) follows the same burst is a
+duplicate. It is dropped (``ev_cand_duplicate``) when
+
+``|k - (k_q + floor((q_cq x d + 4) / 8))| <= 2 + floor(3 d / 8)``
+
+for some queued candidate, with d = t - t_q limited to 0 to 127, or when k lies
+within 2 bins of an active burst's current bin (section 7.4). The queued
+candidate's bin is projected along its line, and the allowance grows by 3/8 bin
+a frame for a drift that differs from the line's slope. A candidate that is not
+a duplicate is dropped (``ev_cand_dropped``) when the queue is full. Otherwise it enters the queue (``ev_cand_posted``) with its due
 frame ``D = t + DUE_DELAY``. Candidates of a malformed frame are removed when the
-frame is discarded.
+frame is discarded. They were counted as posted, and duplicates that they
+caused stay counted.
 
 Each candidate is searched SEARCH_COUNT times, on the windows whose last frame
 is N_k = D + k, k = 0 to SEARCH_COUNT - 1, and leaves the queue after its last
@@ -205,8 +249,11 @@ for the candidate's bin k_c and line c. A search tests 192 hypotheses
 h = 4j + i (j = 0 to 47, i = 0 to 3) with
 
 * start bin ``b = est - 1 + i``,
-* drift ``m = 8 q_c + j - 24``, in 1/64 bin per frame (-48 to +47),
+* drift ``m = j - 24``, in 1/64 bin per frame (-24 to +23),
 * bin at window frame w: ``k_h(w) = b + floor((m x w + 32) / 64)``.
+
+A sample at a bin outside 0 to 511 reads as zero, with exponent 0, in the lanes
+and in the tracker as in the detector.
 
 6.3 Lane arithmetic
 -------------------
@@ -254,9 +301,9 @@ Frames of one window lie in consecutive banks, so the lanes always read distinct
 banks, and 8 - LANES banks are free in every cycle.
 
 At its start a search copies into the start cache the words of window frames 0
-and 1 that any hypothesis can read (bins est - 1 to est + 2 of frame S, bins
-est - 2 to est + 3 of frame S + 1, at most five words) with their exponents and
-mask bits. The lanes read those two frames from the cache, so the writer may
+and 1 that any hypothesis can read (bins est - 1 to est + 2 of frames S and
+S + 1, at most two words each, four in all) with their exponents and mask
+bits. The lanes read those two frames from the cache, so the writer may
 run two frames ahead of a running search.
 
 A search takes 6144 / LANES + LANES - 1 cycles plus the pipeline depth. The
@@ -285,13 +332,22 @@ The scale shift is ``ks = max(0, msb(mag) - 11)``, or 0 for mag = 0.
 
 The tracker first reads the sample at frame N, bin k_h(31), as the phase
 reference. Payload symbol n (0 to L - 1) is frame f = N + 1 + n, w = 32 + n, at
-bin ``k(w) = b + floor((m x w + 32) / 64)``. For each symbol the tracker aligns
-the new sample with the reference, forms the product and derotates it as in
-section 6.3 with ``r = (m x (2w - 1) + a0) mod 128``, giving dI and dQ. Then
+bin ``k(w) = b + floor((m x w + 32) / 64)``. The tracker keeps a 10-bit phase
+``phi`` in 1/1024 turn, which starts at 8 x a0. For each symbol it aligns the
+new sample with the reference, forms the product and derotates it as in section
+6.3 with ``r = (m x (2w - 1) + ((phi + 4) >> 3)) mod 128``, giving dI and dQ.
+Then
 
 * soft bit ``s = sat(dI >>> ks, 127)``,
 * quadrature value ``v = sat(dQ >>> ks, 127)``,
+* phase error ``u = v`` when s >= 0, else ``u = -v``,
+* ``phi = (phi + (u >>> 1)) mod 1024``,
 * the new sample (unaligned) becomes the reference.
+
+The phase update is a first-order loop with a gain of about 0.2 per symbol. A
+drift that differs from the hypothesis by half a step (1/128 bin a frame) turns
+the product by 2.8 degrees more every frame. Without the loop, the error reaches
+90 degrees after 32 payload symbols; with it, the lag stays near 14 degrees.
 
 A positive soft bit stands for a data bit 0. The hard decision is 1 when s < 0.
 For n < 32 the tracker sets bit n of the match field to the hard decision and
@@ -316,7 +372,8 @@ where ``L2(x) = 2 msb(x) + x[msb(x) - 1]`` for x >= 2, 1 for x = 1 and 0 for x =
 -----------------
 
 A burst is active from allocation to completion. Its current bin is the bin of
-the last frame that it read, limited to 0 to 511.
+the last frame that it read, limited to 0 to 511, and k_h(31) from allocation
+until its reference is read.
 
 8 Copy combiner
 ===============
@@ -329,7 +386,8 @@ whose head's match field is nearest in Hamming distance, when that distance is
 at most MATCH_DISTANCE and F - F_head <= MATCH_WINDOW; among equals the oldest
 head wins. Otherwise it becomes the head of a new message. A message is ready
 when it holds three copies, or when the frame up to which every active burst is
-processed lies more than MATCH_WINDOW frames after F_head.
+processed (the newest complete frame when no burst is active) lies more than
+MATCH_WINDOW frames after F_head.
 
 8.2 Combining
 -------------
@@ -370,3 +428,202 @@ A read granted in cycle t returns its word in cycle t + 3: SRAM access into the
 capture register, capture to transport register, rotation multiplexer into the
 requester's input register. A lane's datapath takes six more stages, so a bank
 read reaches its accumulator in nine cycles.
+
+10 Datapath widths
+==================
+
+The widths below follow from the 8-bit samples and the 31 products of a
+window. Every sum is sized so that it cannot overflow, and every cut is a
+saturation to the stated range.
+
+.. table:: Main widths
+
+   ==========================  ======  ================================================
+   Quantity                    Bits    Reason
+   ==========================  ======  ================================================
+   sample I, Q                 8       FFT output
+   block exponent              5       FFT output
+   detector magnitude a(z)     8       at most 128 + 32 + 16 = 176
+   detector energy E           15      at most 176 x 176 = 30,976
+   detector sum A              8       saturated at 255
+   differential product p      17      at most 2 x 128 x 128 = 32,768
+   derotated product d         15      saturated at 16,383
+   accumulator                 20      31 x 16,383 = 507,873 < 2^19
+   magnitude mag               20      at most 1.375 x 507,873 = 698,326 < 2^20
+   drift m                     6       -24 to +23
+   tracker phase phi           10      1/1024 turn
+   start bin b                 11      est - 1 can lie below 0 or above 511
+   soft bit, quadrature value  8       saturated at 127
+   signal and noise sums       12      32 x 127 = 4,064
+   SNR weight q                4       1 to 15
+   combined sum                14      3 x 15 x 127 = 5,715, signed
+   frame number                16      wraps after 655 s
+   ==========================  ======  ================================================
+
+The drift range is m / 64 bins per frame for m = -24 to +23, that is up to
+0.375 bins (37.5 Hz) per frame, or 3.75 kHz per second, the same range that the
+detector's four lines span. A drift error of half a step turns the last
+product of a window by 2 pi x 30.5 / 128 = 1.5 rad against the first, so the
+correlation loses at most 0.8 dB. Over window frames 0 and 1 a hypothesis
+stays on its start bin, since floor((m + 32) / 64) = 0 for every m, so the start
+cache needs bins est - 1 to est + 2 of both frames, at most two words each.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks and modes
+---------------------
+
+.. table:: Modes
+
+   ======  ==========================  ===================  ===================
+   Mode    Case analysis               clk                  pclk
+   ======  ==========================  ===================  ===================
+   func    scan_en = 0, test_mode = 0  8.51 ns (117.5 MHz)  20 ns, asynchronous
+   shift   scan_en = 1, test_mode = 1  40 ns                40 ns
+   ======  ==========================  ===================  ===================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode, with
+5% derates early and late on cells and nets. Setup is signed off at
+slow_1p08V_125C, hold at slow_1p08V_125C and fast_1p32V_m40C. The block is one
+flat level, so the sign-off timing is already flat timing.
+
+11.2 Crossings
+--------------
+
+The only crossings between clk and pclk are listed below. Every synchroniser is
+a sync_2ff, and test_mode bypasses every reset synchroniser.
+
+.. table:: Clock-domain crossings
+
+   =======================================  ============  =====================================================
+   Signal                                   Direction     Scheme
+   =======================================  ============  =====================================================
+   request level                            pclk to clk   sync_2ff, reset value 1
+   address, write data, write flag          pclk to clk   held while the request is high, qualified by it
+   acknowledge level                        clk to pclk   sync_2ff
+   read data, error                         clk to pclk   held while the acknowledge is high, qualified by it
+   core in reset (rst_n)                    to pclk       reset_sync clears the request level at once
+   core synchronised reset                  clk to pclk   sync_2ff copy for the bridge's decisions
+   interrupt level                          clk to pclk   sync_2ff
+   =======================================  ============  =====================================================
+
+11.3 Resets
+-----------
+
+Each domain has its own reset, asserted asynchronously and released through a
+reset_sync. No port accepts a transfer while the logic behind it is in reset.
+
+While rst_n is low, s_axis_tready and m_axis_tvalid are low and every core
+register returns to its reset value, so frames, candidates, bursts and pending
+messages are lost and the configuration returns to its defaults. The request
+level of the bridge is cleared at once, and the bridge, acting on its
+synchronised copy of the core reset, completes the pending access and every new
+access with apb_slverr = 1. After rst_n is released the core accepts only a
+request that rises after its reset ended.
+
+While presetn is low the core keeps running. presetn resets only the request
+level and the bridge's state, never the held address, data and write flag, so a
+request that the core has already seen cannot change under it. After presetn
+is released the bridge waits for the acknowledge to fall before it starts an
+access.
+
+The core's acknowledge must be seen low by the bridge, and the core's
+synchronised reset must be seen by the bridge's sync_2ff, which takes two pclk
+edges. rst_n must therefore stay low for at least 4 pclk cycles (80 ns), which
+also exceeds the two clk cycles that the core's reset_sync needs. presetn must
+stay low for at least 2 pclk cycles (40 ns), enough for the bridge's
+reset_sync to assert and for a clean release.
+
+12 Pipeline and timing budgets
+==============================
+
+A bank read reaches its lane accumulator in at most nine cycles, counted from
+the SRAM clock edge that takes the address, because the bank rotation assumes
+it.
+
+.. table:: Lane pipeline
+
+   =====  ================================================  =================================
+   Cycle  Stage                                             Place
+   =====  ================================================  =================================
+   1      SRAM access, DOUT to capture register             channel, within 50 um of the pin
+   2      capture to transport register                     channel mouth, up to 800 um
+   3      rotation multiplexer to lane input register       central region
+   4      bin select and exponent alignment                 lane
+   5      differential product, 8 x 8 bits                  lane
+   6, 7   derotation, 17 x 8 bits, cut to 15 bits           lane
+   8      preamble sign                                     lane
+   9      20-bit complex accumulate, one-cycle loop         lane
+   =====  ================================================  =================================
+
+The SRAM sets the clock. At the slow corner its clock-to-output is 6.56 ns at
+full load and 6.89 ns with the late derate, and DIN and BM need 1.05 ns of hold.
+The SRAM clock pins are therefore fed from an early branch of the clock tree
+that reaches them 1.1 ns (1.0 to 1.2 ns) before the mean register arrival at the
+slow corner with derates. The read path then has about 2.2 ns of slack and the
+address and write paths about 5.8 ns. Where the offset falls short at one SRAM,
+its DIN, BM and ADDR inputs get hold delay cells.
+
+Port budgets are met by registers at the pins. The input stream has 3.4 ns of
+outside delay, the output stream 4.3 ns (m_axis_tready goes straight into a skid
+register) and APB 9 ns of its 20 ns. Port registers sit within 300 ps of the
+mean clock arrival.
+
+13 Floorplan
+============
+
+Utilization is the area of the scan-inserted standard cells plus the macros
+over the core area, as the placement counts it, and starts at 56%. The macros
+cover 2.052 mm2 (13 x 784.48 x 191.34 um plus 2 x 784.48 x 64.36 um). The die
+is a 3:2 rectangle with the core inset 20 um on every side. The outline is
+computed from the synthesized area by the floorplan script and fixed at RTL
+freeze.
+
+The strip macros block Metal1 to Metal4, so a wire in a channel travels east or
+west on Metal3 and Metal5 within the channel's own height. Macros stand in a
+west and an east column with east-west channels between them, placed R0 (pins
+on the bottom edge) or MX (pins on the top edge), never rotated.
+
+A spectrogram channel carries at its busiest section 128 DOUT bits of the two
+banks that face it, one 64-bit DIN bus shared by both, and two sets of address
+and enables, about 220 wires. Metal3 and Metal5 give 2 / 0.42 = 4.8 horizontal
+tracks per um; at half of them usable the channel needs 92 um and is 100 um
+high, with no grid strap inside it. The accumulator, soft-bit and burst table
+channels are 80, 80 and 60 um. The write masks of the spectrogram banks are
+constant and tied at the macro.
+
+14 Power grid
+=============
+
+Supply enters through ten TopMetal1 tap pins, five on each of the north and
+south edges at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10, alternating VDD, VSS,
+VDD, VSS, VDD on the north edge and VSS, VDD, VSS, VDD, VSS on the south edge.
+Along each edge two TopMetal1 bars, one per net, run across the core. Vertical
+TopMetal1 straps in VDD and VSS pairs meet their own net's bar at both ends.
+Where a strap must pass the other net's inner bar it drops to a Metal5 link
+under that bar, with via arrays at both ends, so every strap is fed from both
+edges and no strap joins taps of different nets. Metal5 straps run horizontally
+over logic and macros and join every SRAM Metal4 supply stripe; Metal1 carries
+the followpins. Nothing is drawn on TopMetal2.
+
+Peak power is estimated at 110 mW: SRAM accesses about 64 mW (six banks reading
+at 68.9 pJ each, 48.6 mW, plus the writer, the detector and the tracker), flip-
+flop clock pins about 18 mW and the clock tree and logic about 28 mW. At 1.25
+times that each rail carries about 115 mA. The static drop limit is 2% (24 mV) at
+1.25 times peak power, which is 1.6% at the workload's own power. It is
+budgeted as 8 mV in the edge bars, 6 mV in the straps, 5 mV in Metal5, vias and
+Metal1, and 5 mV of margin. Current density is held to 70% of the technology
+LEF's DC limits at 1.25 times peak power: 10.5 mA/um on TopMetal1, 1.4 mA/um on
+Metal2 to Metal5, 0.7 mA/um on Metal1, 0.28 mA a Via1 to Via4 cut and 0.98 mA a
+TopVia1 cut.
+
+15 Test
+=======
+
+Every flip-flop is a scan flip-flop with reset. There are 16 chains, scan_in[14:0]
+to scan_out[14:0] on clk, balanced to within one flip-flop, and chain 15 on pclk.
+Chains never mix clocks, are ordered by placement and never end on a
+synchroniser's first stage. Clock gates are sg13g2_slgcp_1 behind the
+clock_gate wrapper, with scan_en on the test enable. The SRAM memory enable is
+forced low while scan_en is high.

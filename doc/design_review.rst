@@ -1,0 +1,87 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings and the tests that cover them
+   ----------------------------------------------------------------------------
+
+=====================
+burst_rx design review
+=====================
+
+1 Scope
+=======
+
+The plan of burst_rx was reviewed twice against the requirements before the
+RTL was written. Each finding below gives the failing case that the review
+showed, its severity, the fix now in the specification, and the bench run or
+layout run that covers it. Bench runs are named by their plusargs, and cases by
+their file names in tests/cases.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+.. table:: First review
+
+   ====  ===========================================  ========  ===============================================  ==============================================
+   No.   Failing case                                 Severity  Fix                                              Covered by
+   ====  ===========================================  ========  ===============================================  ==============================================
+   R1    The detector crosses its threshold 3 to 21   high      The queue holds a candidate until its crossing   c06_levels: bursts at the weakest and strongest
+         frames into a burst depending on SNR, but a            frame plus DUE_DELAY and then searches           detector level, crossing in each of the first
+         search correlates one 32-frame window, so              SEARCH_COUNT consecutive windows. The            three frames; searches per copy checked
+         the sync word is missed.                               specification gives the level range that
+                                                                crosses within three frames (section 4).
+   R2    Searches stall the input, so 64 frames and   high      A start cache holds window frames 0 and 1, so    c13_workload: frames back to back, under
+         12 searches take over 50,000 cycles at four            the writer runs two frames ahead of a search.    50,000 cycles, lanes, tracker and combiner
+         lanes and the tracker never overlaps them.                                                              busy; FIGURE search_cycles
+   R3    31 aligned full-scale products overflow the  medium    Products are cut to 15 bits after derotation;    c07_full_scale, bit-exact against the model
+         20-bit accumulator.                                    window frame 0 forms no product.
+   R4    A strap joining a north VDD tap and a south  high      VDD and VSS straps in pairs, per-net TopMetal1   grid and lvs of the full sign-off run; IR per
+         VSS tap shorts the supplies.                           bars along both edges.                           rail
+   R5    Tap currents and logic power were            medium    Peak power re-estimated at 110 mW; every strap   floorplan grid estimate and the IR and
+         underestimated.                                        fed from both ends; widths set by analysis.      current-density report at 1.25 x peak
+   R6    SRAM input hold fails at the slow corner     medium    SRAM clock pins fed 1.1 ns (1.0 to 1.2) ahead    SRAM clock offset script after clock tree
+         with derates at a 1.0 ns clock offset.                 of the mean register arrival; hold cells         synthesis; hold slack at SRAM pins
+                                                                budgeted at SRAM inputs.
+   R7    Crossbar words cannot climb over the banks,  medium    Channels sized from wire counts (100 um for      global route congestion map and overflow per
+         so a 64 um channel is 76% full at its mouth.           spectrogram pairs), no straps inside them.       channel, recorded in runs/
+   R8    Frame 0 reads a never-written frame, so      medium    Written mask; unwritten frames read as zero;     four-state reset simulation; every bench run
+         four-state simulation turns sums and                   searches never read a frame older than reset.    starts from reset with unwritten memories
+         s_axis_tready to X.
+   R9    rst_n falling just before a pclk edge is     medium    The immediate flag only drops the request        +test=resets: rst_n in every pclk phase of a
+         sampled on two paths by the bridge.                    level; the bridge decides on a sync_2ff copy.    read and a write; crossings check
+   R10   presetn during a write clears held fields    medium    presetn resets only the request level and the    +test=resets: presetn in each cycle of a
+         that the core is sampling.                             bridge state, never the held fields.             write and a read; no register changes except
+                                                                                                                 by a completed write
+   ====  ===========================================  ========  ===============================================  ==============================================
+
+3 Second review
+===============
+
+The second review worked concrete bursts through the plan. Its cases are below.
+
+.. table:: Second review
+
+   ====  ===========================================  ========  ===============================================  ==============================================
+   No.   Failing case                                 Severity  Fix                                              Covered by
+   ====  ===========================================  ========  ===============================================  ==============================================
+   S1    A burst 40 Hz from its bin centre turns      high      The winner carries its complex correlation; the  c02_single_offset: a burst 40 Hz and one 25 Hz
+         every differential product by 144 degrees,             tracker derotates every payload product by the   off centre, hard decisions equal to the
+         so its soft bits come out inverted.                    angle of that sum as well as by the drift.       payload
+   S2    A search series that ends on a falling       high      The winner carries the last frame N of its       c12_late_peak: best window first, bit-exact
+         correlation learns its winner one frame                window; the tracker reads every frame from       soft bits
+         late, so payload symbol 0 is lost.                     N + 1, catching up on stored frames.
+   S3    Stopping at the first fall misses the        high      Every candidate runs all SEARCH_COUNT searches,  c06_levels: crossings in frames 1, 2 and 3
+         preamble when the first windows give only              and the largest result over all of them wins.
+         sidelobes.
+   S4    Copies are matched by exact hard decisions,  medium    A match allows up to MATCH_DISTANCE differing    c11_noisy_copies: three copies with differing
+         so copies with symbol errors are rarely                bits; the nearest pending message wins, the      match fields, one combined message
+         combined.                                              oldest among equals.
+   S5    With frames back to back, a second search    high      Each search has a fixed last frame; the writer   c10_same_due: two candidates due on one frame;
+         due on the same frame reads a newer window,            waits before overwriting a frame that a queued   c13_workload
+         and a running search finds its oldest                  or running search still needs and has not
+         frame overwritten.                                     cached; the cache holds exponents too.
+   S6    TopMetal1 straps cannot reach their outer    high      Each strap passes under the other net's inner    grid check at the floorplan; grid and lvs of the
+         bar without crossing the other net's inner             bar on a Metal5 link with via arrays at both      full sign-off run; IR per rail
+         bar.                                                   ends, sized for current density.
+   ====  ===========================================  ========  ===============================================  ==============================================

@@ -206,12 +206,13 @@ The queue holds 16 candidates. A candidate (bin k, frame t) posted while a
 queued candidate (bin k_q, line c_q, frame t_q) follows the same burst is a
 duplicate. It is dropped (``ev_cand_duplicate``) when
 
-``|k - (k_q + floor((q_cq x d + 4) / 8))| <= 2 + floor(3 d / 8)``
+``|k - (k_q + floor((q_cq x d + 4) / 8))| <= 2 + floor(d / 2)``
 
 for some queued candidate, with d = t - t_q limited to 0 to 127, or when k lies
 within 2 bins of an active burst's current bin (section 7.4). The queued
-candidate's bin is projected along its line, and the allowance grows by 3/8 bin
-a frame for a drift that differs from the line's slope. A candidate that is not
+candidate's bin is projected along its line, and the allowance grows by 1/2 bin
+a frame, because a burst that crosses in its first frame can carry any line
+while it drifts by up to 3/8 bin a frame. A candidate that is not
 a duplicate is dropped (``ev_cand_dropped``) when the queue is full. Otherwise it enters the queue (``ev_cand_posted``) with its due
 frame ``D = t + DUE_DELAY``. Candidates of a malformed frame are removed when the
 frame is discarded. They were counted as posted, and duplicates that they
@@ -346,8 +347,9 @@ Then
 
 The phase update is a first-order loop with a gain of about 0.2 per symbol. A
 drift that differs from the hypothesis by half a step (1/128 bin a frame) turns
-the product by 2.8 degrees more every frame. Without the loop, the error reaches
-90 degrees after 32 payload symbols; with it, the lag stays near 14 degrees.
+the product by 2.8 degrees more every frame. Without the loop, the error is
+already 45 degrees at symbol 0 and reaches 90 degrees near symbol 16; with it,
+the lag stays between 8 and 17 degrees.
 
 A positive soft bit stands for a data bit 0. The hard decision is 1 when s < 0.
 For n < 32 the tracker sets bit n of the match field to the hard decision and
@@ -627,3 +629,20 @@ Chains never mix clocks, are ordered by placement and never end on a
 synchroniser's first stage. Clock gates are sg13g2_slgcp_1 behind the
 clock_gate wrapper, with scan_en on the test enable. The SRAM memory enable is
 forced low while scan_en is high.
+
+16 Known limitations
+====================
+
+The reference model shows the limitations below. They are open and listed in
+the README.
+
+* The tracker follows the winning drift without correcting its bin path. A
+  drift error of half a step moves the path by 0.75 bin over 64 payload frames,
+  and a burst whose winner sits one bin off its centre can lose a few decisions
+  at low SNR (1 burst in 30 at a noise level of 8 in the model's sweep).
+* A burst at bin 511 restarts the sums of the lines that read bin 512 and can
+  cross again every few frames. In the burst's last frame such a candidate races
+  the tracker's completion, so the candidate counters can depend on timing.
+* With noise in the frame before a burst, the crossing line is often not the
+  one nearest zero slope. The line then moves only the estimated start bin, by at
+  most one bin for a crossing within three frames.

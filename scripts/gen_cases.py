@@ -1,0 +1,1026 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_cases.py : writes the testbench cases from the reference model
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+from dataclasses import dataclass, field, replace
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from burst_rx_model import (  # noqa: E402
+    BEATS,
+    BINS,
+    COUNTERS,
+    WINDOW,
+    Detector,
+    Frame,
+    Registers,
+    Simulation,
+    Spectrogram,
+    Timing,
+    output_words,
+    path_bin,
+    search,
+    track_symbol,
+    window_estimate,
+)
+from signals import Burst, hard_bits, random_bits, render  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+UNCHECKED = 0xFFFFFFFF
+STEP = 100.0 / 64
+
+# ----------------------------------------------------------------------------
+# Case description
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    bursts: list
+    frames: int
+    seed: int
+    registers: Registers = field(default_factory=Registers)
+    noise: float = 2.0
+    exponents: dict = None
+    malformed: list = field(default_factory=list)
+    back_to_back: bool = False
+    any_order: bool = False
+    full_scale: tuple = None
+    user_junk: bool = False
+    trim: bool = True
+    check: object = None
+
+
+def stimulus(case, count=None):
+    good = render(case.bursts, count or case.frames, case.noise, case.seed, case.exponents, case.full_scale)
+    items = []
+    inserts = sorted(case.malformed, key=lambda entry: entry[0])
+    for number, frame in enumerate(good):
+        for before, extra in inserts:
+            if before == number:
+                items.append(extra)
+        items.append(frame)
+    return items
+
+
+def junk_frame(seed, kind, last_beat=BEATS - 1, trailing=0, noise=20.0):
+    generator = random.Random(seed)
+    bins = []
+    for k in range(BINS):
+        real = int(generator.gauss(0.0, noise))
+        imaginary = int(generator.gauss(0.0, noise))
+        bins.append((max(-128, min(127, real)), max(-128, min(127, imaginary))))
+    return Frame(bins=bins, exponent=generator.randrange(32), kind=kind, last_beat=last_beat, trailing=trailing)
+
+
+# ----------------------------------------------------------------------------
+# Timing variants
+# ----------------------------------------------------------------------------
+
+
+def timing_variants(case, items):
+    variants = []
+    for lanes in (4, 6, 8):
+        variants.append(Timing(lanes=lanes))
+        variants.append(Timing(lanes=lanes, tracker_latency=700, seed=lanes))
+        variants.append(Timing(lanes=lanes, tracker_latency=40, detector_latency=30, seed=lanes + 10))
+        variants.append(Timing(lanes=lanes, pipeline=lanes + 11, detector_latency=3, tracker_latency=20, seed=lanes + 30))
+    if not case.back_to_back:
+        for seed in (1, 2, 3):
+            generator = random.Random(seed)
+            gaps = [generator.choice((0, 0, 50, 400, 1500)) for _ in items]
+            variants.append(Timing(lanes=4 + 2 * (seed % 3), gaps=gaps, seed=seed + 20))
+    return variants
+
+
+def message_key(message):
+    return tuple(message.beats)
+
+
+def simulate(case, items):
+    cache = {}
+    reference = Simulation(items, case.registers, Timing(lanes=6), cache).run()
+    results = [reference]
+    for timing in timing_variants(case, items):
+        results.append(Simulation(items, case.registers, timing, cache).run())
+    return reference, results
+
+
+def compare(case, reference, results):
+    problems = []
+    unchecked = set()
+    order_free = False
+    expected = [message_key(m) for m in reference.messages]
+    for result in results:
+        got = [message_key(m) for m in result.messages]
+        if got != expected:
+            if sorted(got) == sorted(expected):
+                order_free = True
+            else:
+                problems.append("messages depend on timing")
+        for name in COUNTERS:
+            if result.counters[name] != reference.counters[name]:
+                unchecked.add(name)
+            if result.settled is not None and (result.settled[name] & 0xFFFF) != result.counters[name]:
+                unchecked.add(name)
+        if any(result.unfinished.values()):
+            problems.append(f"work left at the end: {result.unfinished}")
+    if order_free and not case.any_order:
+        problems.append("message order depends on timing")
+    return problems, unchecked
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+
+def stim_lines(case, items):
+    generator = random.Random(case.seed + 1000)
+    lines = []
+    for frame in items:
+        for beat in range(frame.beats):
+            data = 0
+            if beat < BEATS:
+                for i in range(4):
+                    real, imaginary = frame.bins[4 * beat + i]
+                    data |= ((real & 0xFF) | ((imaginary & 0xFF) << 8)) << (16 * i)
+            else:
+                data = generator.getrandbits(64)
+            user = frame.exponent if beat == 0 else (generator.getrandbits(5) if case.user_junk else 0)
+            last = int(beat == frame.beats - 1 and frame.kind != "missing") if beat < BEATS else 0
+            if frame.kind == "missing" and beat == frame.beats - 1:
+                last = 1
+            lines.append(f"{(last << 69) | (user << 64) | data:018x}")
+    return lines
+
+
+def write_case(case, items, reference, unchecked, order_free):
+    words = output_words(reference)
+    stim = stim_lines(case, items)
+    meta = [0] * 32
+    meta[0] = len(stim)
+    meta[1] = len(words)
+    meta[2:7] = case.registers.words()
+    meta[7] = len(reference.messages)
+    slots = {
+        "malformed": 8,
+        "cand_posted": 9,
+        "cand_dropped": 10,
+        "cand_duplicate": 11,
+        "searches_done": 12,
+        "winner_rejected": 13,
+        "burst_allocated": 14,
+        "burst_dropped": 15,
+        "message_count": 16,
+        "frame_count": 17,
+    }
+    for name, slot in slots.items():
+        meta[slot] = UNCHECKED if name in unchecked else reference.counters[name]
+    meta[18] = int(order_free) | (int(case.back_to_back) << 1)
+    meta[19] = len(items)
+
+    base = os.path.join(CASES, case.name)
+    with open(base + ".stim.hex", "w") as handle:
+        handle.write("\n".join(stim) + "\n")
+    with open(base + ".expect.hex", "w") as handle:
+        handle.write("".join(f"{(last << 64) | beat:017x}\n" for beat, last in words))
+    with open(base + ".meta.hex", "w") as handle:
+        handle.write("".join(f"{value:08x}\n" for value in meta))
+    return len(stim), len(words)
+
+
+README_HEAD = """\
+..
+   ----------------------------------------------------------------------------
+   README.rst : testbench cases of burst_rx
+   ----------------------------------------------------------------------------
+
+=====================
+burst_rx test cases
+=====================
+
+Every file in this folder, this one included, is written by
+scripts/gen_cases.py from the reference model (model/burst_rx_model.py) and
+the signal generator (model/signals.py), and must not be edited by hand. The
+script is deterministic, so running it again gives identical files.
+
+Each case NAME has a stimulus (NAME.stim.hex, one input beat a line), the
+expected output beats (NAME.expect.hex) and a word file (NAME.meta.hex) with
+the register values, the expected counters and the flags. Frame data after the
+last burst is part of each stimulus, so that every message becomes ready by its
+copies or by its time-out.
+
+The script runs every case under timing variants of the model (4, 6 and 8
+lanes, short and long detector, tracker and search latencies, random tracker
+order, and gaps between frames unless the case needs frames back to back).
+The messages must agree in every variant. A
+counter that differs between variants is written as FFFFFFFF and is not
+checked, and a case whose messages can change places is marked to be compared
+in any order. The script also fails when a transmitted payload is not decoded
+without error, or when a case no longer shows what its name states.
+
+The cases are listed below with their sizes and settings. L is the payload
+length in symbols and the window is MATCH_WINDOW in frames.
+
+"""
+
+
+def settings(case):
+    registers = case.registers
+    parts = [f"L {registers.length}", f"window {registers.match_window}"]
+    defaults = Registers()
+    if registers.detect != defaults.detect:
+        parts.append(f"DETECT {registers.detect:#x}")
+    if registers.search != defaults.search:
+        parts.append(f"SEARCH {registers.search:#x}")
+    if registers.corr_threshold != defaults.corr_threshold:
+        parts.append(f"CORR_THRESHOLD {registers.corr_threshold}")
+    if case.any_order:
+        parts.append("any order")
+    if case.back_to_back:
+        parts.append("back to back")
+    return ", ".join(parts)
+
+
+def write_readme(rows):
+    titles = ("Case", "Frames", "Beats", "Expected", "Messages", "Settings", "Content")
+    table = [titles] + [tuple(str(value) for value in row) for row in rows]
+    widths = [max(len(row[n]) for row in table) for n in range(len(titles))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return ("   " + "  ".join(f"{value:<{width}}" for value, width in zip(row, widths))).rstrip()
+
+    lines = [README_HEAD + ".. table:: Cases", "", rule, line(titles), rule]
+    lines += [line(row) for row in table[1:]]
+    lines += [rule, ""]
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+
+def bursts_of(result, burst):
+    """Allocated bursts whose path lies on the transmitted one."""
+    found = []
+    for allocated in result.bursts:
+        expected_last = burst.start + WINDOW - 1
+        if allocated.last != expected_last:
+            continue
+        frequency = burst.frequency + burst.drift * (WINDOW - 1)
+        if abs(path_bin(allocated.start_bin, allocated.drift, WINDOW - 1) - frequency) <= 1.5:
+            found.append(allocated)
+    return found
+
+
+def message_of(result, burst):
+    for message in result.messages:
+        for copy in message.copies:
+            if copy in bursts_of(result, burst):
+                return message
+    return None
+
+
+def message_soft_bits(message):
+    values = []
+    for beat in message.beats[1:]:
+        for i in range(8):
+            byte = (beat >> (8 * i)) & 0xFF
+            values.append(byte - 256 if byte & 0x80 else byte)
+    return values
+
+
+def require(condition, text, problems):
+    if not condition:
+        problems.append(text)
+
+
+def expect_found(result, burst, problems, label, copies=1, payload=None):
+    message = message_of(result, burst)
+    if message is None:
+        problems.append(f"{label}: no message")
+        return None
+    require(len(message.copies) == copies, f"{label}: {len(message.copies)} copies, expected {copies}", problems)
+    bits = hard_bits(message_soft_bits(message))
+    require(bits == tuple(payload or burst.payload), f"{label}: decoded bits differ from the payload", problems)
+    return message
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+
+def payload_bits(seed, count=32):
+    return random_bits(count, random.Random(seed))
+
+
+def timed_out(registers, window):
+    return Registers(payload=registers.payload, combine=(window << 16) | 3, corr_threshold=registers.corr_threshold)
+
+
+def found_all(labels, copies=None, payloads=None):
+    """Check that every burst of the case is decoded without error."""
+
+    def check(case, result):
+        problems = []
+        for n, burst in enumerate(case.bursts):
+            if labels[n] is None:
+                continue
+            count = copies[n] if copies else 1
+            payload = payloads[n] if payloads else None
+            expect_found(result, burst, problems, labels[n], count, payload)
+        return problems
+
+    return check
+
+
+def combined(*checks):
+    def check(case, result):
+        problems = []
+        for item in checks:
+            problems += item(case, result)
+        return problems
+
+    return check
+
+
+def searches_per_copy(case, result):
+    problems = []
+    for burst in case.bursts:
+        for allocated in bursts_of(result, burst):
+            count = len(allocated.candidate.history)
+            if count != case.registers.search_count:
+                problems.append(f"burst at {burst.frequency}: {count} searches")
+    return problems
+
+
+def best_search(expected):
+    def check(case, result):
+        problems = []
+        for burst, index in zip(case.bursts, expected):
+            allocated = bursts_of(result, burst)
+            if not allocated:
+                problems.append(f"burst at {burst.frequency} not allocated")
+                continue
+            if allocated[0].candidate.best_search != index:
+                problems.append(f"burst at {burst.frequency}: best search {allocated[0].candidate.best_search}")
+        return problems
+
+    return check
+
+
+def crossings(expected):
+    def check(case, result):
+        problems = []
+        for burst, offset in zip(case.bursts, expected):
+            allocated = bursts_of(result, burst)
+            if not allocated:
+                continue
+            crossing = allocated[0].candidate.crossing - burst.start
+            if crossing != offset:
+                problems.append(f"burst at {burst.frequency}: crossing in frame {crossing}, expected {offset}")
+        return problems
+
+    return check
+
+
+def payload_errors(case, result):
+    """Every transmitted burst with a payload is tracked and decoded without error."""
+    problems = []
+    length = case.registers.length
+    for burst in case.bursts:
+        if not burst.payload:
+            continue
+        allocated = bursts_of(result, burst)
+        if not allocated:
+            problems.append(f"burst at {burst.frequency}: not allocated")
+            continue
+        for found in allocated:
+            bits = hard_bits(found.soft)
+            if len(bits) != length:
+                problems.append(f"burst at {burst.frequency}: {len(bits)} of {length} symbols tracked")
+                continue
+            wrong = [n for n in range(length) if bits[n] != burst.payload[n]]
+            if wrong:
+                problems.append(f"burst at {burst.frequency}: hard decisions wrong at {wrong}")
+    return problems
+
+
+def drifts(expected):
+    def check(case, result):
+        problems = []
+        for burst, drift in zip(case.bursts, expected):
+            for found in bursts_of(result, burst):
+                if found.drift != drift:
+                    problems.append(f"burst at {burst.frequency}: drift {found.drift}, expected {drift}")
+        return problems
+
+    return check
+
+
+def header_bins(expected):
+    def check(case, result):
+        problems = []
+        for burst, bin_index in zip(case.bursts, expected):
+            message = message_of(result, burst)
+            if bin_index is None or message is None:
+                continue
+            header = (message.beats[0] >> 32) & 0x1FF
+            if header != bin_index:
+                problems.append(f"burst at {burst.frequency}: header bin {header}, expected {bin_index}")
+        return problems
+
+    return check
+
+
+def edge_start(bin_index):
+    """A search of the edge burst tests start bins outside 0 to 511."""
+
+    def check(case, result):
+        for candidate in result.candidates:
+            if abs(candidate.bin - bin_index) > 2:
+                continue
+            for offset in candidate.searches:
+                start = candidate.due + offset - (WINDOW - 1)
+                estimate = window_estimate(candidate.bin, candidate.line, candidate.crossing, start)
+                if estimate - 1 < 0 or estimate + 2 >= BINS:
+                    return []
+        return [f"no search near bin {bin_index} starts outside the band"]
+
+    return check
+
+
+def distinct_weights(case, result):
+    weights = [copy.weight for message in result.messages for copy in message.copies]
+    return [] if len(set(weights)) > 1 else [f"copy weights {weights} do not differ"]
+
+
+def good_spectrogram(case):
+    spectrogram = Spectrogram()
+    number = 0
+    for frame in stimulus(case):
+        if frame.kind == "good":
+            spectrogram.store(number, frame)
+            number += 1
+    return spectrogram
+
+
+def open_loop_errors(case, result, index, offset=True):
+    """Hard decision errors of burst index with the tracker phase held at 8 a0, or at 0."""
+    burst = case.bursts[index]
+    found = bursts_of(result, burst)[0]
+    spectrogram = good_spectrogram(case)
+    held = replace(found, phase=8 * found.offset if offset else 0)
+    reference = spectrogram.sample(found.last, path_bin(found.start_bin, found.drift, WINDOW - 1))
+    errors = 0
+    for n, bit in enumerate(burst.payload):
+        w = WINDOW + n
+        newer = spectrogram.sample(found.last + 1 + n, path_bin(found.start_bin, found.drift, w))
+        soft, _, _ = track_symbol(newer, reference, held, w, loop=False)
+        errors += int((soft < 0) != bool(bit))
+        reference = newer
+    return errors
+
+
+def offset_needed(index, minimum):
+    def check(case, result):
+        if not bursts_of(result, case.bursts[index]):
+            return ["burst not allocated"]
+        errors = open_loop_errors(case, result, index, offset=False)
+        return [] if errors >= minimum else [f"only {errors} errors without the phase offset"]
+
+    return check
+
+
+def loop_needed(index, minimum):
+    def check(case, result):
+        if not bursts_of(result, case.bursts[index]):
+            return ["burst not allocated"]
+        errors = open_loop_errors(case, result, index)
+        return [] if errors >= minimum else [f"only {errors} errors without the phase loop"]
+
+    return check
+
+
+def malformed_duplicate(frame, bin_index):
+    """A candidate of a malformed frame makes a duplicate that stays counted."""
+
+    def check(case, result):
+        item = [n for n, entry in enumerate(stimulus(case)) if entry is frame][0]
+        found = [entry for entry in result.duplicates if entry[0] == item and entry[2] == bin_index]
+        return [] if found else [f"no duplicate at bin {bin_index} in stimulus item {item}"]
+
+    return check
+
+
+def candidate_lines(expected):
+    def check(case, result):
+        problems = []
+        for burst, line in zip(case.bursts, expected):
+            for found in bursts_of(result, burst):
+                if found.candidate.line != line:
+                    problems.append(f"burst at {burst.frequency}: line {found.candidate.line}, expected {line}")
+        return problems
+
+    return check
+
+
+def counters_equal(**values):
+    def check(case, result):
+        return [
+            f"{name} is {result.counters[name]}, expected {value}"
+            for name, value in values.items()
+            if result.counters[name] != value
+        ]
+
+    return check
+
+
+def hertz(value):
+    return value / 100.0
+
+
+def case_list():
+    default = Registers(payload=4)
+    short = timed_out(default, 1)
+    cases = []
+
+    # single bursts
+    cases.append(
+        Case(
+            "c01_single_centre",
+            "one burst at the centre of bin 200, no drift, one copy, time-out after one frame",
+            [Burst(0, 200.0, payload_bits(101), amplitude=100)],
+            70,
+            1,
+            short,
+            check=found_all(["bin 200"]),
+        )
+    )
+    cases.append(
+        Case(
+            "c02_single_offset",
+            "bursts 40 Hz above bin 300 and 25 Hz below bin 150, no drift",
+            [
+                Burst(0, 300.4, payload_bits(201), amplitude=110, phase=1.1),
+                Burst(1, 149.75, payload_bits(202), amplitude=100, phase=-2.0),
+            ],
+            70,
+            2,
+            short,
+            check=combined(
+                found_all(["40 Hz", "25 Hz"]),
+                drifts([0, 0]),
+                header_bins([300, 150]),
+                offset_needed(0, 24),
+                offset_needed(1, 8),
+            ),
+        )
+    )
+
+    # drift extremes at the band edges
+    cases.append(
+        Case(
+            "c03_drift_bin0",
+            "burst 15 Hz above bin 0, and a burst from bin 3.4 drifting +35.74 Hz a frame (m +23 is 0.2 Hz faster)",
+            [
+                Burst(0, 0.15, payload_bits(301), amplitude=100, phase=0.4),
+                Burst(2, 3.4, payload_bits(302), amplitude=90, drift=hertz(23 * STEP - 0.2), phase=2.5),
+            ],
+            70,
+            3,
+            short,
+            check=combined(found_all(["bin 0", "drift +23"]), drifts([0, 23]), header_bins([0, None]), edge_start(0)),
+        )
+    )
+    cases.append(
+        Case(
+            "c04_drift_bin511",
+            "burst 15 Hz below bin 511, and a burst from bin 507.6 drifting -37.3 Hz a frame (m -24 is 0.2 Hz faster)",
+            [
+                Burst(1, 510.85, payload_bits(401), amplitude=80, phase=-0.7),
+                Burst(0, 507.6, payload_bits(402), amplitude=110, drift=hertz(-24 * STEP + 0.2), phase=1.9),
+            ],
+            72,
+            4,
+            short,
+            check=combined(
+                found_all(["bin 511", "drift -24"]), drifts([0, -24]), header_bins([511, None]), edge_start(511)
+            ),
+        )
+    )
+
+    # copies
+    message = payload_bits(501)
+    cases.append(
+        Case(
+            "c05_combine3",
+            "three copies of one message at different offsets, drifts and levels, exponent steps",
+            [
+                Burst(0, 60.2, message, amplitude=62, drift=hertz(3 * STEP + 0.2), phase=0.3),
+                Burst(3, 251.3, message, amplitude=90, drift=hertz(-0.2), phase=-1.2),
+                Burst(6, 430.7, message, amplitude=127, drift=hertz(-8 * STEP - 0.2), phase=2.2),
+            ],
+            80,
+            5,
+            default,
+            noise=5.0,
+            exponents={20: 1, 21: 1, 22: 2, 41: 1, 47: 3},
+            check=combined(found_all(["copy 1", "copy 2", "copy 3"], copies=[3, 3, 3]), distinct_weights),
+        )
+    )
+
+    # detector range
+    cases.append(
+        Case(
+            "c06_levels",
+            "bin centre bursts at |z| 48, 65 and 127 crossing in preamble frames 3, 2 and 1",
+            [
+                Burst(0, 100.0, payload_bits(601), amplitude=48),
+                Burst(3, 250.0, payload_bits(602), amplitude=65),
+                Burst(2, 400.0, payload_bits(603), amplitude=127),
+            ],
+            72,
+            6,
+            short,
+            noise=1.0,
+            check=combined(
+                found_all(["weakest", "middle", "strongest"]),
+                crossings([3, 2, 1]),
+                searches_per_copy,
+                best_search([0, 1, 2]),
+            ),
+        )
+    )
+    cases.append(
+        Case(
+            "c07_full_scale",
+            "I and Q at full scale along the path of a burst at bin 300",
+            [Burst(0, 300.0, payload_bits(701), amplitude=127.7 * 2**0.5, phase=0.7853981633974483)],
+            70,
+            7,
+            short,
+            noise=0.3,
+            check=combined(found_all(["full scale"]), full_scale_path),
+        )
+    )
+
+    # malformed frames
+    burst = Burst(2, 333.2, payload_bits(801), amplitude=90, drift=hertz(-2 * STEP + 0.2), phase=0.9)
+    tones = [Burst(2, 50.0, (), amplitude=100, duration=1), Burst(2, 52.0, (), amplitude=100, duration=1)]
+    copied = render([burst], 4, 2.0, 8)[3]
+    early_copy = Frame(bins=list(copied.bins), exponent=0, kind="missing", trailing=3)
+    early_copy.bins[50] = (100, -20)
+    early_copy.bins[52] = (-90, 40)
+    cases.append(
+        Case(
+            "c08_malformed",
+            "five malformed frames (tlast early, on beat 0 and 126, or missing) around a drifting burst at bin 333,"
+            " one of them posting a candidate and a duplicate before it is discarded",
+            [burst] + tones,
+            72,
+            8,
+            short,
+            malformed=[
+                (1, junk_frame(81, "early", last_beat=20)),
+                (3, early_copy),
+                (10, junk_frame(82, "early", last_beat=0)),
+                (45, junk_frame(83, "missing", trailing=1)),
+                (60, junk_frame(84, "early", last_beat=126)),
+            ],
+            user_junk=True,
+            check=combined(
+                found_all(["bin 333", None, None]),
+                counters_equal(malformed=5, searches_done=3, cand_posted=3, winner_rejected=0),
+                malformed_duplicate(early_copy, 52),
+            ),
+        )
+    )
+
+    # queue
+    tones = [Burst(1, 20.0 + 27 * n, (), amplitude=100, duration=3) for n in range(18)]
+    cases.append(
+        Case(
+            "c09_queue_full",
+            "18 candidates in one frame, 16 queued and 2 dropped, stimulus ends before they are due",
+            tones,
+            8,
+            9,
+            short,
+            trim=False,
+            check=counters_equal(cand_posted=16, cand_dropped=2, searches_done=0),
+        )
+    )
+    cases.append(
+        Case(
+            "c10_same_due",
+            "two strong bursts near bins 100 and 400 crossing in the same frame on all four lines at once,"
+            " searches interleaved",
+            [
+                Burst(4, 100.3, payload_bits(1001), amplitude=120, drift=hertz(-4 * STEP - 0.2), phase=0.6),
+                Burst(4, 399.8, payload_bits(1002), amplitude=120, drift=hertz(12 * STEP + 0.2), phase=-0.4),
+            ],
+            70,
+            10,
+            short,
+            any_order=True,
+            check=combined(found_all(["bin 100", "bin 400"]), searches_per_copy, same_due, candidate_lines([1, 1])),
+        )
+    )
+
+    # copies with errors
+    message = payload_bits(1101)
+    errors = ({3, 17}, {3, 25, 30}, {9})
+    sent = [tuple(bit ^ (n in flips) for n, bit in enumerate(message)) for flips in errors]
+    cases.append(
+        Case(
+            "c11_noisy_copies",
+            "three copies whose match fields differ in up to 3 bits, drifting, noisier",
+            [
+                Burst(0, 120.1, sent[0], amplitude=70, drift=hertz(STEP + 0.2), phase=1.4),
+                Burst(2, 309.85, sent[1], amplitude=60, drift=hertz(-2 * STEP - 0.2), phase=-0.8),
+                Burst(5, 470.9, sent[2], amplitude=80, drift=hertz(5 * STEP - 0.2), phase=0.1),
+            ],
+            80,
+            11,
+            default,
+            noise=6.0,
+            check=combined(noisy_copies(message, errors), searches_found(3)),
+        )
+    )
+
+    # search series, long payload
+    long_payload = timed_out(Registers(payload=8), 1)
+    cases.append(
+        Case(
+            "c12_late_peak",
+            "weak burst 30 Hz below bin 222 drifting 9.92 Hz a frame (m 6 is 0.55 Hz slower), best window first,"
+            " 64 payload symbols",
+            [Burst(0, 221.7, payload_bits(1201, 64), amplitude=56, drift=hertz(6.35 * STEP), phase=0.8)],
+            104,
+            12,
+            long_payload,
+            check=combined(found_all(["weak"]), best_search([0]), crossings([3]), drifts([6]), loop_needed(0, 16)),
+        )
+    )
+
+    # sustained workload
+    message = payload_bits(1301)
+    cases.append(
+        Case(
+            "c13_workload",
+            "sustained run, frames back to back, three overlapping drifting copies and a late tone",
+            [
+                Burst(0, 60.3, message, amplitude=100, drift=hertz(2 * STEP + 0.2), phase=0.5),
+                Burst(2, 200.0, message, amplitude=90, drift=hertz(-5 * STEP - 0.2), phase=-1.0),
+                Burst(5, 340.2, message, amplitude=110, drift=hertz(-0.2), phase=2.0),
+                Burst(33, 450.0, (), amplitude=70, duration=4),
+            ],
+            80,
+            13,
+            default,
+            back_to_back=True,
+            check=combined(
+                found_all(["copy 1", "copy 2", "copy 3", None], copies=[3, 3, 3, 0]),
+                workload_overlap,
+                workload_cycles,
+            ),
+        )
+    )
+    return cases
+
+
+WORKLOAD_LIMIT = 50000
+
+
+def workload_cycles(case, result):
+    problems = []
+    for lanes in (4, 6):
+        cycles = workload_schedule(case, lanes)[2]
+        if cycles >= WORKLOAD_LIMIT:
+            problems.append(f"{cycles} cycles at {lanes} lanes")
+    return problems
+
+
+def workload_schedule(case, lanes):
+    items = stimulus(case)
+    result = Simulation(items, case.registers, Timing(lanes=lanes)).run()
+    return case.frames, result.counters["searches_done"], result.last_output - result.first_beat
+
+
+def workload_overlap(case, result):
+    """A search must run while a copy is tracked and another copy is combined."""
+    for started, ended, _, _ in result.search_log:
+        done = [b for b in result.bursts if b.completion_time is not None]
+        combining = [b for b in done if started <= b.completion_time <= ended]
+        tracked = [b for b in done if b.allocated_time < started and b.completion_time > ended]
+        if combining and tracked:
+            return []
+    return ["no search overlaps tracking and combining"]
+
+
+def same_due(case, result):
+    allocated = [bursts_of(result, burst) for burst in case.bursts]
+    if not all(allocated):
+        return ["burst missing"]
+    dues = {found[0].candidate.due for found in allocated}
+    return [] if len(dues) == 1 else [f"due frames {sorted(dues)}"]
+
+
+def searches_found(count):
+    def check(case, result):
+        return [] if len(result.bursts) >= count else [f"{len(result.bursts)} bursts allocated"]
+
+    return check
+
+
+def noisy_copies(message, errors):
+    def check(case, result):
+        problems = []
+        if len(result.messages) != 1:
+            return [f"{len(result.messages)} messages"]
+        combined_message = result.messages[0]
+        if len(combined_message.copies) != 3:
+            problems.append(f"{len(combined_message.copies)} copies combined")
+        head = combined_message.head.match
+        distances = [bin(copy.match ^ head).count("1") for copy in combined_message.copies]
+        if max(distances) != case.registers.match_distance:
+            problems.append(f"match distances {distances}")
+        bits = hard_bits(message_soft_bits(combined_message))
+        flipped = set().union(*errors)
+        wrong = [n for n in range(len(message)) if n not in flipped and bits[n] != message[n]]
+        if wrong:
+            problems.append(f"combined bits wrong at {wrong}")
+        return problems
+
+    return check
+
+
+def full_scale_path(case, result):
+    problems = []
+    burst = case.bursts[0]
+    for number in range(burst.start, burst.end + 1):
+        real, imaginary = stimulus_frame(case, number).bins[round(burst.frequency)]
+        if min(abs(real), abs(imaginary)) < 127:
+            problems.append(f"frame {number}: sample ({real}, {imaginary}) below full scale")
+            break
+    allocated = bursts_of(result, burst)
+    if allocated and allocated[0].mag < 480000:
+        problems.append(f"winner magnitude {allocated[0].mag} too small for full scale")
+    return problems
+
+
+def stimulus_frame(case, number):
+    return render(case.bursts, number + 1, case.noise, case.seed, case.exponents, case.full_scale)[number]
+
+
+# ----------------------------------------------------------------------------
+# Derived numbers
+# ----------------------------------------------------------------------------
+
+
+def crossing_frame(amplitude, frequency=200.0, phase=0.0, registers=None):
+    """Preamble frame in which a noise-free burst first crosses, or None."""
+    burst = Burst(2, frequency, (0,) * 32, amplitude=amplitude, phase=phase)
+    detector = Detector(registers or Registers())
+    for number, frame in enumerate(render([burst], 12, 0.0, 1)):
+        found, current, updated = detector.scan(number, frame)
+        detector.commit(current, updated)
+        if found:
+            return number - burst.start
+    return None
+
+
+def crossing_table():
+    rows = []
+    for label, frequency, phase in (
+        ("bin centre, phase 0", 200.0, 0.0),
+        ("bin centre, phase 45 degrees", 200.0, 0.7853981633974483),
+        ("40 Hz above the centre", 200.4, 0.0),
+    ):
+        ranges = {}
+        for amplitude in range(30, 128):
+            frame = crossing_frame(amplitude, frequency, phase)
+            key = "after 9" if frame is None else (str(frame) if frame <= 3 else "4 to 9")
+            low, high = ranges.get(key, (amplitude, amplitude))
+            ranges[key] = (min(low, amplitude), max(high, amplitude))
+        rows.append((label, ranges))
+    return rows
+
+
+def aligned_magnitude(amplitude, noise, phase=0.0, full_scale=None):
+    burst = Burst(0, 200.0, payload_bits(1), amplitude=amplitude, phase=phase)
+    spectrogram = Spectrogram()
+    for number, frame in enumerate(render([burst], WINDOW, noise, 5, None, full_scale)):
+        spectrogram.store(number, frame)
+    result = search(spectrogram, 0, 200)
+    return result.mag, result.h
+
+
+def print_numbers():
+    print("Crossing frame against level (|z| in mantissa steps, default DETECT)")
+    for label, ranges in crossing_table():
+        parts = [f"frame {key}: {low}-{high}" for key, (low, high) in sorted(ranges.items(), key=lambda item: item[1])]
+        print(f"  {label:30s} " + ", ".join(parts))
+    print("Winner magnitude at the aligned window (bin centre, no drift)")
+    for label, amplitude, phase, clip in (
+        ("weakest, |z| = 48", 48, 0.0, None),
+        ("strongest on axis, |z| = 127", 127, 0.0, None),
+        ("full scale, I = Q = 127", 127.7 * 2 ** 0.5, 0.7853981633974483, (-128, 127)),
+    ):
+        quiet = aligned_magnitude(amplitude, 0.0, phase, clip)
+        noisy = aligned_magnitude(amplitude, 2.0, phase, clip)
+        print(f"  {label:30s} noise-free {quiet[0]:7d}  noise 2 {noisy[0]:7d}  (h {quiet[1]})")
+    cases = {case.name: case for case in case_list()}
+    print("Tracker phase, hard decision errors with the phase held (of L)")
+    for name, index, offset in (("c02_single_offset", 0, False), ("c02_single_offset", 1, False), ("c12_late_peak", 0, True)):
+        case = cases[name]
+        reference = build(case)[1]
+        errors = open_loop_errors(case, reference, index, offset)
+        held = "8 a0, no loop" if offset else "0, no offset"
+        print(f"  {name} burst {index}: phase held at {held}: {errors} of {case.registers.length}")
+
+    workload = cases["c13_workload"]
+    build(workload)
+    print("Sustained workload (c13), search = 6144 / LANES + 40 cycles")
+    for lanes in (4, 6, 8):
+        frames, searches, cycles = workload_schedule(workload, lanes)
+        serial = frames * 512 + searches * (6144 // lanes + 40)
+        print(f"  LANES {lanes}: frames {frames}, searches {searches}, cycles {cycles} (no overlap {serial})")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def build(case):
+    items = stimulus(case)
+    reference, results = simulate(case, items)
+    if case.trim and reference.messages:
+        needed = max(m.ready_frame for m in reference.messages) + 1
+        if needed < case.frames:
+            case.frames = needed
+            items = stimulus(case)
+            reference, results = simulate(case, items)
+    problems, unchecked = compare(case, reference, results)
+    order_free = case.any_order
+    problems += payload_errors(case, reference)
+    if case.check is not None:
+        problems += case.check(case, reference)
+    return items, reference, results, problems, unchecked, order_free
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes tests/cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--dry-run", action="store_true", help="check the cases without writing")
+    parser.add_argument("--numbers", action="store_true", help="print the derived numbers only")
+    arguments = parser.parse_args()
+    if arguments.numbers:
+        print_numbers()
+        return 0
+
+    os.makedirs(CASES, exist_ok=True)
+    rows = []
+    failed = False
+    for case in case_list():
+        if arguments.names and case.name not in arguments.names:
+            continue
+        items, reference, results, problems, unchecked, order_free = build(case)
+        if problems:
+            failed = True
+            for problem in problems:
+                print(f"{case.name}: {problem}")
+        stim_count = sum(frame.beats for frame in items)
+        expect_count = sum(len(m.beats) for m in reference.messages)
+        if not arguments.dry_run:
+            stim_count, expect_count = write_case(case, items, reference, unchecked, order_free)
+        rows.append(
+            (case.name, case.frames, stim_count, expect_count, len(reference.messages), settings(case), case.summary)
+        )
+        flags = ",".join(sorted(unchecked)) or "none"
+        print(
+            f"{case.name:22s} frames {case.frames:3d}  beats {stim_count:5d}  expect {expect_count:3d}"
+            f"  messages {len(reference.messages)}  unchecked {flags}"
+        )
+    if not arguments.dry_run and not arguments.names:
+        write_readme(rows)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

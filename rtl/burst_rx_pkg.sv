@@ -5,7 +5,7 @@
 package burst_rx_pkg;
 
   // Lane count, one of 4, 6 or 8
-  localparam int LANES = 6;
+  localparam int LANES = 4;
 
   // Spectrogram
   localparam int BINS            = 512;

@@ -238,7 +238,6 @@ module burst_tracker
   assign free_found = ~&used;
   assign free_index = lowest_index(~used);
 
-  assign burst_active   = tracking;
   assign complete_mask  = complete;
   assign complete_frame = sweep_frame;
 
@@ -257,6 +256,19 @@ module burst_tracker
   logic                  best_valid;
   logic signed [25:0]    best_value;
   logic [6:0]            best_offset;
+
+  // A burst counts as active from the cycle after its winner is taken, so
+  // that the queue's duplicate check sees no gap between the two
+  logic [BURSTS-1:0] allocating;
+
+  always_comb begin
+    allocating = '0;
+    if (state == ALLOC_START || state == ALLOC_RUN || state == ALLOC_WRITE) begin
+      allocating[alloc_entry] = 1'b1;
+    end
+  end
+
+  assign burst_active   = tracking | allocating;
 
   logic [4:0]            mag_msb;
   logic [3:0]            mag_shift;

@@ -35,8 +35,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=c01_single_centre,c02_single_offset,c03_drift_bin0",
+      "+test=cases +cases=c04_drift_bin511,c05_combine3,c06_levels",
+      "+test=cases +cases=c07_full_scale,c08_malformed,c09_queue_full",
+      "+test=cases +cases=c10_same_due,c11_noisy_copies,c12_late_peak",
+      "+test=cases +stall=30 +seed=2 +cases=c02_single_offset,c05_combine3,c08_malformed,c10_same_due",
+      "+test=cases +stall=60 +seed=3 +cases=c06_levels,c11_noisy_copies,c12_late_peak",
+      "+test=cases +stall=45 +seed=6 +cases=c01_single_centre,c03_drift_bin0,c04_drift_bin511,c07_full_scale,c09_queue_full",
+      "+test=registers +seed=4",
+      "+test=resets +seed=5"
+    ]
   },
+
   "spec": "doc/specification.rst",
   "model": "model/burst_rx_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],

@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------
+# burst_rx.toml: sign-off configuration of the implementation
+# ------------------------------------------------------------------
+
+include = "signoff/burst_rx.limits.toml"
+design = "design.json"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Flow results
+
+[files]
+synth = "build/flow/synth/results/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Memories
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Crossings between clk and pclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req"]
+reason = "request level, pclk to clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write"]
+reason = "request fields, held while the request level is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack"]
+reason = "acknowledge level, clk to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_rdata", "u_registers.ack_error"]
+reason = "response, held while the acknowledge level is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "core synchronised reset, copied into pclk for the bridge's decisions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.irq_core"]
+reason = "interrupt level, clk to pclk"
+
+# Resets and test control
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchroniser, so the tester drives each reset pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, asserted at once and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for a whole test, and low in operation"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+# Power
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Centres of the ten TopMetal1 tap pins, which follow the outline
+sources.VDD = [
+  ["TopMetal1",  305.920, 2030.620], ["TopMetal1", 1529.600, 2030.620], ["TopMetal1", 2753.280, 2030.620],
+  ["TopMetal1",  917.760,    9.000], ["TopMetal1", 2141.440,    9.000],
+]
+sources.VSS = [
+  ["TopMetal1",  917.760, 2030.620], ["TopMetal1", 2141.440, 2030.620],
+  ["TopMetal1",  305.920,    9.000], ["TopMetal1", 1529.600,    9.000], ["TopMetal1", 2753.280,    9.000],
+]

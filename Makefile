@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------------------
+# Makefile : burst_rx implementation flow
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_HOME ?= $(FLOW_HOME)/platforms
+PLATFORM_DIR   = $(PLATFORM_HOME)/ihp-sg13g2
+THREADS       ?= 8
+SDC           ?= constraints/func.sdc
+
+include flow/config.mk
+
+BUILD  ?= build/flow
+SYNTH   = $(BUILD)/synth
+STAMPS  = $(BUILD)/stamps
+LOGS    = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+
+export BUILD FLOW_HOME PLATFORM_DIR THREADS SDC SLOW_LIB_FILES FAST_LIB_FILES
+export TMPDIR = /tmp
+export QT_QPA_PLATFORM = offscreen
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk SDC_FILE=$(SDC) NUM_CORES=$(THREADS) \
+       RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
+       REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
+
+.PHONY: all synth floorplan macros pins scan grid global-place place route-estimate ir-estimate clean-flow FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is
+# redone only when the content of its inputs changes, not their times.
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; md5sum $(1); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON = flow/common.tcl flow/config.mk
+
+$(STAMPS)/synth.md5: FORCE
+	$(call stamp,$(VERILOG_FILES) flow/config.mk,$(VERILOG_FILES))
+
+$(STAMPS)/floorplan.md5: $(SYNTH)/results/1_synth.odb FORCE
+	$(call stamp,$< $(COMMON) flow/floorplan.tcl)
+
+$(STAMPS)/macros.md5: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$< $(COMMON) flow/macros.tcl)
+
+$(STAMPS)/pins.md5: $(BUILD)/2_2_macros.odb FORCE
+	$(call stamp,$< $(COMMON) flow/pins.tcl)
+
+$(STAMPS)/scan.md5: $(BUILD)/2_3_pins.odb FORCE
+	$(call stamp,$< $(COMMON) flow/scan.tcl)
+
+$(STAMPS)/grid.md5: $(BUILD)/2_4_scan.odb FORCE
+	$(call stamp,$< $(COMMON) flow/grid.tcl)
+
+$(STAMPS)/global_place.md5: $(BUILD)/2_5_grid.odb FORCE
+	$(call stamp,$< $(COMMON) $(SDC) flow/global_place.tcl,$(SDC))
+
+$(STAMPS)/detail_place.md5: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$< $(COMMON) $(SDC) flow/detail_place.tcl,$(SDC))
+
+$(STAMPS)/route_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
+	$(call stamp,$< $(COMMON) flow/route_estimate.tcl)
+
+$(STAMPS)/ir_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
+	$(call stamp,$< $(COMMON) flow/ir_estimate.tcl)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH)/results/1_synth.odb
+
+$(SYNTH)/results/1_synth.odb: $(STAMPS)/synth.md5
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	/usr/bin/time -f 'synth: %e s, %M KB' $(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+
+# ------------------------------------------------------------------------------
+# Floorplan to placement
+# ------------------------------------------------------------------------------
+
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -f '$(1): %e s, %M KB' $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+macros: $(BUILD)/2_2_macros.odb
+pins: $(BUILD)/2_3_pins.odb
+scan: $(BUILD)/2_4_scan.odb
+grid: $(BUILD)/2_5_grid.odb
+global-place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_2_detail_place.odb
+route-estimate: $(REPORTS)/congestion.rpt
+ir-estimate: $(REPORTS)/ir.rpt
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(call run_stage,floorplan)
+
+$(BUILD)/2_2_macros.odb: $(STAMPS)/macros.md5
+	$(call run_stage,macros)
+
+$(BUILD)/2_3_pins.odb: $(STAMPS)/pins.md5
+	$(call run_stage,pins)
+
+$(BUILD)/2_4_scan.odb: $(STAMPS)/scan.md5
+	$(call run_stage,scan)
+
+$(BUILD)/2_5_grid.odb: $(STAMPS)/grid.md5
+	$(call run_stage,grid)
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.md5
+	$(call run_stage,global_place)
+
+$(BUILD)/3_2_detail_place.odb: $(STAMPS)/detail_place.md5
+	$(call run_stage,detail_place)
+
+$(REPORTS)/congestion.rpt: $(STAMPS)/route_estimate.md5
+	$(call run_stage,route_estimate)
+
+$(REPORTS)/ir.rpt: $(STAMPS)/ir_estimate.md5
+	$(call run_stage,ir_estimate)
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
+
+FORCE:

@@ -31,9 +31,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all synth floorplan macros pins scan grid global-place place route-estimate ir-estimate clean-flow FORCE
+.PHONY: all check synth floorplan macros pins scan grid global-place place route-estimate ir-estimate clean-flow FORCE
 
 all: place
+
+# Model tests, sign-off of function, the flow to placement and its checks
+check:
+	bash scripts/check.sh
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -779,6 +779,16 @@ module burst_rx_tb;
         random_apb_reads_only = 1'b1;
         random_apb_stop       = style != 1;
         fork
+          // Random beats stay offered through rst_n and stop as it ends. This
+          // branch starts first, because Verilator 5.046 loses the design's
+          // negedge of rst_n when a process begins to wait on rst_n in the
+          // time step in which another one drives it low.
+          begin
+            wait (rst_n == 1'b0);
+            wait (rst_n == 1'b1);
+            stream_stop();
+          end
+
           case (style)
             0:       pulse_resets(1'b1, 1'b1, CORE_RESET_PCLK * PCLK_PERIOD_NS, APB_RESET_PCLK * PCLK_PERIOD_NS,
                                   random_ns((CORE_RESET_PCLK - APB_RESET_PCLK) * PCLK_PERIOD_NS));
@@ -787,12 +797,6 @@ module burst_rx_tb;
                                   (1 + random_below(3)) * APB_RESET_PCLK * PCLK_PERIOD_NS, 0.0);
           endcase
 
-          // random beats stay offered through rst_n and stop as it ends
-          begin
-            wait (rst_n == 1'b0);
-            wait (rst_n == 1'b1);
-            stream_stop();
-          end
         join
         random_apb_stop = 1'b1;
       end

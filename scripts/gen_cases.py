@@ -17,14 +17,17 @@ from burst_rx_model import (  # noqa: E402
     BINS,
     COUNTERS,
     WINDOW,
+    Candidate,
     Detector,
     Frame,
     Registers,
     Simulation,
     Spectrogram,
     Timing,
+    duplicate_allowance,
     output_words,
     path_bin,
+    projected_bin,
     search,
     track_symbol,
     window_estimate,
@@ -800,7 +803,154 @@ def case_list():
             ),
         )
     )
+
+    # start bin offsets, with a long output hold
+    message = payload_bits(1402)
+    cases.append(
+        Case(
+            "c14_start_offsets",
+            "short tones at bins 120 and 300 post the candidates of bursts at bins 122 and 299, so the winners start"
+            " at est + 2 and est - 1, and a copy at bin 420 completes three frames after the burst at 299",
+            [
+                Burst(1, 120.0, (), amplitude=100, duration=2),
+                Burst(1, 122.0, payload_bits(1401), amplitude=65, phase=0.9),
+                Burst(6, 300.0, (), amplitude=100, duration=2),
+                Burst(6, 299.0, message, amplitude=55, phase=-1.3),
+                Burst(9, 420.0, message, amplitude=90, phase=2.1),
+            ],
+            80,
+            14,
+            short,
+            check=combined(
+                found_all([None, "est + 2", None, "est - 1", "late copy"]),
+                start_offsets([None, 2, None, -1, None]),
+                separate_copies(3, 4),
+                ready_before(1, 3),
+            ),
+        )
+    )
+
+    # duplicate allowance at d = 12
+    tones = [Burst(1, 20.0 + 30 * n, (), amplitude=100, duration=2) for n in range(13)]
+    inside, _ = edge_bins(tones, 12, 12, short)
+    _, outside = edge_bins(tones, 4, 12, short)
+    tones.append(Burst(1 + 12, float(inside), (), amplitude=100, duration=2))
+    tones.append(Burst(1 + 12, float(outside), (), amplitude=100, duration=2))
+    cases.append(
+        Case(
+            "c15_duplicate_edge",
+            f"13 candidates in one frame, then 12 frames later one at bin {inside} on the lower edge of the allowance"
+            f" of the 13th (a duplicate) and one at bin {outside} just outside that of the 5th (posted)",
+            tones,
+            16,
+            15,
+            short,
+            trim=False,
+            check=combined(
+                counters_equal(cand_posted=14, cand_duplicate=1, cand_dropped=0, searches_done=0),
+                allowance_edge(12, 12, inside, True),
+                allowance_edge(4, 12, outside, False),
+            ),
+        )
+    )
     return cases
+
+
+def edge_bins(tones, index, span, registers):
+    """Bins on and just outside the lower edge of the allowance of tone index, span frames after its crossing."""
+    frames = render(tones, tones[index].start + 4, 2.0, 15)
+    detector = Detector(registers)
+    for number, frame in enumerate(frames):
+        found, current, updated = detector.scan(number, frame)
+        detector.commit(current, updated)
+        for k, line in found:
+            if k == round(tones[index].frequency):
+                queued = Candidate(bin=k, line=line, crossing=number, item=number, due=0, searches=[])
+                edge = projected_bin(queued, number + span) - duplicate_allowance(number + span, number)
+                return edge, edge - 1
+    raise ValueError(f"tone {index} posts no candidate")
+
+
+def allowance_edge(index, span, bin_index, duplicate):
+    """A candidate span frames after queued candidate index lies on the edge of its allowance."""
+
+    def check(case, result):
+        queued = result.candidates[index]
+        number = queued.crossing + span
+        edge = projected_bin(queued, number) - duplicate_allowance(number, queued.crossing)
+        wanted = edge if duplicate else edge - 1
+        problems = []
+        if bin_index != wanted:
+            problems.append(f"bin {bin_index} is not at {wanted}, the edge for candidate {index}")
+        if duplicate and not any(entry[1] == number and entry[2] == bin_index for entry in result.duplicates):
+            problems.append(f"no duplicate at bin {bin_index} in frame {number}")
+        posted = any(c.crossing == number and c.bin == bin_index for c in result.candidates)
+        if posted == duplicate:
+            problems.append(f"bin {bin_index} in frame {number}: posted {posted}")
+        if round(case.bursts[index].frequency) != queued.bin:
+            problems.append(f"candidate {index} is at bin {queued.bin}, not at tone {index}")
+        return problems
+
+    return check
+
+
+def start_offsets(expected):
+    """Winner start bin against the estimate of its best search."""
+
+    def check(case, result):
+        problems = []
+        for burst, offset in zip(case.bursts, expected):
+            if offset is None:
+                continue
+            for found in bursts_of(result, burst):
+                candidate = found.candidate
+                start = candidate.best_last - (WINDOW - 1)
+                estimate = window_estimate(candidate.bin, candidate.line, candidate.crossing, start)
+                if found.start_bin - estimate != offset:
+                    problems.append(f"burst at {burst.frequency}: start bin est {found.start_bin - estimate:+d}")
+                if candidate.best.h % 4 != offset + 1:
+                    problems.append(f"burst at {burst.frequency}: hypothesis {candidate.best.h}")
+                if abs(candidate.bin - round(burst.frequency)) < 1:
+                    problems.append(f"burst at {burst.frequency} posted its own candidate")
+        return problems
+
+    return check
+
+
+def separate_copies(first, second):
+    """Two copies of one payload complete more than MATCH_WINDOW apart and stay separate messages."""
+
+    def check(case, result):
+        early = bursts_of(result, case.bursts[first])
+        late = bursts_of(result, case.bursts[second])
+        if not early or not late:
+            return ["copies not tracked"]
+        gap = late[0].completion - early[0].completion
+        problems = []
+        if gap <= case.registers.match_window:
+            problems.append(f"copies complete {gap} frames apart")
+        for burst in (case.bursts[first], case.bursts[second]):
+            message = message_of(result, burst)
+            if message is None or len(message.copies) != 1:
+                problems.append(f"burst at {burst.frequency} is not a message of its own")
+        return problems
+
+    return check
+
+
+def ready_before(index, later):
+    """The message of burst index is ready before burst later completes."""
+
+    def check(case, result):
+        message = message_of(result, case.bursts[index])
+        found = bursts_of(result, case.bursts[later])
+        if message is None or not found:
+            return ["message or burst missing"]
+        if message.ready_time >= found[0].completion_time:
+            return [f"message at {case.bursts[index].frequency} is ready after the burst at {case.bursts[later].frequency}"]
+        return []
+
+    return check
 
 
 WORKLOAD_LIMIT = 50000

@@ -59,6 +59,7 @@ module burst_rx_tb;
   localparam int          APB_WAIT_LIMIT            = 200;
   localparam int          IDLE_LIMIT_CYCLES         = 120000;
   localparam int          WORKLOAD_CYCLE_LIMIT      = 50000;
+  localparam int          OUTPUT_HOLD_CYCLES        = 6000;
 
   // minimum reset lengths
   localparam int          CORE_RESET_PCLK           = 4;
@@ -401,6 +402,7 @@ module burst_rx_tb;
   realtime     received_ns [EXPECT_MAX];
   int          received_count       = 0;
   int          output_stall_percent = 0;
+  bit          output_hold          = 1'b0;
   realtime     last_output_ns       = 0.0;
   bit          output_was_waiting   = 1'b0;
   logic [64:0] output_waiting_beat  = '0;
@@ -408,7 +410,7 @@ module burst_rx_tb;
   int          output_reset_seen    = 0;
 
   always @(negedge clk) begin : output_monitor
-    m_axis_tready = (output_stall_percent == 0) || (random_below(100) >= output_stall_percent);
+    m_axis_tready = !output_hold && ((output_stall_percent == 0) || (random_below(100) >= output_stall_percent));
     #0.001;
     if (checks_on && rst_n && output_reset_seen == core_reset_events && output_was_waiting) begin
       if (!m_axis_tvalid)
@@ -1020,12 +1022,28 @@ module burst_rx_tb;
   // One case
   // ==========================================================================
 
+  // m_axis_tready is held low for OUTPUT_HOLD_CYCLES from the first beat
+  // offered, so that copies complete while the combiner waits on the output
+  bit hold_done = 1'b0;
+
+  task automatic hold_first_message();
+    int resets;
+    resets = core_reset_events;
+    wait (m_axis_tvalid === 1'b1 || core_reset_events != resets);
+    if (core_reset_events != resets)
+      return;
+    output_hold = 1'b1;
+    wait_clk(OUTPUT_HOLD_CYCLES);
+    output_hold = 1'b0;
+    hold_done   = 1'b1;
+  endtask
+
   int      figure_search_cycles = 0;
   int      figure_lanes         = 0;
   realtime workload_from_ns     = 0.0;
   realtime workload_to_ns       = 0.0;
 
-  task automatic run_case(string name, int position, int stall_percent, bit workload);
+  task automatic run_case(string name, int position, int stall_percent, bit workload, bit random_start = 1'b1);
     bit          loaded;
     bit          any_order;
     bit          back_to_back;
@@ -1039,9 +1057,14 @@ module burst_rx_tb;
     int          searches_polled;
     int          searches_early;
     int          early_beats;
+    string       hold_name;
+    bit          hold;
 
     // reset from a random state, then the case
-    random_start_and_reset(position == 0 ? 0 : position % 3, {"case ", name});
+    if (random_start)
+      random_start_and_reset(position == 0 ? 0 : position % 3, {"case ", name});
+    else
+      wait_core_ready({"case ", name});
     check_reset_values({"case ", name, " after reset"});
     load_case(name, loaded);
     if (!loaded)
@@ -1053,6 +1076,9 @@ module burst_rx_tb;
       notes = {notes, ", any order"};
     if (stall_percent > 0 && !back_to_back)
       notes = {notes, $sformatf(", %0d%% backpressure", stall_percent)};
+    hold = $value$plusargs("hold=%s", hold_name) && hold_name == name;
+    if (hold)
+      notes = {notes, $sformatf(", m_axis_tready low for %0d cycles at the first message", OUTPUT_HOLD_CYCLES)};
     $display("case %s: %0d frames, %0d input beats, %0d output beats in %0d messages%s", name, meta[19], stim_count,
              expected_count, meta[7], notes);
 
@@ -1074,6 +1100,11 @@ module burst_rx_tb;
     mismatches_shown     = 0;
     output_stall_percent = back_to_back ? 0 : stall_percent;
     stream_start(back_to_back ? 0 : stall_percent);
+    hold_done = 1'b0;
+    if (hold)
+      fork
+        hold_first_message();
+      join_none
     waited          = 0;
     progress        = 0;
     searches_polled = 0;
@@ -1099,6 +1130,8 @@ module burst_rx_tb;
       end
     end
     stim_run = 1'b0;
+    if (hold && !hold_done)
+      report_error($sformatf("case %s: the output hold did not take place", name));
     if (workload) begin
       workload_from_ns = first_beat_ns;
       workload_to_ns   = received_count > 0 ? last_output_ns : last_beat_ns;
@@ -1716,6 +1749,42 @@ module burst_rx_tb;
     run_case(name, 1, 0, 1'b0);
   endtask
 
+  // rst_n alone in the middle of a case, once a burst is tracked and
+  // searches are still due, then the same case from that reset
+  task automatic core_reset_in_case(string name, int frames);
+    bit          loaded;
+    logic [31:0] allocated;
+    logic [31:0] searches;
+    logic [31:0] messages;
+    random_start_and_reset(1, {"rst_n in case ", name});
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    apb_write_register(REG_DETECT, meta[2]);
+    apb_write_register(REG_SEARCH, meta[3]);
+    apb_write_register(REG_CORR_THRESHOLD, meta[4]);
+    apb_write_register(REG_PAYLOAD, meta[5]);
+    apb_write_register(REG_COMBINE, meta[6]);
+    stream_start(0);
+    wait_beats(frames * FRAME_BEATS, 60000, {"rst_n in case ", name});
+    apb_read(REG_BURST_ALLOCATED_COUNT, allocated);
+    apb_read(REG_SEARCHES_DONE, searches);
+    apb_read(REG_MESSAGE_COUNT, messages);
+    $display("rst_n in case %s after %0d beats: %0d bursts allocated, %0d of %0d searches done, %0d messages",
+             name, beats_accepted, allocated, searches, meta[12], messages);
+    if (allocated == 0 || messages != 0 || meta[12] == 32'hFFFF_FFFF || searches >= meta[12])
+      report_error($sformatf("rst_n in case %s: no burst is tracked while searches are due", name));
+    #(random_ns(clk_period_ns));
+    fork
+      pulse_resets(1'b1, 1'b0, CORE_RESET_PCLK * PCLK_PERIOD_NS, 0.0, 0.0);
+      begin
+        #(0.5);
+        stream_stop();
+      end
+    join
+    run_case(name, 1, 0, 1'b0, 1'b0);
+  endtask
+
   task automatic run_resets();
     string       name;
     bit          error_flag;
@@ -1741,7 +1810,8 @@ module burst_rx_tb;
           begin
             #(0.5);
             stream_stop();
-            stim_count = 0;
+            received_count = 0;
+            stim_count     = 0;
             add_quiet_frames(2);
             present_beat(stim[0]);
             stream_start(0);
@@ -1786,6 +1856,9 @@ module burst_rx_tb;
     if (!$value$plusargs("case=%s", name))
       name = "c01_single_centre";
     core_reset_during_output(name);
+
+    // searching and tracking
+    core_reset_in_case("c13_workload", 36);
   endtask
 
   // ==========================================================================

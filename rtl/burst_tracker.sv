@@ -154,6 +154,19 @@ module burst_tracker
     return lower5 ? {1'b0, index5[0]} : {1'b1, index5[1]};
   endfunction
 
+  // Arithmetic right shift by a one-hot amount of 0 to 8
+  function automatic logic signed [7:0] shift_select(input logic signed [7:0] value,
+                                                     input logic [8:0] select);
+    logic signed [7:0] shifted;
+    logic signed [7:0] result;
+    result = 8'sd0;
+    for (int s = 0; s <= 8; s++) begin
+      shifted = value >>> s;
+      result  = result | ({8{select[s]}} & shifted);
+    end
+    return result;
+  endfunction
+
   function automatic logic frame_older(input logic [15:0] first, input logic [15:0] second);
     return $signed(first - second) < 0;
   endfunction
@@ -186,7 +199,10 @@ module burst_tracker
   // Clock gate
   // ==========================================================================
 
+  // The idle flag repeats state == IDLE in a flop of its own, which keeps the
+  // state decode off the winner and row decode paths
   state_t state;
+  logic   idle;
   logic   read_recent;
   logic   gate_enable;
   logic   gated_clk;
@@ -276,7 +292,7 @@ module burst_tracker
 
   assign win_bin = 10'(win_start_bin + 11'sd256);
 
-  assign alloc_accept = (state == IDLE) & win_valid & free_found;
+  assign alloc_accept = idle & win_valid & free_found;
 
   // An entry is compared two counts after its first product, and the count
   // stops at 256 after the last entry.
@@ -330,7 +346,9 @@ module burst_tracker
   logic        candidate_found;
   logic [5:0]  candidate_entry;
   logic        table_a_busy;
+  logic        table_a_open;
   logic        table_b_busy;
+  logic        sweep_read;
   logic        issue;
 
   assign cursor_mask     = cursor[6] ? 64'd0 : ({64{1'b1}} << cursor[5:0]);
@@ -347,8 +365,9 @@ module burst_tracker
 
   // Capture register A holds a row until the request stage takes it, so only
   // one row is read at a time and no other read of table A may overtake it.
-  assign issue = (state == SWEEP) & candidate_found & ~read_valid & (~row_valid | row_done)
-               & ~table_a_busy & ~table_a_req;
+  assign sweep_read = (state == SWEEP) & candidate_found & ~read_valid & (~row_valid | row_done)
+                    & ~table_a_req;
+  assign issue      = sweep_read & ~table_a_busy;
 
   assign pipeline_busy = read_valid | row_valid | request_valid | align_valid | (|product_step)
                        | (|rotate_step) | (|sum_step) | finish_valid | shape_valid | update_valid
@@ -401,6 +420,13 @@ module burst_tracker
   logic [11:0] update_noise;
   logic [9:0]  update_phase;
 
+  // The start row of a new burst is selected last, so that the winner's
+  // valid, which arrives late, passes a single multiplexer. Of the earlier
+  // users only a return step can coincide with it, and that keeps priority.
+  logic alloc_start_row;
+
+  assign alloc_start_row = alloc_accept & ~returning;
+
   always_comb begin
     a_enable = 1'b0;
     a_write  = 1'b0;
@@ -417,24 +443,27 @@ module burst_tracker
       a_addr   = request_entry;
       a_wdata  = step_row_a;
       a_wmask  = STEP_MASK;
-    end else if (alloc_accept) begin
-      a_enable = 1'b1;
-      a_write  = 1'b1;
-      a_addr   = free_index;
-      a_wdata  = start_row_a;
-      a_wmask  = START_MASK;
     end else if (phase_due) begin
       a_enable = 1'b1;
       a_write  = 1'b1;
       a_addr   = update_entry;
-    end else if (table_a_grant) begin
+    end else if (table_a_open) begin
       a_enable = 1'b1;
       a_write  = table_a_write;
       a_addr   = table_a_addr;
       a_wdata  = table_a_wdata;
       a_wmask  = table_a_wmask;
-    end else if (issue) begin
+    end else if (sweep_read) begin
       a_enable = 1'b1;
+    end
+
+    // New burst row last
+    if (alloc_start_row) begin
+      a_enable = 1'b1;
+      a_write  = 1'b1;
+      a_addr   = free_index;
+      a_wdata  = start_row_a;
+      a_wmask  = START_MASK;
     end
   end
 
@@ -450,6 +479,21 @@ module burst_tracker
     b_addr   = derotated_entry;
     b_wdata  = update_row_b;
     b_wmask  = update_mask_b;
+    if (shift_read) begin
+      b_enable = 1'b1;
+    end else if (update_table_b) begin
+      b_enable = 1'b1;
+      b_write  = 1'b1;
+      b_addr   = update_entry;
+    end else if (table_b_req) begin
+      b_enable = 1'b1;
+      b_write  = table_b_write;
+      b_addr   = table_b_addr;
+      b_wdata  = table_b_wdata;
+      b_wmask  = table_b_wmask;
+    end
+
+    // New burst row last, as on table A
     if (alloc_accept) begin
       b_enable               = 1'b1;
       b_write                = 1'b1;
@@ -457,24 +501,13 @@ module burst_tracker
       b_wdata                = 64'd0;
       b_wdata[B_SHIFT +: 4]  = mag_shift;
       b_wmask                = {64{1'b1}};
-    end else if (shift_read) begin
-      b_enable = 1'b1;
-    end else if (update_table_b) begin
-      b_enable = 1'b1;
-      b_write  = 1'b1;
-      b_addr   = update_entry;
-    end else if (table_b_grant) begin
-      b_enable = 1'b1;
-      b_write  = table_b_write;
-      b_addr   = table_b_addr;
-      b_wdata  = table_b_wdata;
-      b_wmask  = table_b_wmask;
     end
   end
 
   assign table_a_busy  = returning | phase_due | alloc_accept | (state == ALLOC_WRITE);
   assign table_b_busy  = shift_read | update_table_b | alloc_accept;
-  assign table_a_grant = table_a_req & ~table_a_busy & (table_a_write | ~(read_valid | row_valid));
+  assign table_a_open  = table_a_req & (table_a_write | ~(read_valid | row_valid));
+  assign table_a_grant = table_a_open & ~table_a_busy;
   assign table_b_grant = table_b_req & ~table_b_busy;
 
   assign update_store_addr = {update_entry[5:2], update_symbol[7:3]};
@@ -571,97 +604,81 @@ module burst_tracker
   // Row decode
   // ==========================================================================
 
-  // A new burst's reference read at frame N, bin k(31), shares the decode
-  // with the payload rows. It is decoded from the winner in the cycle that
-  // accepts it, while no row can be waiting.
+  // A new burst's reference read at frame N, bin k(31), takes the request
+  // stage like a payload row. The row in capture register A and the winner
+  // are decoded side by side, and the winner is chosen just ahead of the
+  // request registers in the cycle that accepts it, while no row can be
+  // waiting.
+  localparam int ROW    = 0;
+  localparam int WINNER = 1;
+
   logic               decode_alloc;
-  logic [9:0]         decode_bin;
-  logic signed [5:0]  decode_drift;
-  logic [8:0]         decode_position;
+  logic [9:0]         decode_bin      [2];
+  logic signed [5:0]  decode_drift    [2];
+  logic [8:0]         decode_position [2];
+  logic [9:0]         decode_phase    [2];
   logic [7:0]         decode_symbol;
   logic [5:0]         decode_frame;
-  logic [9:0]         decode_phase;
-  logic signed [7:0]  decode_ref_i;
-  logic signed [7:0]  decode_ref_q;
-  logic [4:0]         decode_ref_e;
+  logic [5:0]         row_frame;
 
-  assign decode_alloc = (state == IDLE);
+  assign decode_alloc = idle;
+
+  assign decode_bin[ROW]         = capture_a[A_BIN +: 10];
+  assign decode_drift[ROW]       = capture_a[A_DRIFT +: 6];
+  assign decode_position[ROW]    = 9'd32 + {1'b0, decode_symbol};
+  assign decode_phase[ROW]       = capture_a[A_PHASE +: 10];
+  assign decode_bin[WINNER]      = win_bin;
+  assign decode_drift[WINNER]    = win_drift[5:0];
+  assign decode_position[WINNER] = 9'd31;
+  assign decode_phase[WINNER]    = 10'd0;
+
+  assign decode_symbol = capture_a[A_SYMBOL +: 8];
+  assign row_frame     = capture_a[A_FRAME +: 6];
+  assign decode_frame  = decode_alloc ? win_last_frame[5:0] : row_frame;
+
+  // Bin on the path, and phase table index m x (2w - 1) + ((phi + 4) >> 3)
+  // mod 128
+  logic signed [14:0] decode_motion      [2];
+  logic signed [11:0] decode_rounded     [2];
+  logic signed [11:0] bin_value          [2];
+  logic               bin_in_range       [2];
+  logic [8:0]         bin_clamp          [2];
+  logic [6:0]         decode_phase_index [2];
+  logic [6:0]         decode_rotation    [2];
 
   always_comb begin
-    decode_bin      = capture_a[A_BIN +: 10];
-    decode_drift    = capture_a[A_DRIFT +: 6];
-    decode_symbol   = capture_a[A_SYMBOL +: 8];
-    decode_frame    = capture_a[A_FRAME +: 6];
-    decode_phase    = capture_a[A_PHASE +: 10];
-    decode_ref_i    = capture_a[A_REF_I +: 8];
-    decode_ref_q    = capture_a[A_REF_Q +: 8];
-    decode_ref_e    = capture_a[A_REF_E +: 5];
-    decode_position = 9'd32 + {1'b0, decode_symbol};
-    if (decode_alloc) begin
-      decode_bin      = win_bin;
-      decode_drift    = win_drift[5:0];
-      decode_symbol   = 8'd0;
-      decode_frame    = win_last_frame[5:0];
-      decode_phase    = 10'd0;
-      decode_ref_i    = 8'sd0;
-      decode_ref_q    = 8'sd0;
-      decode_ref_e    = 5'd0;
-      decode_position = 9'd31;
+    for (int p = 0; p < 2; p++) begin
+      decode_motion[p]      = decode_drift[p] * $signed({1'b0, decode_position[p]});
+      decode_rounded[p]     = 12'((decode_motion[p] + 15'sd32) >>> 6);
+      bin_value[p]          = $signed({2'b00, decode_bin[p]}) - 12'sd256 + decode_rounded[p];
+      bin_in_range[p]       = ~bin_value[p][11] & (bin_value[p][10:9] == 2'b00);
+      bin_clamp[p]          = bin_value[p][8:0];
+      if (bin_value[p][11]) begin
+        bin_clamp[p] = 9'd0;
+      end else if (bin_value[p][10:9] != 2'b00) begin
+        bin_clamp[p] = 9'd511;
+      end
+      decode_phase_index[p] = 7'((decode_phase[p] + 10'd4) >> 3);
+      decode_rotation[p]    = {decode_motion[p][5:0], 1'b0} - 7'(decode_drift[p]) + decode_phase_index[p];
     end
   end
 
-  // Bin on the path
-  logic signed [14:0] decode_motion;
-  logic signed [11:0] decode_rounded;
-  logic signed [11:0] bin_value;
-  logic               bin_in_range;
-  logic [8:0]         bin_clamp;
-
-  assign decode_motion  = decode_drift * $signed({1'b0, decode_position});
-  assign decode_rounded = 12'((decode_motion + 15'sd32) >>> 6);
-  assign bin_value      = $signed({2'b00, decode_bin}) - 12'sd256 + decode_rounded;
-  assign bin_in_range   = ~bin_value[11] & (bin_value[10:9] == 2'b00);
-
-  always_comb begin
-    bin_clamp = bin_value[8:0];
-    if (bin_value[11]) begin
-      bin_clamp = 9'd0;
-    end else if (bin_value[10:9] != 2'b00) begin
-      bin_clamp = 9'd511;
-    end
-  end
-
-  // Phase table index, m x (2w - 1) + ((phi + 4) >> 3) mod 128
-  logic [6:0] decode_phase_index;
-  logic [6:0] decode_rotation;
-
-  assign decode_phase_index = 7'((decode_phase + 10'd4) >> 3);
-  assign decode_rotation    = {decode_motion[5:0], 1'b0} - 7'(decode_drift) + decode_phase_index;
-
-  // Exponent alignment
+  // Exponent of the sample's frame
   logic [4:0] decode_slot;
   logic [4:0] decode_exponent;
   logic       decode_written;
-  logic [4:0] decode_common;
-  logic [4:0] gap_new;
-  logic [4:0] gap_ref;
-  logic [3:0] shift_ref;
 
   assign decode_slot     = decode_frame[4:0];
   assign decode_exponent = exponent_file[5*decode_slot +: 5];
   assign decode_written  = written_mask[decode_slot];
-  assign decode_common   = (decode_exponent > decode_ref_e) ? decode_exponent : decode_ref_e;
-  assign gap_new         = decode_common - decode_exponent;
-  assign gap_ref         = decode_common - decode_ref_e;
-  assign shift_ref       = (gap_ref > 5'd8) ? 4'd8 : gap_ref[3:0];
 
   // Row status
   logic       row_at_frame;
   logic [5:0] row_step;
   logic       row_last;
 
-  assign row_at_frame = decode_frame == sweep_frame[5:0];
-  assign row_step     = decode_frame - sweep_frame[5:0];
+  assign row_at_frame = row_frame == sweep_frame[5:0];
+  assign row_step     = row_frame - sweep_frame[5:0];
   assign row_last     = ({1'b0, decode_symbol} + 9'd1) >= length;
   assign row_take     = row_valid & row_at_frame & request_free;
   assign row_done     = row_valid & (~row_at_frame | request_free);
@@ -679,9 +696,9 @@ module burst_tracker
   logic [8:0]        request_bin;
   logic              request_new;
   logic [4:0]        request_exponent;
-  logic [3:0]        request_shift;
   logic signed [7:0] request_ref_i;
   logic signed [7:0] request_ref_q;
+  logic [4:0]        request_ref_e;
 
   assign request_leave = request_valid & ~request_sent & (~request_read | trk_rd_ready);
 
@@ -713,6 +730,7 @@ module burst_tracker
     .gated_clk  (request_clk)
   );
 
+  // A new burst has no reference yet, so its reference fields are zero
   always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_entry     <= 6'd0;
@@ -725,23 +743,76 @@ module burst_tracker
       request_read      <= 1'b0;
       request_bin       <= 9'd0;
       request_exponent  <= 5'd0;
-      request_shift     <= 4'd0;
       request_ref_i     <= 8'sd0;
       request_ref_q     <= 8'sd0;
+      request_ref_e     <= 5'd0;
     end else begin
       request_entry     <= decode_alloc ? free_index : row_entry;
       request_reference <= decode_alloc;
-      request_symbol    <= decode_symbol;
       request_frame     <= decode_frame;
-      request_phase     <= decode_phase;
-      request_rotation  <= decode_rotation;
-      request_last      <= row_last;
-      request_read      <= bin_in_range & decode_written;
-      request_bin       <= bin_clamp;
       request_exponent  <= decode_exponent;
-      request_shift     <= (gap_new > 5'd8) ? 4'd8 : gap_new[3:0];
-      request_ref_i     <= decode_ref_i >>> shift_ref;
-      request_ref_q     <= decode_ref_q >>> shift_ref;
+      if (decode_alloc) begin
+        request_symbol   <= 8'd0;
+        request_phase    <= decode_phase[WINNER];
+        request_rotation <= decode_rotation[WINNER];
+        request_last     <= 1'b0;
+        request_read     <= bin_in_range[WINNER] & decode_written;
+        request_bin      <= bin_clamp[WINNER];
+        request_ref_i    <= 8'sd0;
+        request_ref_q    <= 8'sd0;
+        request_ref_e    <= 5'd0;
+      end else begin
+        request_symbol   <= decode_symbol;
+        request_phase    <= decode_phase[ROW];
+        request_rotation <= decode_rotation[ROW];
+        request_last     <= row_last;
+        request_read     <= bin_in_range[ROW] & decode_written;
+        request_bin      <= bin_clamp[ROW];
+        request_ref_i    <= capture_a[A_REF_I +: 8];
+        request_ref_q    <= capture_a[A_REF_Q +: 8];
+        request_ref_e    <= capture_a[A_REF_E +: 5];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Alignment selects
+  // ==========================================================================
+
+  // The sample lane and both exponent shifts are set up in the cycle after
+  // the request stage loads, at least three cycles before its data returns,
+  // so that the returning sample passes only and-or selects.
+  logic [4:0] align_common;
+  logic [4:0] gap_new;
+  logic [4:0] gap_ref;
+  logic [3:0] shift_new;
+  logic [3:0] sample_lane;
+  logic [8:0] sample_shift;
+  logic [3:0] reference_shift;
+
+  assign align_common = (request_exponent > request_ref_e) ? request_exponent : request_ref_e;
+  assign gap_new      = align_common - request_exponent;
+  assign gap_ref      = align_common - request_ref_e;
+  assign shift_new    = (gap_new > 5'd8) ? 4'd8 : gap_new[3:0];
+
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (request_new),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_lane     <= 4'd0;
+      sample_shift    <= 9'd0;
+      reference_shift <= 4'd0;
+    end else begin
+      sample_lane     <= {4{request_read}} & (4'd1 << request_bin[1:0]);
+      sample_shift    <= 9'd1 << shift_new;
+      reference_shift <= (gap_ref > 5'd8) ? 4'd8 : gap_ref[3:0];
     end
   end
 
@@ -754,12 +825,23 @@ module burst_tracker
   logic signed [7:0] new_i;
   logic signed [7:0] new_q;
   logic [4:0]        new_e;
+  logic signed [7:0] shifted_new_i;
+  logic signed [7:0] shifted_new_q;
 
-  assign sample         = trk_rd_data[16*request_bin[1:0] +: 16];
+  always_comb begin
+    sample = 16'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      sample = sample | ({16{sample_lane[lane]}} & trk_rd_data[16*lane +: 16]);
+    end
+  end
+
   assign sample_present = request_read & trk_rd_data_valid;
-  assign new_i          = sample_present ? sample[7:0] : 8'sd0;
-  assign new_q          = sample_present ? sample[15:8] : 8'sd0;
+  assign new_i          = {8{trk_rd_data_valid}} & sample[7:0];
+  assign new_q          = {8{trk_rd_data_valid}} & sample[15:8];
   assign new_e          = sample_present ? request_exponent : 5'd0;
+
+  assign shifted_new_i = shift_select(new_i, sample_shift);
+  assign shifted_new_q = shift_select(new_q, sample_shift);
 
   // Start row of a new burst
   always_comb begin
@@ -815,10 +897,10 @@ module burst_tracker
       align_phase    <= request_phase;
       align_last     <= request_last;
       align_rotation <= request_rotation;
-      align_a_i      <= new_i >>> request_shift;
-      align_a_q      <= new_q >>> request_shift;
-      align_b_i      <= request_ref_i;
-      align_b_q      <= request_ref_q;
+      align_a_i      <= shifted_new_i;
+      align_a_q      <= shifted_new_q;
+      align_b_i      <= request_ref_i >>> reference_shift;
+      align_b_q      <= request_ref_q >>> reference_shift;
     end
   end
 
@@ -1117,11 +1199,12 @@ module burst_tracker
   assign newest_gap  = next_frame - frame_newest;
   assign sweep_ready = next_valid & frame_any & (newest_gap[15] | (newest_gap == 16'd0))
                      & ~(|complete);
-  assign win_ready   = (state == IDLE);
+  assign win_ready   = idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= IDLE;
+      idle               <= 1'b1;
       used               <= '0;
       tracking           <= '0;
       complete           <= '0;
@@ -1243,6 +1326,7 @@ module burst_tracker
           if (win_valid) begin
             if (free_found) begin
               state            <= ALLOC_START;
+              idle             <= 1'b0;
               used[free_index] <= 1'b1;
               alloc_entry      <= free_index;
               alloc_frame      <= win_last_frame;
@@ -1254,6 +1338,7 @@ module burst_tracker
             end
           end else if (sweep_ready) begin
             state       <= SWEEP;
+            idle        <= 1'b0;
             sweep_frame <= next_frame;
             cursor      <= 7'd0;
             min_step    <= 6'd63;
@@ -1272,6 +1357,7 @@ module burst_tracker
 
         ALLOC_WRITE: begin
           state                 <= IDLE;
+          idle                  <= 1'b1;
           tracking[alloc_entry] <= 1'b1;
           next_valid            <= 1'b1;
           next_frame            <= next_valid ? frame_oldest(next_frame, alloc_frame + 16'd1)
@@ -1288,6 +1374,7 @@ module burst_tracker
         DRAIN: begin
           if (~pipeline_busy) begin
             state      <= IDLE;
+            idle       <= 1'b1;
             next_valid <= |tracking;
             next_frame <= sweep_frame + {10'd0, min_step};
           end
@@ -1295,6 +1382,7 @@ module burst_tracker
 
         default: begin
           state <= IDLE;
+          idle  <= 1'b1;
         end
       endcase
     end

@@ -330,8 +330,6 @@ module copy_combiner
     end
   end
 
-  assign copy_word = store_rdata[64*copy_entry[1:0] +: 64];
-
   always_comb begin
     weight_sum = {2'b00, message_weight[0]};
     if (message_count >= 2'd2) begin
@@ -570,10 +568,40 @@ module copy_combiner
     end
   end
 
+  // Store lane and weight of the copy, taken in the wait cycle so that the
+  // sums select their word through registered enables
+  logic       add_clk;
+  logic [3:0] add_lane;
+  logic [3:0] add_weight;
+
+  clock_gate u_add_gate (
+    .clk        (clk),
+    .enable     (state == COPY_WAIT),
+    .test_enable(scan_en),
+    .gated_clk  (add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_lane   <= 4'd0;
+      add_weight <= 4'd0;
+    end else begin
+      add_lane   <= 4'd1 << copy_entry[1:0];
+      add_weight <= copy_weight;
+    end
+  end
+
+  always_comb begin
+    copy_word = 64'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      copy_word = copy_word | ({64{add_lane[lane]}} & store_rdata[64*lane +: 64]);
+    end
+  end
+
   // Weighted sum by shift and add, one weight bit a cycle. The store capture
   // register holds the word, because nothing else reads the store meanwhile.
   // The sums clear at the header and when a beat is taken.
-  assign accumulate = (state == COPY_ADD) & copy_weight[weight_bit];
+  assign accumulate = (state == COPY_ADD) & add_weight[weight_bit];
 
   clock_gate u_sum_gate (
     .clk        (clk),

@@ -107,12 +107,9 @@ module candidate_queue
   //   (q + 4) d - 4 (d mod 2) + 20 - 8 (k - k_q) >= 0
   //   8 (k - k_q) + (4 - q) d - 4 (d mod 2) + 19 >= 0
   function automatic logic follows(input logic [8:0] bin,
-                                   input logic [7:0] frame,
+                                   input logic [6:0] span,
                                    input logic [8:0] other_bin,
-                                   input logic [1:0] other_line,
-                                   input logic [7:0] other_frame);
-    logic [7:0]         gap;
-    logic [6:0]         span;
+                                   input logic [1:0] other_line);
     logic signed [14:0] distance;
     logic signed [14:0] span_once;
     logic signed [14:0] span_twice;
@@ -120,8 +117,6 @@ module candidate_queue
     logic signed [14:0] margin;
     logic signed [14:0] above;
     logic signed [14:0] below;
-    gap        = frame - other_frame;
-    span       = gap[7] ? 7'd0 : gap[6:0];
     distance   = $signed({3'd0, bin, 3'd0}) - $signed({3'd0, other_bin, 3'd0});
     span_once  = $signed({8'd0, span});
     span_twice = $signed({7'd0, span, 1'b0});
@@ -139,6 +134,14 @@ module candidate_queue
                + margin
                - 15'sd1;
     return (above >= 15'sd0) && (below >= 15'sd0);
+  endfunction
+
+  // Frame distance d of the rule above
+  function automatic logic [6:0] frame_span(input logic [7:0] frame,
+                                            input logic [7:0] other_frame);
+    logic [7:0] gap;
+    gap = frame - other_frame;
+    return gap[7] ? 7'd0 : gap[6:0];
   endfunction
 
   // ==========================================================================
@@ -181,6 +184,7 @@ module candidate_queue
   logic [1:0] win_line;
   logic [7:0] win_posted;
   logic       win_pending;
+  logic [7:0] run_posted;
 
   assign win_pending = win_check | win_valid;
 
@@ -197,42 +201,50 @@ module candidate_queue
 
   // Bins within 2 lie in the same group of four or in the neighbouring group
   // on the side of the candidate's position, so each burst needs two equality
-  // tests against shared group numbers
+  // tests against shared group numbers. The side group and the lane masks
+  // are formed from the incoming candidate, a stage ahead of the tests.
   logic       post_valid;
   logic [8:0] post_bin;
   logic [6:0] post_group;
   logic [6:0] post_group_side;
   logic       post_side_exists;
-  logic [3:0] near_same;
-  logic [3:0] near_side;
+  logic [3:0] post_near_same;
+  logic [3:0] post_near_side;
+
+  logic [6:0] cand_group;
+  logic [6:0] cand_group_side;
+  logic       cand_side_exists;
+  logic [3:0] cand_near_same;
+  logic [3:0] cand_near_side;
 
   assign post_group = post_bin[8:2];
+  assign cand_group = cand_bin[8:2];
 
   always_comb begin
-    case (post_bin[1:0])
-      2'd0:    near_same = 4'b0111;
-      2'd1:    near_same = 4'b1111;
-      2'd2:    near_same = 4'b1111;
-      default: near_same = 4'b1110;
+    case (cand_bin[1:0])
+      2'd0:    cand_near_same = 4'b0111;
+      2'd1:    cand_near_same = 4'b1111;
+      2'd2:    cand_near_same = 4'b1111;
+      default: cand_near_same = 4'b1110;
     endcase
-    case (post_bin[1:0])
-      2'd0:    near_side = 4'b1100;
-      2'd1:    near_side = 4'b1000;
-      2'd2:    near_side = 4'b0001;
-      default: near_side = 4'b0011;
+    case (cand_bin[1:0])
+      2'd0:    cand_near_side = 4'b1100;
+      2'd1:    cand_near_side = 4'b1000;
+      2'd2:    cand_near_side = 4'b0001;
+      default: cand_near_side = 4'b0011;
     endcase
-    if (post_bin[1]) begin
-      post_group_side  = post_group + 7'd1;
-      post_side_exists = post_group != 7'd127;
+    if (cand_bin[1]) begin
+      cand_group_side  = cand_group + 7'd1;
+      cand_side_exists = cand_group != 7'd127;
     end else begin
-      post_group_side  = post_group - 7'd1;
-      post_side_exists = post_group != 7'd0;
+      cand_group_side  = cand_group - 7'd1;
+      cand_side_exists = cand_group != 7'd0;
     end
   end
 
   function automatic logic near(input logic [8:0] other);
-    return ((other[8:2] == post_group) & near_same[other[1:0]])
-         | ((other[8:2] == post_group_side) & post_side_exists & near_side[other[1:0]]);
+    return ((other[8:2] == post_group) & post_near_same[other[1:0]])
+         | ((other[8:2] == post_group_side) & post_side_exists & post_near_side[other[1:0]]);
   endfunction
 
   // Frame numbers only ever step by one, so their low bit shows a change
@@ -241,7 +253,13 @@ module candidate_queue
 
   assign frame_change = frame_current[0] != frame_seen;
 
-  // Stage 1: registered candidate
+  // Stage 1: registered candidate, with its frame distance d to every queued
+  // candidate, the winner and the candidate ahead of it. An entry that is
+  // free now can only be filled by the candidate in stage 2, and the winner
+  // only by the running search, so their distances are taken from those.
+  logic [6:0]            post_span      [DEPTH];
+  logic [6:0]            post_span_win;
+  logic [6:0]            post_span_prev;
   logic [1:0]            post_line;
   logic [FRAME_BITS-1:0] post_frame;
   logic                  post_current;
@@ -258,28 +276,29 @@ module candidate_queue
   logic [7:0]            check_posted;
   logic [FRAME_BITS-1:0] check_frame;
   logic [2:0]            check_search;
-  logic                  check_near;
+  logic [DEPTH:0]        check_near_queue;
+  logic                  check_near_burst;
   logic                  check_near_prev;
   logic                  check_skipped;
   logic                  check_current;
   logic                  entered;
 
-  logic near_queue;
-  logic near_burst;
-  logic near_prev;
+  // Queue tests stay one bit per entry, plus one for the winner, and are
+  // combined in stage 3
+  logic [DEPTH:0] near_queue;
+  logic           near_burst;
+  logic           near_prev;
 
   always_comb begin
-    near_queue = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      near_queue = near_queue
-                 | (entry_valid[e] & follows(post_bin, post_frame[7:0], entry_bin[e], entry_line[e], entry_posted[e]));
+      near_queue[e] = entry_valid[e] & follows(post_bin, post_span[e], entry_bin[e], entry_line[e]);
     end
+    near_queue[DEPTH] = win_pending & follows(post_bin, post_span_win, win_bin, win_line);
     near_burst = 1'b0;
     for (int b = 0; b < BURSTS; b++) begin
       near_burst = near_burst | (burst_active[b] & near(burst_bins[9*b +: 9]));
     end
-    near_queue = near_queue | (win_pending & follows(post_bin, post_frame[7:0], win_bin, win_line, win_posted));
-    near_prev  = check_valid & follows(post_bin, post_frame[7:0], check_bin, check_line, check_posted);
+    near_prev = check_valid & follows(post_bin, post_span_prev, check_bin, check_line);
   end
 
   // Searches whose window would start before frame 0 are skipped
@@ -308,7 +327,7 @@ module candidate_queue
   logic       queue_full;
 
   assign check_alive     = check_valid & ~check_skipped;
-  assign check_duplicate = check_near | (check_near_prev & entered);
+  assign check_duplicate = (|check_near_queue) | check_near_burst | (check_near_prev & entered);
   assign queue_full      = &entry_valid;
   assign check_enter     = check_alive & ~check_duplicate & ~queue_full;
 
@@ -326,6 +345,15 @@ module candidate_queue
       frame_seen        <= 1'b0;
       post_valid        <= 1'b0;
       post_bin          <= 9'd0;
+      post_group_side   <= 7'd0;
+      post_side_exists  <= 1'b0;
+      post_near_same    <= 4'd0;
+      post_near_side    <= 4'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        post_span[e] <= 7'd0;
+      end
+      post_span_win     <= 7'd0;
+      post_span_prev    <= 7'd0;
       post_line         <= 2'd0;
       post_frame        <= '0;
       post_current      <= 1'b0;
@@ -335,7 +363,8 @@ module candidate_queue
       check_posted      <= 8'd0;
       check_frame       <= '0;
       check_search      <= 3'd0;
-      check_near        <= 1'b0;
+      check_near_queue  <= '0;
+      check_near_burst  <= 1'b0;
       check_near_prev   <= 1'b0;
       check_skipped     <= 1'b0;
       check_current     <= 1'b0;
@@ -346,22 +375,32 @@ module candidate_queue
     end else begin
       frame_seen <= frame_current[0];
 
-      post_valid   <= cand_valid;
-      post_bin     <= cand_bin;
-      post_line    <= cand_line;
-      post_frame   <= cand_frame;
-      post_current <= cand_current;
+      post_valid       <= cand_valid;
+      post_bin         <= cand_bin;
+      post_group_side  <= cand_group_side;
+      post_side_exists <= cand_side_exists;
+      post_near_same   <= cand_near_same;
+      post_near_side   <= cand_near_side;
+      for (int e = 0; e < DEPTH; e++) begin
+        post_span[e] <= frame_span(cand_frame[7:0], entry_valid[e] ? entry_posted[e] : check_posted);
+      end
+      post_span_win    <= frame_span(cand_frame[7:0], win_pending ? win_posted : run_posted);
+      post_span_prev   <= frame_span(cand_frame[7:0], post_frame[7:0]);
+      post_line        <= cand_line;
+      post_frame       <= cand_frame;
+      post_current     <= cand_current;
 
-      check_valid     <= post_valid;
-      check_bin       <= post_bin;
-      check_line      <= post_line;
-      check_posted    <= post_frame[7:0];
-      check_frame     <= post_frame + FRAME_BITS'(cfg_due_delay) + FRAME_BITS'(first_search);
-      check_search    <= first_search;
-      check_near      <= near_queue | near_burst;
-      check_near_prev <= near_prev;
-      check_skipped   <= all_skipped;
-      check_current   <= post_current_now;
+      check_valid      <= post_valid;
+      check_bin        <= post_bin;
+      check_line       <= post_line;
+      check_posted     <= post_frame[7:0];
+      check_frame      <= post_frame + FRAME_BITS'(cfg_due_delay) + FRAME_BITS'(first_search);
+      check_search     <= first_search;
+      check_near_queue <= near_queue;
+      check_near_burst <= near_burst;
+      check_near_prev  <= near_prev;
+      check_skipped    <= all_skipped;
+      check_current    <= post_current_now;
 
       entered           <= check_enter;
       ev_cand_posted    <= check_enter;
@@ -580,30 +619,65 @@ module candidate_queue
   // Running entry
   // ==========================================================================
 
-  // Window start S = N - 31 lies in slot N + 1. The crossing frame is
-  // registered, so the start bin settles in the second cycle of a run, when
-  // lane_scheduler takes it.
-  logic signed [6:0] run_crossing;
+  // The running entry is copied into registers a cycle late, so that the
+  // entry select stays off the result paths. An entry changes only with a
+  // result of its own or while it is free, and a run lasts far longer than a
+  // cycle, so the copy is current whenever a result arrives.
+  logic                  run_found;
+  logic [2:0]            run_search;
+  logic [8:0]            run_bin;
+  logic [1:0]            run_line;
+  logic [7:0]            run_frame;
+  logic [2:0]            run_age;
+  logic [19:0]           run_mag;
+  logic [7:0]            run_hypothesis;
+  logic signed [15:0]    run_acc_i;
+  logic signed [15:0]    run_acc_q;
+  logic signed [6:0]     run_crossing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_crossing <= 7'sd0;
+      run_found      <= 1'b0;
+      run_search     <= 3'd0;
+      run_bin        <= 9'd0;
+      run_line       <= 2'd0;
+      run_posted     <= 8'd0;
+      run_frame      <= 8'd0;
+      run_age        <= 3'd0;
+      run_mag        <= 20'd0;
+      run_hypothesis <= 8'd0;
+      run_acc_i      <= 16'sd0;
+      run_acc_q      <= 16'sd0;
+      run_crossing   <= 7'sd0;
     end else begin
-      run_crossing <= crossing(entry_posted[run_index][6:0], entry_frame[run_index][6:0]);
+      run_found      <= entry_found[run_index];
+      run_search     <= entry_search[run_index];
+      run_bin        <= entry_bin[run_index];
+      run_line       <= entry_line[run_index];
+      run_posted     <= entry_posted[run_index];
+      run_frame      <= entry_frame[run_index];
+      run_age        <= entry_age[run_index];
+      run_mag        <= entry_mag[run_index];
+      run_hypothesis <= entry_hypothesis[run_index];
+      run_acc_i      <= entry_acc_i[run_index];
+      run_acc_q      <= entry_acc_q[run_index];
+      run_crossing   <= crossing(entry_posted[run_index][6:0], entry_frame[run_index][6:0]);
     end
   end
 
+  // Window start S = N - 31 lies in slot N + 1. The start bin settles in the
+  // second cycle of a run, when lane_scheduler takes it.
   assign run_entry_valid = entry_valid[run_index];
   assign run_start_slot  = entry_frame[run_index][4:0] + 5'd1;
-  assign run_start_bin   = first_bin(entry_bin[run_index], entry_line[run_index], run_crossing);
+  assign run_start_bin   = first_bin(run_bin, run_line, run_crossing);
   assign run_drift       = FIRST_DRIFT;
 
   // Ties keep the earlier search
   logic done_better;
   logic done_last;
 
-  assign done_better = ~entry_found[run_index] | (done_mag > entry_mag[run_index]);
-  assign done_last   = entry_last[run_index];
+  assign done_better = ~run_found | (done_mag > run_mag);
+  assign done_last   = ({1'b0, run_search} + 4'd1) >= {1'b0, search_count};
 
   // ==========================================================================
   // Entry update
@@ -670,13 +744,13 @@ module candidate_queue
         if (done_last) begin
           entry_valid[run_index] <= 1'b0;
         end else begin
-          entry_frame[run_index]  <= entry_frame[run_index] + 8'd1;
-          entry_search[run_index] <= entry_search[run_index] + 3'd1;
+          entry_frame[run_index]  <= run_frame + 8'd1;
+          entry_search[run_index] <= run_search + 3'd1;
           if (done_better) begin
             entry_found[run_index] <= 1'b1;
             entry_age[run_index]   <= 3'd0;
           end else begin
-            entry_age[run_index] <= entry_age[run_index] + 3'd1;
+            entry_age[run_index] <= run_age + 3'd1;
           end
         end
       end
@@ -772,23 +846,23 @@ module candidate_queue
 
       if (done_valid && done_last) begin
         win_check  <= 1'b1;
-        win_bin    <= entry_bin[run_index];
-        win_line   <= entry_line[run_index];
-        win_posted <= entry_posted[run_index];
+        win_bin    <= run_bin;
+        win_line   <= run_line;
+        win_posted <= run_posted;
         if (done_better) begin
-          win_frame      <= entry_frame[run_index];
+          win_frame      <= run_frame;
           win_crossing   <= run_crossing;
           win_hypothesis <= done_hypothesis;
           win_mag        <= done_mag;
           win_acc_i      <= done_acc_i;
           win_acc_q      <= done_acc_q;
         end else begin
-          win_frame      <= entry_frame[run_index] - {5'd0, entry_age[run_index]} - 8'd1;
-          win_crossing   <= run_crossing + $signed({4'd0, entry_age[run_index]}) + 7'sd1;
-          win_hypothesis <= entry_hypothesis[run_index];
-          win_mag        <= entry_mag[run_index];
-          win_acc_i      <= entry_acc_i[run_index];
-          win_acc_q      <= entry_acc_q[run_index];
+          win_frame      <= run_frame - {5'd0, run_age} - 8'd1;
+          win_crossing   <= run_crossing + $signed({4'd0, run_age}) + 7'sd1;
+          win_hypothesis <= run_hypothesis;
+          win_mag        <= run_mag;
+          win_acc_i      <= run_acc_i;
+          win_acc_q      <= run_acc_q;
         end
       end
     end

@@ -21,8 +21,10 @@ module hypothesis_lane
 
   // Same window frame four cycles later, at bin select
   input  logic [4:0]          word_index,
-  input  logic [3:0]          word_shift,
-  input  logic [3:0]          word_shift_prev,
+
+  // And five cycles later, at exponent alignment
+  input  logic [3:0]          align_shift,
+  input  logic [3:0]          align_shift_prev,
 
   // Search constants
   input  logic signed [10:0]  search_start_bin,
@@ -53,6 +55,7 @@ module hypothesis_lane
   logic delay1_valid;
   logic delay2_valid;
   logic delay3_valid;
+  logic select_valid;
   logic align_valid;
   logic product_valid;
   logic rotate_valid;
@@ -65,6 +68,7 @@ module hypothesis_lane
                      | delay1_valid
                      | delay2_valid
                      | delay3_valid
+                     | select_valid
                      | align_valid
                      | product_valid
                      | rotate_valid
@@ -199,14 +203,13 @@ module hypothesis_lane
   assign word_sign   = FRAME_SIGN[word_index];
 
   // ==========================================================================
-  // Bin select and exponent alignment
+  // Bin select
   // ==========================================================================
 
   logic [15:0] bank_sample;
   logic [15:0] cache_sample;
   logic [2:0]  cache_index;
   logic [15:0] sample;
-  logic [15:0] sample_prev;
 
   always_comb begin
     case (word_lane)
@@ -232,13 +235,38 @@ module hypothesis_lane
     end
   end
 
+  // Lane input register. The bank word comes straight from the rotation
+  // multiplexer, so only the bin select is placed ahead of this register.
+  logic [15:0] select_sample;
+  logic [15:0] select_sample_prev;
+  logic        select_load;
+  logic        select_restart;
+  logic        select_last;
+  logic        select_sign;
+
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_prev <= 16'd0;
+      select_valid       <= 1'b0;
+      select_sample      <= 16'd0;
+      select_sample_prev <= 16'd0;
+      select_load        <= 1'b0;
+      select_restart     <= 1'b0;
+      select_last        <= 1'b0;
+      select_sign        <= 1'b0;
     end else begin
-      sample_prev <= sample;
+      select_valid       <= delay3_valid;
+      select_sample      <= sample;
+      select_sample_prev <= select_sample;
+      select_load        <= word_load;
+      select_restart     <= word_cached;
+      select_last        <= word_last;
+      select_sign        <= word_sign;
     end
   end
+
+  // ==========================================================================
+  // Exponent alignment
+  // ==========================================================================
 
   // Derotation phase r = m (2w - 1) mod 128 is tracked here instead of being
   // piped from the address stage. That stage starts the next hypothesis before
@@ -253,8 +281,8 @@ module hypothesis_lane
     if (!rst_n) begin
       drift_late  <= 6'd0;
       align_phase <= 7'd0;
-    end else if (delay3_valid) begin
-      if (word_load) begin
+    end else if (select_valid) begin
+      if (select_load) begin
         drift_late  <= drift[5:0];
         align_phase <= drift;
       end else begin
@@ -271,10 +299,10 @@ module hypothesis_lane
   logic signed [7:0] prev_i;
   logic signed [7:0] prev_q;
 
-  assign new_i  = $signed(sample[7:0]) >>> word_shift;
-  assign new_q  = $signed(sample[15:8]) >>> word_shift;
-  assign prev_i = $signed(sample_prev[7:0]) >>> word_shift_prev;
-  assign prev_q = $signed(sample_prev[15:8]) >>> word_shift_prev;
+  assign new_i  = $signed(select_sample[7:0]) >>> align_shift;
+  assign new_q  = $signed(select_sample[15:8]) >>> align_shift;
+  assign prev_i = $signed(select_sample_prev[7:0]) >>> align_shift_prev;
+  assign prev_q = $signed(select_sample_prev[15:8]) >>> align_shift_prev;
 
   logic signed [7:0] aligned_i;
   logic signed [7:0] aligned_q;
@@ -298,16 +326,16 @@ module hypothesis_lane
       align_last              <= 1'b0;
       align_sign              <= 1'b0;
     end else begin
-      align_valid             <= delay3_valid;
+      align_valid             <= select_valid;
       aligned_i               <= new_i;
       aligned_q               <= new_q;
       aligned_prev_i          <= prev_i;
       aligned_sum             <= 9'(new_i) + 9'(new_q);
       aligned_prev_sum        <= 9'(prev_i) + 9'(prev_q);
       aligned_prev_difference <= 9'(prev_i) - 9'(prev_q);
-      align_restart           <= word_cached;
-      align_last              <= word_last;
-      align_sign              <= word_sign;
+      align_restart           <= select_restart;
+      align_last              <= select_last;
+      align_sign              <= select_sign;
     end
   end
 

@@ -321,8 +321,9 @@ module lane_scheduler
     end
   end
 
-  // Lane l sees entry l at its address stage and entry l + 4 at bin select
-  localparam int CHAIN       = LANES + 4;
+  // Lane l sees entry l at its address stage, entry l + 4 at bin select and
+  // entry l + 5 at exponent alignment
+  localparam int CHAIN       = LANES + 5;
   localparam int BUNDLE_BITS = 21;
 
   logic [BUNDLE_BITS-1:0] chain [CHAIN];
@@ -384,8 +385,8 @@ module lane_scheduler
       .frame_written    (chain[l][9]),
       .frame_first_round(chain[l][0]),
       .word_index       (chain[l+4][19:15]),
-      .word_shift       (chain[l+4][8:5]),
-      .word_shift_prev  (chain[l+4][4:1]),
+      .align_shift      (chain[l+5][8:5]),
+      .align_shift_prev (chain[l+5][4:1]),
       .search_start_bin (search_start_bin),
       .search_drift     (search_drift),
       .cache_samples    (cache_samples),

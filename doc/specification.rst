@@ -551,8 +551,9 @@ it.
    =====  ================================================  =================================
    1      SRAM access, DOUT to capture register             channel, within 50 um of the pin
    2      capture to transport register                     channel mouth, up to 800 um
-   3      rotation multiplexer to lane input register       central region
-   4      bin select and exponent alignment                 lane
+   3      rotation multiplexer and bin select to the lane   central region
+          input register (16 bits a lane)
+   4      exponent alignment and operand sums               lane
    5      differential product, 8 x 8 bits                  lane
    6, 7   derotation, 17 x 8 bits, cut to 15 bits           lane
    8      preamble sign                                     lane

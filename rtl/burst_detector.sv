@@ -100,6 +100,7 @@ module burst_detector
   logic [1:0]            phase_q;
   logic [6:0]            work_index_q;
   logic [63:0]           work_data_q;
+  logic [15:0]           work_sample_q;
 
   // Previous-frame fetch
   logic [11:0]           fetch_pointer_q;
@@ -238,6 +239,20 @@ module burst_detector
       end else if (run_q) begin
         phase_q <= phase_q + 2'd1;
       end
+    end
+  end
+
+  // The bin of the current phase, selected a cycle ahead so that the
+  // magnitude starts from a register and not from the phase multiplexer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_sample_q <= '0;
+    end else if (take) begin
+      work_sample_q <= beat_data[15:0];
+    end else if (abort_frame || phase_q == 2'd3) begin
+      work_sample_q <= work_data_q[15:0];
+    end else if (run_q) begin
+      work_sample_q <= work_data_q[16*(phase_q + 2'd1) +: 16];
     end
   end
 
@@ -571,7 +586,7 @@ module burst_detector
 
   logic [7:0] own_level;
 
-  assign own_level = magnitude(work_data_q[16*phase_q +: 16]);
+  assign own_level = magnitude(work_sample_q);
 
   // Levels of beats 0 and 1, which the next frame reads as its previous frame,
   // shifted in bin by bin

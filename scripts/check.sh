@@ -43,7 +43,7 @@ model_tests() {
 }
 
 function_checks() {
-  signoff run signoff/burst_rx.toml --only lock,design,bench --out "$out/signoff"
+  signoff run signoff/burst_rx.toml --only lock,design,bench,mutants --out "$out/signoff"
 }
 
 # ------------------------------------------------------------------------------

@@ -98,10 +98,10 @@ to_ns = "power_to_ns"
 
 # Centres of the ten TopMetal1 tap pins, which follow the outline
 sources.VDD = [
-  ["TopMetal1",  305.920, 2030.620], ["TopMetal1", 1529.600, 2030.620], ["TopMetal1", 2753.280, 2030.620],
-  ["TopMetal1",  917.760,    9.000], ["TopMetal1", 2141.440,    9.000],
+  ["TopMetal1",  307.072, 2038.180], ["TopMetal1", 1535.360, 2038.180], ["TopMetal1", 2763.648, 2038.180],
+  ["TopMetal1",  921.216,    9.000], ["TopMetal1", 2149.504,    9.000],
 ]
 sources.VSS = [
-  ["TopMetal1",  917.760, 2030.620], ["TopMetal1", 2141.440, 2030.620],
-  ["TopMetal1",  305.920,    9.000], ["TopMetal1", 1529.600,    9.000], ["TopMetal1", 2753.280,    9.000],
+  ["TopMetal1",  921.216, 2038.180], ["TopMetal1", 2149.504, 2038.180],
+  ["TopMetal1",  307.072,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.648,    9.000],
 ]

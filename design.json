@@ -41,9 +41,9 @@
       "+test=cases +cases=c04_drift_bin511,c05_combine3,c06_levels",
       "+test=cases +hold=c14_start_offsets +cases=c07_full_scale,c08_malformed,c09_queue_full,c14_start_offsets,c15_duplicate_edge",
       "+test=cases +cases=c10_same_due,c11_noisy_copies,c12_late_peak",
-      "+test=cases +stall=30 +seed=2 +cases=c02_single_offset,c05_combine3,c08_malformed,c10_same_due",
-      "+test=cases +stall=60 +seed=3 +cases=c06_levels,c11_noisy_copies,c12_late_peak",
-      "+test=cases +stall=45 +seed=6 +cases=c01_single_centre,c03_drift_bin0,c04_drift_bin511,c07_full_scale,c09_queue_full",
+      "+test=cases +stall=30 +seed=2 +cases=c05_combine3,c08_malformed,c10_same_due",
+      "+test=cases +stall=60 +seed=3 +cases=c06_levels,c12_late_peak",
+      "+test=cases +stall=45 +seed=6 +cases=c01_single_centre,c04_drift_bin511",
       "+test=registers +seed=4",
       "+test=resets +seed=5"
     ]

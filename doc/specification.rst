@@ -311,6 +311,32 @@ A search takes 6144 / LANES + LANES - 1 cycles plus the pipeline depth. The
 register SEARCH_CYCLES holds the cycles of the most recent search from its first
 bank read (the first cache load) to its result.
 
+6.7 Sustained workload
+----------------------
+
+The peak workload is a run of frames fed back to back in which every lane
+sweeps while the tracker and the combiner are busy. Frames take 512 cycles, and
+a search at four lanes 6144 / 4 + 21 = 1,557 cycles. While a candidate has
+searches still to come, its next window starts at S + 1, so the writer may run
+one frame ahead of the running search; during its last search it may run two.
+The schedule of the case c13_workload (three drifting copies overlapping in
+time and one rejected tone, 69 frames, 10 searches) is given below, estimated
+by the reference model with 6144 / LANES + 40 cycles a search and measured by
+the bench at four lanes.
+
+.. table:: Sustained workload
+
+   ======  ======  ========  ===================  ==================
+   LANES   Frames  Searches  Estimated cycles     Measured cycles
+   ======  ======  ========  ===================  ==================
+   4       69      10        45,471               45,710
+   6       69      10        40,351               not built
+   8       69      10        38,239               not built
+   ======  ======  ========  ===================  ==================
+
+Without the start cache the searches would stall the input for their whole
+length, and the same run would take 51,088 cycles at four lanes.
+
 7 Burst tracker
 ===============
 

@@ -1,0 +1,29 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst : table of implementation runs
+   ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run below is recorded in its own file in this folder. Slacks are at the
+slow corner with 5% derates and 0.26 ns setup uncertainty; placement runs use
+placement parasitics and ideal clocks. A dash means the stage was not reached.
+
+.. table:: Runs
+
+   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
+   Run   Commit   Stage reached      WNS ns    TNS ns    Hold  Overflow     DRC  Area
+   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
+   001   [2]_     synthesis          -         -         -     -            -    90,590 cells, LANES = 6
+   002   1e5aa75  detailed placement -0.692    -14.983   -     41,587 [1]_  -    3053.92 x 2035.84 um, 55.9%
+   003   1a679c3  detailed placement +0.045    0.000     -     -            -    3070.72 x 2047.18 um, 55.8%
+   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
+
+.. [1] Global route estimate of an earlier netlist of the same session, not of
+   run 002's database.
+
+.. [2] Synthesized from the work tree before the search units were committed;
+   the units of that netlist were committed with later edits in 929964a to
+   7950608.

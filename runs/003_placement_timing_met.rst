@@ -69,7 +69,29 @@ gives them that much more once the tree is built.
    grid solve at 1.25 x 110 mW  10.2 mV per rail, 1.41 mA/um worst bar
    ===========================  =====================================
 
-4 Unchecked
+4 Grid estimate
+===============
+
+scripts/grid_estimate.py solved the placed grid with estimated currents at 1.25
+times 110 mW, fed from the ten taps (analyze_power_grid):
+
+.. code-block:: text
+
+   worst drop, VDD                              19.36 mV               at most 24 mV              pass
+   worst drop, VSS                              24.30 mV               at most 24 mV              MISS
+       at u_detector.g_head\[1\].value_q\[26\]$_DFF_PN0_ (885, 1109)
+   Metal5 (mA/um)                               0.828                  at most 1.400              pass
+   TopMetal1 (mA/um)                            5.967                  at most 10.500             pass
+   Via4 (mA per cut)                            0.0686                 at most 0.280              pass
+
+The flow's own solve, which sized the straps and bars, leaves out Metal5 and
+reads 10.2 mV, so it underestimates the drop between the straps and the cells.
+The VSS miss lies at mid-height just east of the west column, where the banks'
+current and the detector's meet, farthest from both edge bars. The next grid
+sizes the TopMetal1 straps and the Metal5 straps over logic from this solve.
+The item is pending.
+
+5 Unchecked
 ===========
 
 Hold is not judged at placement. No global route was run on this database,

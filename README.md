@@ -21,11 +21,11 @@ sign-off run are the next work.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| bench passes on the RTL, ten runs under 40 s together | PASS, 14 of 14 items, runs 30.8 s of CPU | signoff --only bench | BENCH_COMMIT |
-| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload | BENCH_COMMIT |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload | BENCH_COMMIT |
+| bench passes on the RTL, ten runs under 40 s together | PASS, 14 of 14 items, runs 30.8 s of CPU | signoff --only bench | 23cd06c |
+| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload | 23cd06c |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload | 23cd06c |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
-| mutants caught, 85% of 30 and 70% of 20 | 27 of 30 (90%), 15 of 20 (75%) | signoff --only mutants | BENCH_COMMIT |
+| mutants caught, 85% of 30 and 70% of 20 | 27 of 30 (90%), 15 of 20 (75%) | signoff --only mutants | 23cd06c |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um | runs/003 | 1a679c3 |

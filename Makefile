@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check synth floorplan macros pins scan grid global-place place route-estimate ir-estimate clean-flow FORCE
+.PHONY: all check synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds route-estimate ir-estimate clean-flow FORCE
 
 all: place
 
@@ -52,6 +52,7 @@ define stamp
 endef
 
 COMMON = flow/common.tcl flow/config.mk
+LATE   = flow/late.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,$(VERILOG_FILES) flow/config.mk,$(VERILOG_FILES))
@@ -76,6 +77,24 @@ $(STAMPS)/global_place.md5: $(BUILD)/2_5_grid.odb FORCE
 
 $(STAMPS)/detail_place.md5: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$< $(COMMON) $(SDC) flow/detail_place.tcl,$(SDC))
+
+$(STAMPS)/scan_chains.md5: $(BUILD)/3_2_detail_place.odb FORCE
+	$(call stamp,$< $(COMMON) $(SDC) flow/scan_chains.tcl,$(SDC))
+
+$(STAMPS)/cts.md5: $(BUILD)/3_3_scan_chains.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts.tcl,$(SDC))
+
+$(STAMPS)/cts_repair.md5: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts_repair.tcl,$(SDC))
+
+$(STAMPS)/global_route.md5: $(BUILD)/4_2_cts_repair.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/global_route.tcl,$(SDC))
+
+$(STAMPS)/detail_route.md5: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) flow/detail_route.tcl)
+
+$(STAMPS)/final.md5: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/final.tcl,$(SDC))
 
 $(STAMPS)/route_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
 	$(call stamp,$< $(COMMON) flow/route_estimate.tcl)
@@ -110,6 +129,13 @@ scan: $(BUILD)/2_4_scan.odb
 grid: $(BUILD)/2_5_grid.odb
 global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_2_detail_place.odb
+scan-chains: $(BUILD)/3_3_scan_chains.odb
+cts: $(BUILD)/4_1_cts.odb
+cts-repair: $(BUILD)/4_2_cts_repair.odb
+global-route: $(BUILD)/5_1_global_route.odb
+detail-route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 route-estimate: $(REPORTS)/congestion.rpt
 ir-estimate: $(REPORTS)/ir.rpt
 
@@ -133,6 +159,45 @@ $(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.md5
 
 $(BUILD)/3_2_detail_place.odb: $(STAMPS)/detail_place.md5
 	$(call run_stage,detail_place)
+
+$(BUILD)/3_3_scan_chains.odb: $(STAMPS)/scan_chains.md5
+	$(call run_stage,scan_chains)
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts.md5
+	$(call run_stage,cts)
+
+$(BUILD)/4_2_cts_repair.odb: $(STAMPS)/cts_repair.md5
+	$(call run_stage,cts_repair)
+
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.md5
+	$(call run_stage,global_route)
+
+$(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.md5
+	$(call run_stage,detail_route)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.md5
+	$(call run_stage,final)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written for the build folder
+SRAM_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+GDS_IN   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+
+$(BUILD)/klayout.lyt: flow/config.mk
+	/opt/eda/bin/python $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	/usr/bin/time -f 'gds: %e s, %M KB' klayout -zz -rd design_name=burst_rx \
+	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_IN)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
 $(REPORTS)/congestion.rpt: $(STAMPS)/route_estimate.md5
 	$(call run_stage,route_estimate)

@@ -1,0 +1,214 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : register clock trees and the early SRAM branch
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/late.tcl
+load_design $build/3_3_scan_chains.odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+read_constraints
+free_test_ports
+set_routing_resources
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the register tree
+# ------------------------------------------------------------------------------
+
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [macro_insts] {
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] ne $clock_net} {
+    flow_error "[$inst getName] is not clocked by clk"
+  }
+  $pin disconnect
+  lappend srams $inst
+}
+
+# ------------------------------------------------------------------------------
+# Register trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree, so leaves take 8 sinks at most
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -dont_use_dummy_load \
+  -balance_levels \
+  -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM branch
+# ------------------------------------------------------------------------------
+
+# The branch leaves the clock port ahead of the register trees: a root
+# buffer at the port, one buffer at the inner edge of each column, and one
+# beside each SRAM clock pin.
+set clock_net [[$block findBTerm clk] getNet]
+set clock_x   [um [[[$block findBTerm clk] getBBox] xMin]]
+set core      [$block getCoreArea]
+set core_mid  [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+
+set branch_root [place_cell sram_clock_root sg13g2_buf_16 $clock_x 25.0]
+[$branch_root findITerm A] connect $clock_net
+set branch_net [odb::dbNet_create $block sram_clock]
+[$branch_root findITerm X] connect $branch_net
+$branch_net setSigType CLOCK
+
+set columns [dict create]
+foreach inst $srams {
+  set box [$inst getBBox]
+  dict lappend columns [expr {[um [$box xMax]] < $core_mid ? "west" : "east"}] $inst
+}
+
+dict for {side insts} $columns {
+  set y_sum 0.0
+  foreach inst $insts {
+    set y_sum [expr {$y_sum + [lindex [clock_pin_point $inst] 1]}]
+  }
+  set box [[lindex $insts 0] getBBox]
+  set x [expr {$side eq "west" ? [um [$box xMax]] + 10.0 : [um [$box xMin]] - 20.0}]
+  set column [place_cell sram_clock_$side sg13g2_buf_16 $x [expr {$y_sum / [llength $insts]}]]
+  [$column findITerm A] connect $branch_net
+  set column_net [odb::dbNet_create $block sram_clock_$side]
+  [$column findITerm X] connect $column_net
+  $column_net setSigType CLOCK
+
+  foreach inst $insts {
+    lassign [clock_pin_point $inst] x y
+    set leaf [place_cell "[$inst getName]_clock" sg13g2_buf_4 $x $y]
+    [$leaf findITerm A] connect $column_net
+    set leaf_net [odb::dbNet_create $block "[$inst getName]_clock"]
+    [$leaf findITerm X] connect $leaf_net
+    $leaf_net setSigType CLOCK
+    [$inst findITerm A_CLK] connect $leaf_net
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock offset
+# ------------------------------------------------------------------------------
+
+# The offset is set at the slow corner in three steps. The leaf buffers are
+# sized to even out the wire lengths from the column buffers. Delay cells then
+# go ahead of the register trees until the branch is about 1.1 ns early, and
+# last the branch root buffer is sized for the remainder.
+set_propagated_clock [all_clocks]
+set target 1.10
+set margin 0.04
+set leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+set leaves {}
+foreach inst $srams {
+  lappend leaves [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+}
+
+# Arrival of every SRAM with each leaf size
+set table [dict create]
+foreach master $leaf_masters {
+  foreach leaf $leaves {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  lassign [sram_clock_offset $srams] offset spread register arrivals
+  foreach inst $srams arrival $arrivals {
+    dict set table [$inst getName] $master $arrival
+  }
+}
+
+# Each leaf takes the size whose arrival lies nearest the latest of the
+# fastest arrivals
+set latest -1e9
+foreach inst $srams {
+  set fastest [tcl::mathfunc::min {*}[dict values [dict get $table [$inst getName]]]]
+  set latest [expr {max($latest, $fastest)}]
+}
+foreach inst $srams leaf $leaves {
+  set best ""
+  foreach master $leaf_masters {
+    set gap [expr {abs([dict get $table [$inst getName] $master] - $latest)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $best]
+}
+estimate_parasitics -placement
+lassign [sram_clock_offset $srams] offset spread
+puts [format "SRAM clock offset %.3f ns, spread %.3f ns after leaf sizing" $offset $spread]
+
+# Delay cells ahead of the register trees until the branch is early enough.
+# A weaker root buffer can then only make it later.
+set delays {}
+for {set round 0} {$round < 10 && $offset < $target} {incr round} {
+  set cell [delay_cell_for [expr {$target - $offset}]]
+  set name "clock_register_delay_$round"
+  set moved {}
+  foreach pin [$clock_net getITerms] {
+    if {[$pin getInst] ne $branch_root && ![$pin isOutputSignal]} {
+      lappend moved $pin
+    }
+  }
+  insert_driver $name $cell $clock_net $moved $clock_x 30.0
+  lappend delays $name $cell
+  estimate_parasitics -placement
+  lassign [sram_clock_offset $srams] offset spread
+  puts [format "SRAM clock offset %.3f ns after %s" $offset $cell]
+}
+
+# The branch root buffer drives two long column nets, so its size moves the
+# whole branch in small steps
+set best ""
+foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+  $branch_root swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  lassign [sram_clock_offset $srams] offset spread
+  puts [format "SRAM clock offset %.3f ns with a %s root" $offset $master]
+  if {$best eq "" || abs($offset - $target) < $best_gap} {
+    set best $master
+    set best_gap [expr {abs($offset - $target)}]
+  }
+}
+$branch_root swapMaster [[ord::get_db] findMaster $best]
+detailed_placement
+estimate_parasitics -placement
+lassign [sram_clock_offset $srams] offset spread register arrivals
+puts [format "SRAM clock offset %.3f ns, spread %.3f ns" $offset $spread]
+if {abs($offset - $target) > $margin} {
+  flow_error [format "SRAM clock offset %.3f ns misses %.2f ns" $offset $target]
+}
+
+utl::redirectStringBegin
+set failed [catch {check_placement -verbose} message]
+set log [utl::redirectStringEnd]
+if {$failed} {
+  flow_error "placement is not legal: $message" [split [string trim $log] "\n"]
+}
+global_connect
+check_supply_pins
+
+set report [open $reports/cts.rpt w]
+puts $report [format "%-34s %10.3f ns" "SRAM clock offset, slow corner" $offset]
+puts $report [format "%-34s %10.3f ns" "SRAM clock arrival spread" $spread]
+puts $report [format "%-34s %s" "SRAM branch root" $best]
+foreach inst $srams leaf $leaves arrival $arrivals {
+  puts $report [format "%-48s %-14s offset %6.3f ns" [$inst getName] [[$leaf getMaster] getName] [expr {$register - $arrival}]]
+}
+foreach {name cell} $delays {
+  puts $report [format "%-34s %s" $name $cell]
+}
+close $report
+report_clock_skew
+
+write_db $build/4_1_cts.odb

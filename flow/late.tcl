@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------------------
+# late.tcl : shared procedures of the clock tree and routing stages
+# ------------------------------------------------------------------------------
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc place_cell {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A new cell drives the given pins, fed from net
+proc insert_driver {name master net pins x y} {
+  set inst [place_cell $name $master $x $y]
+  [$inst findITerm A] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] "${name}_out"]
+  $out setSigType [$net getSigType]
+  [$inst findITerm X] connect $out
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $out
+  }
+  return $inst
+}
+
+# Where a buffer beside an SRAM clock pin goes: in the channel the pin faces
+proc clock_pin_point {inst} {
+  set pin [[$inst findITerm A_CLK] getBBox]
+  set box [$inst getBBox]
+  set x [um [$pin xMin]]
+  if {abs([$pin yMin] - [$box yMin]) < abs([$pin yMax] - [$box yMax])} {
+    set y [expr {[um [$box yMin]] - 6.0}]
+  } else {
+    set y [expr {[um [$box yMax]] + 2.0}]
+  }
+  return [list $x $y]
+}
+
+proc sta_pin {inst name} {
+  set pin [sta::find_pin "[$inst getName]/$name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    flow_error "no timing pin [$inst getName]/$name"
+  }
+  return $pin
+}
+
+# Mean register arrival on clk minus the mean SRAM clock arrival, and the
+# spread of the SRAM arrivals, at the slow corner in ns. Arrivals are taken
+# midway between early and late, as the port budgets take them.
+proc sram_clock_offset {srams {corner slow}} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means $corner]} {
+    flow_error "no register arrival on clk at corner $corner"
+  }
+  set register [expr {[dict get $means $corner] * 1e9}]
+  set arrivals {}
+  foreach inst $srams {
+    set vertex [lindex [[sta_pin $inst A_CLK] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times clk $corner]} {
+      flow_error "no clock arrival at [$inst getName]/A_CLK"
+    }
+    lappend arrivals [expr {[dict get $times clk $corner] * 1e9}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  return [list [expr {$register - $mean}] $spread $register $arrivals]
+}
+
+proc delay_cell_for {gap} {
+  if {$gap > 0.70} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.40} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_8
+}
+
+# Worst paths and slack at both corners, setup and hold
+proc timing_reports {stage} {
+  global reports
+  set summary [open $reports/timing_$stage.rpt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set worst [sta::worst_slack -$side -scene $corner]
+      set tns   [sta::total_negative_slack -$side -scene $corner]
+      puts $summary [format "%-6s %-4s worst slack %8.3f ns  total negative %10.3f ns" $corner $side $worst $tns]
+    }
+  }
+  close $summary
+  puts [exec cat $reports/timing_$stage.rpt]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/paths_${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/paths_${stage}_hold.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Congestion
+# ------------------------------------------------------------------------------
+
+proc total_overflow {log} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+      set total $overflow
+    }
+  }
+  if {$total eq ""} {
+    flow_error "the global route log has no congestion total"
+  }
+  return $total
+}
+
+# Regions of the floorplan: the channels between macros of one column, the
+# macros themselves, and the central region between the columns
+proc floorplan_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_mid [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+  set columns [dict create]
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    set side [expr {[um [$box xMax]] < $core_mid ? "west" : "east"}]
+    dict lappend columns $side [list [um [$box yMin]] [um [$box yMax]] [um [$box xMin]] [um [$box xMax]] [$inst getName]]
+  }
+  set regions {}
+  dict for {side stack} $columns {
+    set stack [lsort -real -index 0 $stack]
+    set below [um [$core yMin]]
+    set index 0
+    foreach macro $stack {
+      lassign $macro y1 y2 x1 x2 name
+      if {$y1 - $below > 1.0} {
+        lappend regions [list "$side channel $index" $x1 $below $x2 $y1]
+        incr index
+      }
+      regsub {\.u_macro$} $name {} short
+      lappend regions [list "over $short" $x1 $y1 $x2 $y2]
+      set below $y2
+    }
+    if {[um [$core yMax]] - $below > 1.0} {
+      lappend regions [list "$side channel $index" $x1 $below $x2 [um [$core yMax]]]
+    }
+  }
+  return $regions
+}
+
+# Overflow of every global-route marker counted in the region that holds the
+# centre of its box, with the tool's own per-layer table ahead of it
+proc congestion_by_channel {log report markers} {
+  set regions [floorplan_regions]
+  set totals [dict create]
+  foreach region $regions {
+    dict set totals [lindex $region 0] {0 0 0}
+  }
+  dict set totals "central and edge strips" {0 0 0}
+  if {![file exists $markers]} {
+    flow_error "global route wrote no marker file $markers"
+  }
+  set stream [open $markers r]
+  set kind ""
+  set overflow 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (\w+) congestion} $line -> kind]} {
+      continue
+    }
+    if {[regexp {overflow:(\d+)} $line -> overflow]} {
+      continue
+    }
+    if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      continue
+    }
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    set name "central and edge strips"
+    foreach region $regions {
+      lassign $region region_name rx1 ry1 rx2 ry2
+      if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} {
+        set name $region_name
+        break
+      }
+    }
+    lassign [dict get $totals $name] horizontal vertical markers_count
+    if {$kind eq "Horizontal"} {
+      incr horizontal $overflow
+    } else {
+      incr vertical $overflow
+    }
+    dict set totals $name [list $horizontal $vertical [incr markers_count]]
+  }
+  close $stream
+
+  set out [open $report w]
+  set keep 0
+  foreach line [split $log "\n"] {
+    if {[string match "*Final congestion report*" $line]} {
+      set keep 1
+    }
+    if {$keep || [string match "*GRT-0018*" $line]} {
+      puts $out $line
+    }
+    if {$keep && [string match "Total*" $line]} {
+      set keep 0
+    }
+  }
+  puts $out ""
+  puts $out [format "%-36s %10s %10s %8s" region "H overflow" "V overflow" markers]
+  dict for {name counts} $totals {
+    puts $out [format "%-36s %10d %10d %8d" $name {*}$counts]
+  }
+  close $out
+  puts [exec cat $report]
+}

@@ -13,40 +13,7 @@ export THREADS=${THREADS:-$(nproc)}
 out=${CI_OUT:-build/ci}
 mkdir -p "$out"
 
-passed=0
-failed=0
-open=0
-summary=()
-
-# A step whose name is a key in signoff/pending is an open item: it still
-# runs and prints its misses, but does not fail the checks
-pending_reason() {
-  [ -f signoff/pending ] && awk -v key="$1" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending
-}
-
-# Runs one step with its output in $out/NAME.log, and counts it
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    summary+=("$(printf '%-24s pass %6d s' "$name" $((SECONDS - start)))")
-  else
-    local reason
-    reason=$(pending_reason "$name")
-    if [ -n "$reason" ]; then
-      open=$((open + 1))
-      summary+=("$(printf '%-24s OPEN %6d s  pending: %s' "$name" $((SECONDS - start)) "$reason")")
-    else
-      failed=$((failed + 1))
-      summary+=("$(printf '%-24s FAIL %6d s' "$name" $((SECONDS - start)))")
-    fi
-    tail -n 40 "$out/$name.log"
-  fi
-  echo "${summary[-1]}"
-}
+source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
 # Model and testbench
@@ -57,7 +24,16 @@ model_tests() {
 }
 
 function_checks() {
-  signoff run signoff/burst_rx.toml --only lock,design,bench,mutants --out "$out/signoff"
+  signoff run signoff/burst_rx.toml --only lock,design,bench,coverage,mutants --out "$out/signoff"
+}
+
+# Four-state reset simulation, and the same check on copies with a reset lost
+reset_xcheck() {
+  OUT="$out/reset_xcheck" bash scripts/reset_xcheck.sh
+}
+
+reset_xcheck_faults() {
+  bash tests/cases/reset_xcheck_fault.sh
 }
 
 # ------------------------------------------------------------------------------
@@ -99,14 +75,12 @@ early_signoff() {
 
 step model_tests model_tests
 step function_checks function_checks
+step reset_xcheck reset_xcheck
+step reset_xcheck_faults reset_xcheck_faults
 step placement placement
 step floorplan_check floorplan_check
 step floorplan_faults floorplan_faults
 step grid_estimate grid_estimate
 step early_signoff early_signoff
 
-echo
-printf '%s\n' "${summary[@]}"
-echo "$open open, listed in signoff/pending"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

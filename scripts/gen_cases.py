@@ -211,10 +211,12 @@ README_HEAD = """\
 burst_rx test cases
 =====================
 
-Every file in this folder, this one included, is written by
-scripts/gen_cases.py from the reference model (model/burst_rx_model.py) and
-the signal generator (model/signals.py), and must not be edited by hand. The
-script is deterministic, so running it again gives identical files.
+The case files and this one are written by scripts/gen_cases.py from the
+reference model (model/burst_rx_model.py) and the signal generator
+(model/signals.py), and must not be edited by hand. The script is
+deterministic, so running it again gives identical files. The scripts that
+plant faults for the project's own checks (floorplan_faults.tcl and the
+*_fault* scripts) are written by hand and are not cases.
 
 Each case NAME has a stimulus (NAME.stim.hex, one input beat a line), the
 expected output beats (NAME.expect.hex) and a word file (NAME.meta.hex) with

@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds route-estimate ir-estimate clean-flow FORCE
+.PHONY: all check synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
 
 all: place
 
@@ -73,13 +73,13 @@ $(STAMPS)/grid.md5: $(BUILD)/2_4_scan.odb FORCE
 	$(call stamp,$< $(COMMON) flow/grid.tcl)
 
 $(STAMPS)/global_place.md5: $(BUILD)/2_5_grid.odb FORCE
-	$(call stamp,$< $(COMMON) $(SDC) flow/global_place.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/global_place.tcl,$(SDC))
 
 $(STAMPS)/detail_place.md5: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$< $(COMMON) $(SDC) flow/detail_place.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/detail_place.tcl,$(SDC))
 
 $(STAMPS)/scan_chains.md5: $(BUILD)/3_2_detail_place.odb FORCE
-	$(call stamp,$< $(COMMON) $(SDC) flow/scan_chains.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/scan_chains.tcl,$(SDC))
 
 $(STAMPS)/cts.md5: $(BUILD)/3_3_scan_chains.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts.tcl,$(SDC))
@@ -96,8 +96,8 @@ $(STAMPS)/detail_route.md5: $(BUILD)/5_1_global_route.odb FORCE
 $(STAMPS)/final.md5: $(BUILD)/5_2_detail_route.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/final.tcl,$(SDC))
 
-$(STAMPS)/route_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
-	$(call stamp,$< $(COMMON) flow/route_estimate.tcl)
+$(STAMPS)/congestion.md5: $(BUILD)/4_2_cts_repair.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) flow/congestion.tcl)
 
 $(STAMPS)/ir_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
 	$(call stamp,$< $(COMMON) flow/ir_estimate.tcl)
@@ -136,7 +136,7 @@ global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-route-estimate: $(REPORTS)/congestion.rpt
+congestion: $(REPORTS)/congestion.rpt
 ir-estimate: $(REPORTS)/ir.rpt
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.md5
@@ -199,8 +199,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
-$(REPORTS)/congestion.rpt: $(STAMPS)/route_estimate.md5
-	$(call run_stage,route_estimate)
+$(REPORTS)/congestion.rpt: $(STAMPS)/congestion.md5
+	$(call run_stage,congestion)
 
 $(REPORTS)/ir.rpt: $(STAMPS)/ir_estimate.md5
 	$(call run_stage,ir_estimate)

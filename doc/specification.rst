@@ -609,6 +609,29 @@ is a 3:2 rectangle with the core inset 20 um on every side. The outline is
 computed from the synthesized area by the floorplan script and fixed at RTL
 freeze.
 
+The outline at RTL freeze follows from the synthesized netlist as below. Buffers
+that synthesis inserts are removed before placement and not counted, and every
+flip-flop grows by the area of its scan flip-flop.
+
+.. table:: Outline at RTL freeze
+
+   ==========================================  ==============
+   Quantity                                    Value
+   ==========================================  ==============
+   cell area after buffer removal              1,146,576 um2
+   scan growth (9,882 x sg13g2_sdfrbp_1)       197,229 um2
+   cell area with scan                         1,343,805 um2
+   macro area                                  2,052,310 um2
+   core area needed at 56%                     6,064,491 um2
+   die width x height (3:2)                    3070.72 x 2047.18 um
+   core width x height (20 um inset)           3030.72 x 2007.18 um
+   core area                                   6,083,201 um2
+   starting utilization                        55.83%
+   ==========================================  ==============
+
+The die sides are rounded up to the placement grid, which makes the starting
+utilization slightly lower than 56%.
+
 The strip macros block Metal1 to Metal4, so a wire in a channel travels east or
 west on Metal3 and Metal5 within the channel's own height. Macros stand in a
 west and an east column with east-west channels between them, placed R0 (pins

@@ -56,7 +56,7 @@ set clock_x   [um [[[$block findBTerm clk] getBBox] xMin]]
 set core      [$block getCoreArea]
 set core_mid  [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
 
-set branch_root [place_cell sram_clock_root sg13g2_buf_16 $clock_x 25.0]
+set branch_root [place_cell sram_clock_root_buffer sg13g2_buf_16 $clock_x 25.0]
 [$branch_root findITerm A] connect $clock_net
 set branch_net [odb::dbNet_create $block sram_clock]
 [$branch_root findITerm X] connect $branch_net
@@ -75,7 +75,7 @@ dict for {side insts} $columns {
   }
   set box [[lindex $insts 0] getBBox]
   set x [expr {$side eq "west" ? [um [$box xMax]] + 10.0 : [um [$box xMin]] - 20.0}]
-  set column [place_cell sram_clock_$side sg13g2_buf_16 $x [expr {$y_sum / [llength $insts]}]]
+  set column [place_cell sram_clock_buffer_$side sg13g2_buf_16 $x [expr {$y_sum / [llength $insts]}]]
   [$column findITerm A] connect $branch_net
   set column_net [odb::dbNet_create $block sram_clock_$side]
   [$column findITerm X] connect $column_net
@@ -83,7 +83,7 @@ dict for {side insts} $columns {
 
   foreach inst $insts {
     lassign [clock_pin_point $inst] x y
-    set leaf [place_cell "[$inst getName]_clock" sg13g2_buf_4 $x $y]
+    set leaf [place_cell "[$inst getName]_clock_buffer" sg13g2_buf_4 $x $y]
     [$leaf findITerm A] connect $column_net
     set leaf_net [odb::dbNet_create $block "[$inst getName]_clock"]
     [$leaf findITerm X] connect $leaf_net
@@ -92,7 +92,8 @@ dict for {side insts} $columns {
   }
 }
 
-detailed_placement
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -181,12 +182,82 @@ foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
   }
 }
 $branch_root swapMaster [[ord::get_db] findMaster $best]
-detailed_placement
+
+# Each column buffer is then sized for its own column's mean offset
+set column_table [dict create]
+foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+  foreach side [dict keys $columns] {
+    [$block findInst sram_clock_buffer_$side] swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  lassign [sram_clock_offset $srams] offset spread register arrivals
+  foreach side [dict keys $columns] {
+    set sum 0.0
+    foreach inst [dict get $columns $side] {
+      set sum [expr {$sum + $register - [lindex $arrivals [lsearch $srams $inst]]}]
+    }
+    dict set column_table $side $master [expr {$sum / [llength [dict get $columns $side]]}]
+  }
+}
+foreach side [dict keys $columns] {
+  set chosen ""
+  dict for {master mean} [dict get $column_table $side] {
+    puts [format "SRAM clock offset %.3f ns in the %s column with a %s buffer" $mean $side $master]
+    if {$chosen eq "" || abs($mean - $target) < $chosen_gap} {
+      set chosen $master
+      set chosen_gap [expr {abs($mean - $target)}]
+    }
+  }
+  [$block findInst sram_clock_buffer_$side] swapMaster [[ord::get_db] findMaster $chosen]
+}
+
+# Last, each leaf is sized again for its own SRAM's offset, from the
+# differences between leaf sizes measured at the start
+estimate_parasitics -placement
+lassign [sram_clock_offset $srams] offset spread register arrivals
+foreach inst $srams leaf $leaves arrival $arrivals {
+  set sizes [dict get $table [$inst getName]]
+  set base [dict get $sizes [[$leaf getMaster] getName]]
+  set chosen ""
+  foreach master $leaf_masters {
+    set own [expr {$register - ($arrival + [dict get $sizes $master] - $base)}]
+    if {$chosen eq "" || abs($own - $target) < $chosen_gap} {
+      set chosen $master
+      set chosen_gap [expr {abs($own - $target)}]
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $chosen]
+}
+
+# An SRAM that is still early even with the weakest leaf, being the nearest
+# to its column buffer, gets a small buffer ahead of its leaf
+estimate_parasitics -placement
+lassign [sram_clock_offset $srams] offset spread register arrivals
+foreach inst $srams leaf $leaves arrival $arrivals {
+  if {$register - $arrival > $target + 0.06} {
+    set pin [$leaf findITerm A]
+    lassign [clock_pin_point $inst] x y
+    insert_driver "[$inst getName]_clock_delay" sg13g2_buf_1 [$pin getNet] [list $pin] $x $y
+    puts [format "Delay buffer ahead of the clock leaf of %s at %.3f ns" [$inst getName] [expr {$register - $arrival}]]
+  }
+}
+
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 lassign [sram_clock_offset $srams] offset spread register arrivals
 puts [format "SRAM clock offset %.3f ns, spread %.3f ns" $offset $spread]
-if {abs($offset - $target) > $margin} {
-  flow_error [format "SRAM clock offset %.3f ns misses %.2f ns" $offset $target]
+
+# Every SRAM must lie within 1.0 to 1.2 ns
+set misses {}
+foreach inst $srams arrival $arrivals {
+  set own [expr {$register - $arrival}]
+  if {$own < 1.0 || $own > 1.2} {
+    lappend misses [format "%s %.3f ns" [$inst getName] $own]
+  }
+}
+if {[llength $misses] > 0} {
+  flow_error "SRAM clock offsets outside 1.0 to 1.2 ns" $misses
 }
 
 utl::redirectStringBegin
@@ -202,6 +273,9 @@ set report [open $reports/cts.rpt w]
 puts $report [format "%-34s %10.3f ns" "SRAM clock offset, slow corner" $offset]
 puts $report [format "%-34s %10.3f ns" "SRAM clock arrival spread" $spread]
 puts $report [format "%-34s %s" "SRAM branch root" $best]
+foreach side [dict keys $columns] {
+  puts $report [format "%-34s %s" "SRAM column buffer, $side" [[[$block findInst sram_clock_buffer_$side] getMaster] getName]]
+}
 foreach inst $srams leaf $leaves arrival $arrivals {
   puts $report [format "%-48s %-14s offset %6.3f ns" [$inst getName] [[$leaf getMaster] getName] [expr {$register - $arrival}]]
 }

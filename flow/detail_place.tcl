@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/late.tcl
 load_design $build/3_1_global_place.odb
 set block [ord::get_db_block]
 
@@ -14,9 +15,11 @@ set_routing_resources
 # Legalization
 # ------------------------------------------------------------------------------
 
-detailed_placement
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
-detailed_placement
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
 
 utl::redirectStringBegin
 set failed [catch {check_placement -verbose} message]

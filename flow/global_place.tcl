@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/late.tcl
 load_design $build/2_5_grid.odb
 set block [ord::get_db_block]
 
@@ -53,6 +54,21 @@ dict for {x stack} $columns {
 puts "Soft blockages over [llength $mouths] channel mouths."
 
 # ------------------------------------------------------------------------------
+# Channel keep-outs
+# ------------------------------------------------------------------------------
+
+# No signal layer crosses a macro vertically, so a net between two channels
+# of one column must leave by the channel mouths, and global routing cannot
+# see such a detour. The channels are closed to the global placer, which
+# then leaves the cells of their SRAMs at the mouths. Region placement
+# diverged on the shorter channels, so fences are set only afterwards.
+set keepouts {}
+foreach channel [channel_regions] {
+  lassign $channel name x1 y1 x2 y2
+  lappend keepouts [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -63,6 +79,19 @@ set density [expr {min(0.85, $lower_bound + (1.0 - $lower_bound) * 0.20 + 0.01)}
 puts [format "Placement density %.3f from a uniform density of %.3f" $density $lower_bound]
 
 global_placement -timing_driven -density $density
+
+# ------------------------------------------------------------------------------
+# Channel fences
+# ------------------------------------------------------------------------------
+
+# Each channel holds only the cells that connect to the pins of the SRAMs
+# facing it, behind an exclusive fence, and every other cell stays out.
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
+channel_fences
+sort_into_channels
+detailed_placement -max_displacement {2000 400}
 
 # ------------------------------------------------------------------------------
 # Repair

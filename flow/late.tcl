@@ -213,3 +213,147 @@ proc congestion_by_channel {log report markers} {
   close $out
   puts [exec cat $report]
 }
+
+# ------------------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------------------
+
+# Channels between two macros of a column, as {name x1 y1 x2 y2}. Taller gaps
+# are open floor and 4 um gaps are keep-outs, so neither counts.
+proc channel_regions {} {
+  set channels {}
+  foreach region [floorplan_regions] {
+    lassign $region name x1 y1 x2 y2
+    set height [expr {$y2 - $y1}]
+    if {[string match "*channel*" $name] && $height > 10.0 && $height < 150.0} {
+      lappend channels $region
+    }
+  }
+  return $channels
+}
+
+# The channel that an SRAM's pins face, or "" when they face open floor
+proc facing_channel {inst channels} {
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set pin_y [expr {[$inst getOrient] eq "MX" ? [um [$box yMax]] : [um [$box yMin]]}]
+  foreach channel $channels {
+    lassign $channel name x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && (abs($pin_y - $y1) < 1.0 || abs($pin_y - $y2) < 1.0)} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+# An exclusive fence over every channel, holding the standard cells whose
+# SRAM connections all face that channel
+proc channel_fences {} {
+  set block [ord::get_db_block]
+  set channels [channel_regions]
+  set owner [dict create]
+  foreach inst [macro_insts] {
+    set channel [facing_channel $inst $channels]
+    set name [expr {$channel eq "" ? "open" : [lindex $channel 0]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[[$cell getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $owner $cell] && [dict get $owner $cell] ne $name} {
+          dict set owner $cell shared
+        } else {
+          dict set owner $cell $name
+        }
+      }
+    }
+  }
+
+  set fences {}
+  foreach channel $channels {
+    lassign $channel name x1 y1 x2 y2
+    set tag [string map {" " _} $name]
+    set region [odb::dbRegion_create $block $tag]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region $tag]
+    set members 0
+    dict for {cell owner_name} $owner {
+      if {$owner_name eq $name} {
+        $group addInst $cell
+        incr members
+      }
+    }
+    puts [format "%-16s %8.1f %8.1f %8.1f %8.1f %6d cells" $name $x1 $y1 $x2 $y2 $members]
+    lappend fences $name
+  }
+  return $fences
+}
+
+# Cells of a fence that lie outside it go to the middle of its channel, and
+# other cells inside a fenced channel go past its mouth, for the detailed
+# placer to legalize.
+proc sort_into_channels {} {
+  set block [ord::get_db_block]
+  set core_mid [expr {([um [[$block getCoreArea] xMin]] + [um [[$block getCoreArea] xMax]]) / 2.0}]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lappend boxes $group [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }
+  set moved_in 0
+  set moved_out 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set group [$inst getGroup]
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    set y [um [$box yMin]]
+    set width [um [[$inst getMaster] getWidth]]
+    foreach {fence x1 y1 x2 y2} $boxes {
+      set inside [expr {$x >= $x1 && $x + $width <= $x2 && $y >= $y1 + 5.0 && $y < $y2 - 5.0}]
+      if {$group eq $fence && !$inside} {
+        set new_x [expr {min(max($x, $x1 + 5.0), $x2 - 5.0 - $width)}]
+        $inst setLocation [dbu $new_x] [dbu [expr {($y1 + $y2) / 2.0}]]
+        incr moved_in
+      } elseif {$group ne $fence && $x + $width > $x1 && $x < $x2 && $y + 3.0 > $y1 && $y < $y2} {
+        set new_x [expr {$x2 < $core_mid ? $x2 + 2.0 : $x1 - 2.0 - $width}]
+        $inst setLocation [dbu $new_x] [dbu $y]
+        incr moved_out
+      }
+    }
+  }
+  puts "Moved $moved_in cells into their channels and $moved_out out of fenced channels."
+}
+
+# Cells that repair or the tree builder put inside a fenced channel join its
+# fence, so that the detailed placer keeps them by their loads
+proc adopt_channel_cells {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] >= $x1 && [$cell xMax] <= $x2 && [$cell yMin] >= $y1 && [$cell yMax] <= $y2} {
+        $group addInst $inst
+        incr adopted
+      }
+    }
+  }
+  puts "$adopted new cells joined the channel fences."
+}

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/late.tcl
 load_design $build/3_2_detail_place.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -131,6 +132,76 @@ foreach inst [dict get $flops pclk] {
   lappend items [concat $inst [polar $inst]]
 }
 lappend chains [route_wedge $items]
+
+# A chain enters each fenced channel once, from its mouth: the channel's
+# flip-flops of that chain are taken out and put back as one run at the place
+# of the first of them, out along the lower half and back along the upper.
+set channels [channel_regions]
+set core_mid [expr {([um [[$block getCoreArea] xMin]] + [um [[$block getCoreArea] xMax]]) / 2.0}]
+
+proc channel_of {inst} {
+  global channels
+  set box [$inst getBBox]
+  set x [um [$box xMin]]
+  set y [um [$box yMin]]
+  foreach channel $channels {
+    lassign $channel name x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+proc channel_run {insts channel} {
+  global core_mid
+  lassign $channel name x1 y1 x2 y2
+  set mouth [expr {$x2 < $core_mid ? $x2 : $x1}]
+  set middle [expr {($y1 + $y2) / 2.0}]
+  set lower {}
+  set upper {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set item [list $inst [expr {abs([um [$box xMin]] - $mouth)}]]
+    if {[um [$box yMin]] < $middle} {
+      lappend lower $item
+    } else {
+      lappend upper $item
+    }
+  }
+  set run {}
+  foreach item [lsort -real -index 1 $lower] {
+    lappend run [lindex $item 0]
+  }
+  foreach item [lsort -real -index 1 -decreasing $upper] {
+    lappend run [lindex $item 0]
+  }
+  return $run
+}
+
+proc group_channels {order} {
+  set members [dict create]
+  foreach inst $order {
+    set channel [channel_of $inst]
+    if {$channel ne ""} {
+      dict lappend members $channel $inst
+    }
+  }
+  set result {}
+  set done {}
+  foreach inst $order {
+    set channel [channel_of $inst]
+    if {$channel eq ""} {
+      lappend result $inst
+    } elseif {$channel ni $done} {
+      lappend done $channel
+      lappend result {*}[channel_run [dict get $members $channel] $channel]
+    }
+  }
+  return $result
+}
+
+set chains [lmap chain $chains {group_channels $chain}]
 
 # Wedges run from east (angle 0) to west (angle pi), so chain 0 takes the
 # east wedge. The pins run the other way, so the wedges are handed out in the
@@ -299,7 +370,8 @@ free_test_ports
 set_routing_resources
 estimate_parasitics -placement
 repair_design
-detailed_placement
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
 utl::redirectStringBegin
 set failed [catch {check_placement -verbose} message]
 set log [utl::redirectStringEnd]

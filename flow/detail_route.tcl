@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# detail_route.tcl : detailed route on Metal2 to Metal5
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/late.tcl
+load_design $build/5_1_global_route.odb
+set block [ord::get_db_block]
+
+set_routing_resources
+set_dont_use $dont_use_cells
+
+# The seed is fixed so that a rerun at the same thread count gives the same
+# wires
+set route_args [list -droute_end_iter 64 -or_seed 42 -verbose 1 \
+  -output_drc $reports/route_drc.rpt]
+detailed_route {*}$route_args
+
+# Long wires can still break an antenna rule once routed: diodes and another
+# pass of the router, twice at most
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route {*}$route_args
+}
+
+set markers [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+global_connect
+write_db $build/5_2_detail_route.odb
+if {$markers > 0} {
+  flow_error "detailed route leaves $markers violations, listed in $reports/route_drc.rpt"
+}
+if {$antennas > 0} {
+  flow_error "$antennas antenna violations are left, listed in $reports/route_antennas.rpt"
+}

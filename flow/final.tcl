@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# final.tcl : final database, DEF, netlist, extraction and reports
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/late.tcl
+load_design $build/5_2_detail_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints
+free_test_ports
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
+
+# ------------------------------------------------------------------------------
+# Extraction and timing
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+timing_reports final
+report_clock_skew > $reports/clock_skew_final.rpt
+
+# ------------------------------------------------------------------------------
+# Area and picture
+# ------------------------------------------------------------------------------
+
+report_design_area
+save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $reports/final.png

@@ -31,13 +31,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
+.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
 
 all: place
 
 # Model tests, sign-off of function, the flow to placement and its checks
 check:
 	bash scripts/check.sh
+
+# The flow to GDS, the full sign-off run and the project's own layout checks
+signoff:
+	bash scripts/signoff.sh
 
 # ------------------------------------------------------------------------------
 # Content stamps

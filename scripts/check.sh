@@ -65,6 +65,18 @@ grid_estimate() {
   OUT="$out/grid_estimate" openroad -python -exit scripts/grid_estimate.py
 }
 
+# The project's layout checks on their planted bad inputs, and the starting
+# utilization of the placement
+own_check_faults() {
+  python3 tests/cases/ir_em_faults.py &&
+    "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/cases/topmetal2_faults.py &&
+    bash tests/cases/utilization_faults.sh
+}
+
+utilization() {
+  openroad -no_init -exit scripts/check_utilization.tcl
+}
+
 early_signoff() {
   signoff run signoff/burst_rx.toml --early "$BUILD/3_2_detail_place.odb" --out "$out/early"
 }
@@ -81,6 +93,8 @@ step placement placement
 step floorplan_check floorplan_check
 step floorplan_faults floorplan_faults
 step grid_estimate grid_estimate
+step utilization utilization
+step own_check_faults own_check_faults
 step early_signoff early_signoff
 
 finish

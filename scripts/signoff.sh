@@ -1,0 +1,88 @@
+#!/bin/bash
+# ------------------------------------------------------------------------------
+# signoff.sh : full flow to GDS, sign-off run and own layout checks
+# ------------------------------------------------------------------------------
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export BUILD=${BUILD:-build/flow}
+export THREADS=${THREADS:-8}
+out=${SIGNOFF_OUT:-build/signoff_checks}
+report=build/signoff/burst_rx
+mkdir -p "$out"
+
+source scripts/steps.sh
+
+# ------------------------------------------------------------------------------
+# Flow and sign-off
+# ------------------------------------------------------------------------------
+
+flow_to_gds() {
+  make gds BUILD="$BUILD" THREADS="$THREADS"
+}
+
+# Every check in both modes at both corners. A miss listed in signoff/pending
+# leaves the verdict OPEN, which exits 0.
+signoff_run() {
+  signoff run signoff/burst_rx.toml --out "$report" ${RECORD:+--record}
+}
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+
+reset_xcheck() {
+  OUT="$out/reset_xcheck" bash scripts/reset_xcheck.sh
+}
+
+scan_shift() {
+  OUT="$out/scan_shift" bash scripts/scan_shift.sh "$BUILD/6_final.odb"
+}
+
+clocks() {
+  CLOCKED="$BUILD/6_final.odb" SPEF="$BUILD/6_final.spef" \
+    openroad -no_init -exit scripts/check_clocks.tcl
+}
+
+utilization() {
+  openroad -no_init -exit scripts/check_utilization.tcl
+}
+
+# Drop and current density at 1.25 times peak power, from the sign-off run's
+# current and voltage files
+ir_em() {
+  python3 scripts/ir_em_check.py "$report/ir" --odb "$BUILD/6_final.odb"
+}
+
+no_topmetal2() {
+  "${PYTHON_EXE:-/opt/eda/bin/python3}" scripts/check_topmetal2.py "$BUILD/6_final.gds"
+}
+
+# The clock and scan checks on their planted bad inputs
+clock_faults() {
+  bash tests/cases/clock_faults.sh "$BUILD/4_1_cts.odb"
+}
+
+scan_shift_faults() {
+  bash tests/cases/scan_shift_fault.sh "$BUILD/3_2_detail_place.odb" "$BUILD/3_3_scan_chains.odb"
+}
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+step flow_to_gds flow_to_gds
+step signoff_run signoff_run
+step reset_xcheck reset_xcheck
+step scan_shift scan_shift
+step clocks clocks
+step utilization utilization
+step ir_em ir_em
+step no_topmetal2 no_topmetal2
+step clock_faults clock_faults
+step scan_shift_faults scan_shift_faults
+
+finish

@@ -62,6 +62,7 @@ set branch_net [odb::dbNet_create $block sram_clock]
 [$branch_root findITerm X] connect $branch_net
 $branch_net setSigType CLOCK
 
+set channels [channel_regions]
 set columns [dict create]
 foreach inst $srams {
   set box [$inst getBBox]
@@ -81,14 +82,37 @@ dict for {side insts} $columns {
   [$column findITerm X] connect $column_net
   $column_net setSigType CLOCK
 
+  # One buffer at each channel mouth for the SRAMs that face that channel,
+  # so that the column net stays a trunk along the inner edge. A single net
+  # to all leaves had left the far SRAMs late once routed (1.8 ns of wire
+  # delay at the fast corner).
+  set groups [dict create]
   foreach inst $insts {
-    lassign [clock_pin_point $inst] x y
-    set leaf [place_cell "[$inst getName]_clock_buffer" sg13g2_buf_4 $x $y]
-    [$leaf findITerm A] connect $column_net
-    set leaf_net [odb::dbNet_create $block "[$inst getName]_clock"]
-    [$leaf findITerm X] connect $leaf_net
-    $leaf_net setSigType CLOCK
-    [$inst findITerm A_CLK] connect $leaf_net
+    set channel [facing_channel $inst $channels]
+    dict lappend groups [expr {$channel eq "" ? [$inst getName] : [lindex $channel 0]}] $inst
+  }
+  set mouth_index 0
+  dict for {group members} $groups {
+    set y_sum 0.0
+    foreach inst $members {
+      set y_sum [expr {$y_sum + [lindex [clock_pin_point $inst] 1]}]
+    }
+    set mouth [place_cell sram_clock_mouth_${side}_$mouth_index sg13g2_buf_8 $x [expr {$y_sum / [llength $members]}]]
+    [$mouth findITerm A] connect $column_net
+    set mouth_net [odb::dbNet_create $block sram_clock_${side}_$mouth_index]
+    [$mouth findITerm X] connect $mouth_net
+    $mouth_net setSigType CLOCK
+    incr mouth_index
+
+    foreach inst $members {
+      lassign [clock_pin_point $inst] leaf_x leaf_y
+      set leaf [place_cell "[$inst getName]_clock_buffer" sg13g2_buf_4 $leaf_x $leaf_y]
+      [$leaf findITerm A] connect $mouth_net
+      set leaf_net [odb::dbNet_create $block "[$inst getName]_clock"]
+      [$leaf findITerm X] connect $leaf_net
+      $leaf_net setSigType CLOCK
+      [$inst findITerm A_CLK] connect $leaf_net
+    }
   }
 }
 

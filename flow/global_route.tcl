@@ -53,9 +53,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_design
-repair_timing -setup -setup_margin 0.02 -max_passes 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+# The resizer legalizes its own buffers within a short distance, which fails
+# for a buffer that it drops over a macro. Such a buffer is left to the wider
+# legalization below.
+if {[catch {repair_design} message]} {
+  puts "repair_design: $message"
+}
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
+foreach args {{-setup -setup_margin 0.02 -max_passes 10} {-hold -hold_margin 0.03 -max_buffer_percent 10}} {
+  if {[catch {repair_timing {*}$args} message]} {
+    puts "repair_timing $args: $message"
+  }
+}
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 

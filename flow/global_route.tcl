@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# global_route.tcl : global route, antennas, repair and fill
+# global_route.tcl : global route, antennas and fill
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -34,8 +34,8 @@ proc route_globally {} {
 
 lassign [route_globally] overflow overflow_nets
 set report [open $reports/global_route.rpt w]
-puts $report [format "%-36s %10d" "wire overflow, first route" $overflow]
-puts $report [format "%-36s %10d" "nets with overflow, first route" $overflow_nets]
+puts $report [format "%-36s %10d" "wire overflow" $overflow]
+puts $report [format "%-36s %10d" "nets with overflow" $overflow_nets]
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -46,31 +46,18 @@ adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 
 # ------------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Timing on global-route parasitics
 # ------------------------------------------------------------------------------
 
+# Repair is not run here: repair_timing reroutes incrementally with FastRoute,
+# which stops on this floorplan's congestion (GRT-0232). Timing is repaired
+# on the placement and judged on the extracted layout.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# The resizer legalizes its own buffers within a short distance, which fails
-# for a buffer that it drops over a macro. Such a buffer is left to the wider
-# legalization below.
-if {[catch {repair_design} message]} {
-  puts "repair_design: $message"
-}
-adopt_channel_cells
-detailed_placement -max_displacement {2000 400}
-foreach args {{-setup -setup_margin 0.02 -max_passes 10} {-hold -hold_margin 0.03 -max_buffer_percent 10}} {
-  if {[catch {repair_timing {*}$args} message]} {
-    puts "repair_timing $args: $message"
-  }
-}
-adopt_channel_cells
-detailed_placement -max_displacement {2000 400}
-
 # ------------------------------------------------------------------------------
-# Fill and final global route
+# Fill
 # ------------------------------------------------------------------------------
 
 # Fill goes in before detailed routing, so the router sees it. The kit's
@@ -86,9 +73,6 @@ if {$failed} {
   flow_error "placement is not legal: $message" [split [string trim $log] "\n"]
 }
 
-lassign [route_globally] overflow overflow_nets
-puts $report [format "%-36s %10d" "wire overflow, final route" $overflow]
-puts $report [format "%-36s %10d" "nets with overflow, final route" $overflow_nets]
 close $report
 puts [exec cat $reports/global_route.rpt]
 

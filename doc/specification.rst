@@ -3,9 +3,9 @@
    specification.rst : burst_rx block specification
    ----------------------------------------------------------------------------
 
-==================================
+====================================
 burst_rx differential burst receiver
-==================================
+====================================
 
 1 Design
 ========
@@ -178,7 +178,7 @@ posted in increasing order.
 The defaults (LEAK 3, ENERGY_SHIFT 6, THRESHOLD 96) are chosen so that a burst
 crosses in one of the first three frames of its preamble over the whole level
 range that the block serves. The table below gives the crossing frame against
-the sample magnitude |z| of a burst without noise, as the reference model
+the sample magnitude \|z\| of a burst without noise, as the reference model
 computes it.
 
 .. table:: Crossing frame against level
@@ -191,13 +191,13 @@ computes it.
    40 Hz above centre          103 to 127   72 to 102    62 to 71     50 to 61
    ==========================  ===========  ===========  ===========  ===========
 
-The specified level range is therefore |z| = 48 to 127 at a bin centre (-8.5 dB
+The specified level range is therefore \|z\| = 48 to 127 at a bin centre (-8.5 dB
 to full scale), and 62 to 127 at 40 Hz from it. A burst whose preamble starts
 in frame P0 crosses in frame P0 + 1 to P0 + 3. With DUE_DELAY = 28 the three
 searches end at P0 + 29 + c to P0 + 31 + c for a crossing in frame P0 + c, so
 one of them ends exactly on the last preamble frame P0 + 31 for every crossing
-in the range. The winner magnitude is 35,433 at |z| = 48 and 248,031 at
-|z| = 127 on an axis, above the default CORR_THRESHOLD of 12,000.
+in the range. The winner magnitude is 35,433 at \|z\| = 48 and 248,031 at
+\|z\| = 127 on an axis, above the default CORR_THRESHOLD of 12,000.
 
 5 Candidate queue
 =================
@@ -379,7 +379,7 @@ the lag stays between 8 and 17 degrees.
 
 A positive soft bit stands for a data bit 0. The hard decision is 1 when s < 0.
 For n < 32 the tracker sets bit n of the match field to the hard decision and
-adds |s| to the signal sum and |v| to the noise sum.
+adds \|s\| to the signal sum and \|v\| to the noise sum.
 
 Each active burst processes its frames in order. Bursts are processed in any
 order, but no frame is skipped, including frames that arrived while the burst

@@ -13,13 +13,14 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. table:: Runs
 
-   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
-   Run   Commit   Stage reached      WNS ns    TNS ns    Hold  Overflow     DRC  Area
-   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
-   001   [2]_     synthesis          -         -         -     -            -    90,590 cells, LANES = 6
-   002   1e5aa75  detailed placement -0.692    -14.983   -     41,587 [1]_  -    3053.92 x 2035.84 um, 55.9%
-   003   1a679c3  detailed placement +0.045    0.000     -     -            -    3070.72 x 2047.18 um, 55.8%
-   ====  =======  =================  ========  ========  ====  ===========  ===  ==========================
+   ===  =======  ===================  ======  =======  =======  ===========  ====  ===========================
+   Run  Commit   Stage reached        WNS ns  TNS ns   Hold ns  Overflow     DRC   Area
+   ===  =======  ===================  ======  =======  =======  ===========  ====  ===========================
+   001  [2]_     synthesis            -       -        -        -            -     90,590 cells, LANES = 6
+   002  1e5aa75  detailed placement   -0.692  -14.983  -        41,587 [1]_  -     3053.92 x 2035.84 um, 55.9%
+   003  1a679c3  detailed placement   +0.045  0.000    -        -            -     3070.72 x 2047.18 um, 55.8%
+   004  05c2497  detailed route [3]_  -0.179  -0.705   +0.049   3,480 [4]_   [5]_  3070.72 x 2047.18 um, 55.8%
+   ===  =======  ===================  ======  =======  =======  ===========  ====  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
    run 002's database.
@@ -27,3 +28,13 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 .. [2] Synthesized from the work tree before the search units were committed;
    the units of that netlist were committed with later edits in 929964a to
    7950608.
+
+.. [3] Detailed routing did not finish within the session. Slacks are after the
+   clock tree and repair, with placement parasitics and propagated clocks; on
+   global-route parasitics they read -6.231 ns setup and -1.342 ns hold.
+
+.. [4] CUGR wire overflow after the channel fences; the first route before
+   them left 23,917 in five FastRoute passes.
+
+.. [5] 47,526 router violations after the first iteration, 34,734 after the
+   second.

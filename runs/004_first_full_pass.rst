@@ -120,7 +120,29 @@ arrival gives 1,492 hold misses at the fast corner. Timing repair on
 global-route parasitics stopped with GRT-0232, since its incremental reroute
 allows no congestion.
 
-6 Next fixes
+6 Detailed route
+================
+
+Detailed routing (14 threads) was stopped after three iterations, as it was
+not converging: 47,526 violations after the first, 34,734 after the second
+and 32,155 after the third, about 17 minutes each. Shorts on the vertical
+Metal4 make up half of them.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32155.
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+   Cut Spacing          0      0      0     11      0
+   Metal Spacing     2645    158    733      0     40
+   Short             4531   6482  15520      0   2035
+
+The guides came from a global route that still overflowed (3,480), and the
+router met the same crowding. No routed database, GDS or sign-off run exists
+from this pass, and the layout checks that read them (IR and current density,
+TopMetal2, clocks after extraction, scan shift of the final netlist) have not
+run on a final layout.
+
+7 Next fixes
 ============
 
 * Clock trees that see the macros: build the tree after the fences with
@@ -130,3 +152,6 @@ allows no congestion.
   that allows congestion, or resize the drivers of nets whose routed length is
   far above their Steiner length before routing.
 * Place each channel's cells beside their SRAM pins instead of at the mouths.
+* Find where the Metal4 shorts lie (the router's marker file, written with
+  -drc_report_iter_step) and reach global route with no overflow before the
+  next detailed route.

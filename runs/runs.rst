@@ -29,7 +29,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    the units of that netlist were committed with later edits in 929964a to
    7950608.
 
-.. [3] Detailed routing did not finish within the session. Slacks are after the
+.. [3] Detailed routing was stopped after three iterations. Slacks are after the
    clock tree and repair, with placement parasitics and propagated clocks; on
    global-route parasitics they read -6.231 ns setup and -1.342 ns hold.
 
@@ -37,4 +37,4 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    them left 23,917 in five FastRoute passes.
 
 .. [5] 47,526 router violations after the first iteration, 34,734 after the
-   second.
+   second and 32,155 after the third, when the route was stopped.

@@ -18,8 +18,9 @@ only the cells of the SRAMs that face it.
 
 The block is not signed off. The RTL is frozen (below). The flow runs from
 synthesis through scan stitching, clock trees with the early SRAM branch and
-global routing; the first detailed route of run 004 did not finish within the
-session, so no routed GDS and no full sign-off run exist yet.
+global routing. The first detailed route of run 004 was stopped after three
+iterations, as it was not converging, so no routed GDS and no full sign-off
+run exist yet.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -40,6 +41,7 @@ session, so no routed GDS and no full sign-off run exist yet.
 | global route with no overflow (R7) | 3,480 wire overflow (CUGR) | runs/004 | 05c2497 |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 19.36 mV; VSS 24.30 mV, missed, pending | scripts/grid_estimate.py on runs/003 | 1a679c3 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 5.97 of 10.5 mA/um, Metal5 0.83 of 1.4, Metal1 0.44 of 0.7, vias under a quarter of their limits | scripts/grid_estimate.py on runs/003 | 1a679c3 |
+| detailed route with no violation | 32,155 after three iterations, stopped | runs/004 | 05c2497 |
 | full sign-off, both modes, both corners | not run: no routed database yet | | |
 
 ## RTL freeze
@@ -60,9 +62,9 @@ four-state reset simulation and RTL freeze.
 
 Open:
 
-- Routing (runs/004). Detailed routing of the first pass started with 47,526
-  violations after its first iteration and 34,734 after its second, and did not
-  finish within the session. The routed GDS, the full sign-off run and the
+- Routing (runs/004). Detailed routing of the first pass left 47,526, 34,734
+  and 32,155 violations after its first three iterations, half of them Metal4
+  shorts, and was stopped as it was not converging. The routed GDS, the full sign-off run and the
   layout checks on it (IR and current density, TopMetal2, SRAM offset and port
   skew after extraction, scan shift of the final netlist) follow once it does.
   `make signoff` runs all of them.

@@ -20,6 +20,57 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# A register at a data port must see the clock within 300 ps of the mean
+# arrival, which the port budgets count from. Test and reset inputs reach
+# every flip-flop once freed, so they are left out. One that the tree reaches over 260 ps
+# early at the slow corner gets a small buffer ahead of its clock pin.
+lassign [::clock_arrival::measure clk] name latencies means
+set mean [dict get $means slow]
+set port_registers {}
+foreach port [get_ports -filter "direction == input" {s_axis_* m_axis_* apb_* scan_in*}] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![regexp {/(D|SCD)$} [get_full_name $pin]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+    if {[llength $clock_pin] == 1 && [get_full_name $clock_pin] ni $port_registers} {
+      lappend port_registers [get_full_name $clock_pin]
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_full_name $pin] ni $port_registers} {
+      lappend port_registers [get_full_name $pin]
+    }
+  }
+}
+set trimmed 0
+dict for {pin corners} $latencies {
+  set full [get_full_name $pin]
+  if {$full ni $port_registers || ![dict exists $corners slow]} {
+    continue
+  }
+  set skew [expr {([dict get $corners slow] - $mean) * 1e9}]
+  if {$skew < -0.26} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    insert_driver "[$inst getName]_clock_skew" sg13g2_buf_1 [$iterm getNet] [list $iterm] \
+      [um [$box xMin]] [um [$box yMin]]
+    puts [format "Clock buffer ahead of %s, %.3f ns from the mean" $full $skew]
+    incr trimmed
+  }
+}
+puts "$trimmed port registers trimmed."
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

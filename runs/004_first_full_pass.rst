@@ -89,7 +89,12 @@ SRAM clock pin, sized and delayed to the target at the slow corner:
    SRAM clock offset, slow corner          1.099 ns
    SRAM clock arrival spread               0.063 ns
 
-Every SRAM lies between 1.058 and 1.121 ns with placement parasitics. A first
+Every SRAM lies between 1.058 and 1.121 ns with placement parasitics. Two
+registers at the stream ports (u_output.ev_message_sent, u_input.ev_malformed)
+were 344 and 338 ps early against the 300 ps limit; the repair stage now puts
+a small buffer ahead of the clock pin of any port register over 260 ps early,
+and scripts/check_clocks.tcl then passes in both modes at both corners (port
+registers from -0.238 to +0.233 ns). A first
 branch without the mouth buffers met the target at placement but, once
 globally routed, its column nets carried about 1 pF and 1.8 ns of wire delay
 to the far SRAMs at the fast corner. Building the branch with the tree builder

@@ -74,7 +74,25 @@ with the fences from the start diverged on the 60 and 80 um channels
 
 FastRoute took over 25 minutes for five passes on this floorplan, so the flow
 routes with CUGR (under 20 seconds) and makes the map by channel with FastRoute
-in its own stage (flow/congestion.tcl).
+in its own stage (flow/congestion.tcl, ten passes, 93 minutes on one thread).
+With the fences the total fell to 10,732, and the west column is nearly clear.
+The east column, where the soft-bit store and the burst table stand, is now
+the worst: the 60 um channel between the two burst-table macros and the stores
+above and below it.
+
+.. code-block:: text
+
+   Total          2788534        983475           35.27%            15 / 12 / 10732
+
+   region                               H overflow V overflow  markers
+   over u_crossbar.g_bank\[3\].u_bank          126        358      446
+   over u_crossbar.g_bank\[4\].u_bank           81        456      526
+   over u_tracker.g_store\[3\].u_store         157        597      681
+   over u_tracker.g_store\[1\].u_store         727        565     1101
+   over u_tracker.u_table_a                    680        462      632
+   east channel 7                             1033        113      399
+   over u_tracker.u_table_b                    636        621      660
+   central and edge strips                     131        807      661
 
 4 Clock trees
 =============
@@ -157,6 +175,9 @@ run on a final layout.
   that allows congestion, or resize the drivers of nets whose routed length is
   far above their Steiner length before routing.
 * Place each channel's cells beside their SRAM pins instead of at the mouths.
+* Widen the burst-table channel (60 um) and the store channels (80 um), or
+  move the burst table to the open floor south of the east column, where the
+  map by channel shows the remaining overflow.
 * Find where the Metal4 shorts lie (the router's marker file, written with
   -drc_report_iter_step) and reach global route with no overflow before the
   next detailed route.

@@ -38,7 +38,7 @@ run exist yet.
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.058 to 1.121 ns, placement parasitics | flow/cts.tcl, runs/004 | 05c2497 |
 | port registers within 300 ps of the mean arrival | -0.238 to +0.233 ns, both modes, placement parasitics; CLOCK CHECK PASS | scripts/check_clocks.tcl on the clock-tree database | 6fd3216 |
 | slack after the tree and repair, both corners | setup -0.179 ns (reset recovery), hold +0.049 ns | runs/004 | 05c2497 |
-| global route with no overflow (R7) | 3,480 wire overflow (CUGR) | runs/004 | 05c2497 |
+| global route with no overflow (R7) | 3,480 wire overflow (CUGR); 10,732 in FastRoute's map by channel | runs/004, make congestion | 05c2497 |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 19.36 mV; VSS 24.30 mV, missed, pending | scripts/grid_estimate.py on runs/003 | 1a679c3 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 5.97 of 10.5 mA/um, Metal5 0.83 of 1.4, Metal1 0.44 of 0.7, vias under a quarter of their limits | scripts/grid_estimate.py on runs/003 | 1a679c3 |
 | detailed route with no violation | 32,155 after three iterations, stopped | runs/004 | 05c2497 |
@@ -73,9 +73,10 @@ Open:
   -1.342 ns hold at 1,492 endpoints, since register clock nets that reach into
   the channels detour round the macros. The next fix is a tree that sees the
   macros.
-- Global route leaves 3,480 wire overflow with the channel fences, and the
-  FastRoute map by channel (R7) is recorded only for the first route, before
-  the fences (runs/004).
+- Global route leaves overflow with the channel fences: 3,480 wire overflow in
+  CUGR, 10,732 in FastRoute's map by channel (R7), most of it in the east
+  column around the burst table's 60 um channel and the soft-bit stores
+  (runs/004).
 - After the tree, the recovery of the core reset tree misses by 0.179 ns at the
   slow corner.
 - The clock check (SRAM offset, port skew) has passed only with placement

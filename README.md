@@ -34,7 +34,7 @@ run exist yet.
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um | scripts/check_utilization.tcl, runs/004 | 05c2497 |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; every chain shifts its pattern | scripts/scan_shift.sh on the clock-tree database, runs/004 | 05c2497 |
+| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on the clock-tree database | 6fd3216 |
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.058 to 1.121 ns, placement parasitics | flow/cts.tcl, runs/004 | 05c2497 |
 | port registers within 300 ps of the mean arrival | -0.238 to +0.233 ns, both modes, placement parasitics; CLOCK CHECK PASS | scripts/check_clocks.tcl on the clock-tree database | 6fd3216 |
 | slack after the tree and repair, both corners | setup -0.179 ns (reset recovery), hold +0.049 ns | runs/004 | 05c2497 |

@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
+.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair route-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
 
 all: place
 
@@ -91,7 +91,10 @@ $(STAMPS)/cts.md5: $(BUILD)/3_3_scan_chains.odb FORCE
 $(STAMPS)/cts_repair.md5: $(BUILD)/4_1_cts.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts_repair.tcl,$(SDC))
 
-$(STAMPS)/global_route.md5: $(BUILD)/4_2_cts_repair.odb FORCE
+$(STAMPS)/route_repair.md5: $(BUILD)/4_2_cts_repair.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/route_repair.tcl,$(SDC))
+
+$(STAMPS)/global_route.md5: $(BUILD)/5_0_route_repair.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/global_route.tcl,$(SDC))
 
 $(STAMPS)/detail_route.md5: $(BUILD)/5_1_global_route.odb FORCE
@@ -136,6 +139,7 @@ place: $(BUILD)/3_2_detail_place.odb
 scan-chains: $(BUILD)/3_3_scan_chains.odb
 cts: $(BUILD)/4_1_cts.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
+route-repair: $(BUILD)/5_0_route_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
 final: $(BUILD)/6_final.odb
@@ -173,6 +177,9 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.md5
 $(BUILD)/4_2_cts_repair.odb: $(STAMPS)/cts_repair.md5
 	$(call run_stage,cts_repair)
 
+$(BUILD)/5_0_route_repair.odb: $(STAMPS)/route_repair.md5
+	$(call run_stage,route_repair)
+
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.md5
 	$(call run_stage,global_route)
 
@@ -197,6 +204,9 @@ $(BUILD)/klayout.lyt: flow/config.mk
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	  --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The SRAM LEFs also define bit-cell kit macros that have no GDS of their own
+# and are never placed.
+$(BUILD)/6_final.gds: export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	/usr/bin/time -f 'gds: %e s, %M KB' klayout -zz -rd design_name=burst_rx \
 	  -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_IN)" -rd seal_file="" \

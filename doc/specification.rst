@@ -640,10 +640,23 @@ on the bottom edge) or MX (pins on the top edge), never rotated.
 A spectrogram channel carries at its busiest section 128 DOUT bits of the two
 banks that face it, one 64-bit DIN bus shared by both, and two sets of address
 and enables, about 220 wires. Metal3 and Metal5 give 2 / 0.42 = 4.8 horizontal
-tracks per um; at half of them usable the channel needs 92 um and is 100 um
-high, with no grid strap inside it. The accumulator, soft-bit and burst table
-channels are 80, 80 and 60 um. The write masks of the spectrogram banks are
-constant and tied at the macro.
+tracks per um, so at half of them usable the channel needs 92 um. The write
+masks of the spectrogram banks are constant and tied at the macro.
+
+The first global route (run 004) overflowed at the mouths of 100 um
+spectrogram channels and of the 80 um soft-bit and 60 um burst-table channels,
+because the channel cells, repair buffers and Metal3 pin escapes take more of
+the tracks than the estimate allows. Every channel between two macros is
+therefore 140 um high, and the burst-table channel 150 um, with no grid strap
+inside it. The west column then stacks to 1,576 um and the east column to
+1,859 um, which still leaves open floor south of the east column and between
+bank 5 and the accumulator.
+
+The macros block every vertical routing layer, so a net with pins in two
+channels of one column can only run round the macros through the central
+region. Such nets get a buffer at the mouth of each channel that holds their
+loads after the clock tree and after each repair, and none is left at global
+route.
 
 14 Power grid
 =============

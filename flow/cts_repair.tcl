@@ -20,6 +20,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------------------
+# Nets across a column
+# ------------------------------------------------------------------------------
+
+# Register tree nets and signal nets with loads in two compartments of a
+# macro column get a buffer at each compartment's mouth, so that their wire
+# runs in the central region, as the router will take it.
+set column_nets_before [count_column_nets]
+set column_buffers [split_column_nets colbuf]
+puts "$column_nets_before nets across a column; $column_buffers buffers at compartment mouths."
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------------------
 
@@ -84,13 +97,27 @@ repair_timing -setup -setup_margin 0.02 -max_passes 10
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 
+# Repair can put new buffers on Steiner points over a macro: split again
+incr column_buffers [split_column_nets colbuf]
+detailed_placement -max_displacement {2000 400}
+set column_nets_after [count_column_nets]
+set report [open $reports/column_nets.rpt w]
+puts $report [format "%-44s %8d" "nets across a column before" $column_nets_before]
+puts $report [format "%-44s %8d" "buffers at compartment mouths" $column_buffers]
+puts $report [format "%-44s %8d" "nets across a column after" $column_nets_after]
+close $report
+puts [exec cat $reports/column_nets.rpt]
+
 utl::redirectStringBegin
 set failed [catch {check_placement -verbose} message]
 set log [utl::redirectStringEnd]
 if {$failed} {
   flow_error "placement is not legal: $message" [split [string trim $log] "\n"]
 }
+# global_connect leaves dont_touch cells alone
+unset_dont_touch [get_cells colbuf_*]
 global_connect
+set_dont_touch [get_cells colbuf_*]
 check_supply_pins
 
 write_db $build/4_2_cts_repair.odb

@@ -24,6 +24,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
+if {![file exists $build/6_final.spef]} {
+  flow_error "extraction wrote no SPEF"
+}
+read_spef $build/6_final.spef
 timing_reports final
 report_clock_skew > $reports/clock_skew_final.rpt
 

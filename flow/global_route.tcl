@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# global_route.tcl : global route, antennas and fill
+# global_route.tcl : global route and fill
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/late.tcl
-load_design $build/4_2_cts_repair.odb
+load_design $build/5_0_route_repair.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -37,31 +37,18 @@ set report [open $reports/global_route.rpt w]
 puts $report [format "%-36s %10d" "wire overflow" $overflow]
 puts $report [format "%-36s %10d" "nets with overflow" $overflow_nets]
 
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-adopt_channel_cells
-detailed_placement -max_displacement {2000 400}
-
-# ------------------------------------------------------------------------------
-# Timing on global-route parasitics
-# ------------------------------------------------------------------------------
-
-# Repair is not run here: repair_timing reroutes incrementally with FastRoute,
-# which stops on this floorplan's congestion (GRT-0232). Timing is repaired
-# on the placement and judged on the extracted layout.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+puts $report [format "%-36s %10.3f" "setup slack (ns)" [sta::worst_slack -max -scene slow]]
+puts $report [format "%-36s %10.3f" "hold slack (ns)" [sta::worst_slack -min -scene fast]]
+puts $report [format "%-36s %10d" "nets across a column" [count_column_nets]]
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
 # Fill goes in before detailed routing, so the router sees it. The kit's
-# decap cells break Metal1 spacing, so only plain fill is used.
+# decap cells break Metal1 spacing, so only plain fill is used. Antenna
+# diodes follow the detailed route, where the wires are known.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supply_pins
@@ -77,6 +64,4 @@ close $report
 puts [exec cat $reports/global_route.rpt]
 
 write_db $build/5_1_global_route.odb
-
-estimate_parasitics -global_routing
 timing_reports global_route

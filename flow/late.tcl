@@ -218,14 +218,19 @@ proc congestion_by_channel {log report markers} {
 # Channels
 # ------------------------------------------------------------------------------
 
-# Channels between two macros of a column, as {name x1 y1 x2 y2}. Taller gaps
-# are open floor and 4 um gaps are keep-outs, so neither counts.
+# Channels between two macros of a column, as {name x1 y1 x2 y2}. Gaps at
+# the ends of a column or over 200 um are open floor, and 4 um gaps are
+# keep-outs, so none of them counts.
 proc channel_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_y1 [um [$core yMin]]
+  set core_y2 [um [$core yMax]]
   set channels {}
   foreach region [floorplan_regions] {
     lassign $region name x1 y1 x2 y2
     set height [expr {$y2 - $y1}]
-    if {[string match "*channel*" $name] && $height > 10.0 && $height < 150.0} {
+    set inner [expr {$y1 > $core_y1 + 1.0 && $y2 < $core_y2 - 1.0}]
+    if {[string match "*channel*" $name] && $inner && $height > 10.0 && $height < 200.0} {
       lappend channels $region
     }
   }
@@ -356,4 +361,134 @@ proc adopt_channel_cells {} {
     }
   }
   puts "$adopted new cells joined the channel fences."
+}
+
+# ------------------------------------------------------------------------------
+# Nets across a column
+# ------------------------------------------------------------------------------
+
+# The compartments of the macro columns: every gap between two macros of a
+# column and the open floor at its ends, each open to the central region
+# only at its mouth, as {name x1 y1 x2 y2 mouth_x}. The 4 um gaps between
+# macros that stand back to back hold no cells and do not count.
+proc column_compartments {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_mid [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+  set compartments {}
+  foreach region [floorplan_regions] {
+    lassign $region name x1 y1 x2 y2
+    if {![string match "*channel*" $name] || $y2 - $y1 < 10.0} {
+      continue
+    }
+    set mouth_x [expr {$x2 < $core_mid ? $x2 + 8.0 : $x1 - 12.0}]
+    lappend compartments [list $name $x1 $y1 $x2 $y2 $mouth_x]
+  }
+  return $compartments
+}
+
+# The compartment that holds a pin, or "" in the central region and the
+# strips. An SRAM pin counts in the compartment that its edge faces.
+proc pin_compartment {iterm compartments} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$iterm getBBox]
+    set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [expr {[$inst getOrient] eq "MX" ? [um [$box yMax]] + 1.0 : [um [$box yMin]] - 1.0}]
+  }
+  foreach compartment $compartments {
+    lassign $compartment name x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# A net whose pins lie in two compartments of a column has no path but
+# round the macros between them, which neither the Steiner estimate nor the
+# global router takes (runs 004 and 005). Each such net gets a buffer at the
+# mouth of every compartment other than its driver's that holds its loads,
+# and a clock net one at its driver's too, so that its branches stay equal.
+# Returns the number of buffers inserted.
+proc split_column_nets {{tag colbuf}} {
+  set block [ord::get_db_block]
+  set compartments [column_compartments]
+  set boxes [dict create]
+  foreach compartment $compartments {
+    dict set boxes [lindex $compartment 0] $compartment
+  }
+  set inserted 0
+  set index 0
+  while {[$block findInst "${tag}_$index"] ne "NULL"} {
+    incr index
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [string match sram_clock* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set driver_place ""
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+      set place [pin_compartment $iterm $compartments]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_place $place
+      } elseif {$place ne ""} {
+        dict lappend loads $place $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set places [dict keys $loads]
+    set foreign [lsearch -all -inline -not -exact $places $driver_place]
+    if {[llength $foreign] == 0 || ([llength $places] < 2 && $driver_place eq "")} {
+      continue
+    }
+    foreach place $places {
+      if {$place eq $driver_place && !$clock} {
+        continue
+      }
+      lassign [dict get $boxes $place] name x1 y1 x2 y2 mouth_x
+      set y_sum 0.0
+      set pins [dict get $loads $place]
+      foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        set y_sum [expr {$y_sum + [um [$box yMin]]}]
+      }
+      set y [expr {min(max($y_sum / [llength $pins], $y1 + 4.0), $y2 - 8.0)}]
+      set inst [insert_driver "${tag}_$index" sg13g2_buf_4 $net $pins $mouth_x $y]
+      set_dont_touch [get_cells [$inst getName]]
+      incr index
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
+# Nets with loads in two compartments of a column, for the reports
+proc count_column_nets {} {
+  set compartments [column_compartments]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set place [pin_compartment $iterm $compartments]
+      if {$place ne "" && $place ni $places} {
+        lappend places $place
+      }
+    }
+    if {[llength $places] >= 2} {
+      incr count
+    }
+  }
+  return $count
 }

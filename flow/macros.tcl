@@ -97,14 +97,16 @@ proc sram_height {key} {
 }
 
 # West column, stacked up from the south edge: gap below each macro, macro,
-# orientation. Gaps of 100 um are the spectrogram channels A, B and C.
+# orientation. Gaps of 140 um are the spectrogram channels A, B and C. The
+# plan's 100 um overflowed at global route (run 004): the channel's mouth
+# carries both banks' DIN, DOUT and byte masks east on Metal3 and Metal5.
 set west {
   0.0   {bank 0} MX
-  100.0 {bank 1} R0
+  140.0 {bank 1} R0
   4.0   {bank 2} MX
-  100.0 {bank 3} R0
+  140.0 {bank 3} R0
   4.0   {bank 4} MX
-  100.0 {bank 5} R0
+  140.0 {bank 5} R0
 }
 set y $core_y1
 foreach {gap key orient} $west {
@@ -130,16 +132,19 @@ if {$accumulator_y - $y >= $accumulator_channel} {
 }
 
 # East column, stacked down from the north edge: gap above each macro, macro,
-# orientation. Channel E is the 100 um spectrogram channel.
+# orientation. Channel E is the spectrogram channel. The plan's 60 um burst
+# table and 80 um soft-bit channels overflowed at global route (run 004), so
+# every channel of the column is 140 to 150 um; the column still ends above
+# the south edge, leaving open floor to the combiner.
 set east {
   0.0   {table b} R0
-  60.0  {table a} MX
+  150.0 {table a} MX
   4.0   {store 1} R0
-  80.0  {store 0} MX
+  140.0 {store 0} MX
   4.0   {store 3} R0
-  80.0  {store 2} MX
+  140.0 {store 2} MX
   4.0   {bank 7}  R0
-  100.0 {bank 6}  MX
+  140.0 {bank 6}  MX
 }
 set y $core_y2
 foreach {gap key orient} $east {

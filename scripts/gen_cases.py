@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -59,6 +60,7 @@ class Case:
     full_scale: tuple = None
     user_junk: bool = False
     trim: bool = True
+    open_bursts: bool = False
     check: object = None
 
 
@@ -134,7 +136,10 @@ def compare(case, reference, results):
                 unchecked.add(name)
             if result.settled is not None and (result.settled[name] & 0xFFFF) != result.counters[name]:
                 unchecked.add(name)
-        if any(result.unfinished.values()):
+        left = dict(result.unfinished)
+        if case.open_bursts:
+            left.pop("active")
+        if any(left.values()):
             problems.append(f"work left at the end: {result.unfinished}")
     if order_free and not case.any_order:
         problems.append("message order depends on timing")
@@ -415,6 +420,11 @@ def payload_errors(case, result):
             continue
         for found in allocated:
             bits = hard_bits(found.soft)
+            if found.active and case.open_bursts:
+                wrong = [n for n in range(len(bits)) if bits[n] != burst.payload[n]]
+                if wrong:
+                    problems.append(f"burst at {burst.frequency}: hard decisions wrong at {wrong}")
+                continue
             if len(bits) != length:
                 problems.append(f"burst at {burst.frequency}: {len(bits)} of {length} symbols tracked")
                 continue
@@ -855,7 +865,93 @@ def case_list():
             ),
         )
     )
+
+    # a burst table filled up to entry 43, every burst still active at the end.
+    # Bins rise with the start frame, so that no burst is a duplicate of a
+    # queued candidate, and every fourth burst starts a frame later, so that
+    # the queue stays below 16 while the searches fall behind.
+    generator = random.Random(1601)
+    many = []
+    for n in range(MANY_BURSTS):
+        bin_index = 6 + 11 * n
+        many.append(
+            Burst(
+                1 + 2 * n + n // 4,
+                float(bin_index),
+                random_bits(256, generator),
+                amplitude=100,
+                phase=generator.uniform(-math.pi, math.pi),
+            )
+        )
+    cases.append(
+        Case(
+            "c16_many_bursts",
+            f"{MANY_BURSTS} bursts 11 bins apart from bin 6 up, starting two or three frames apart, one search each,"
+            " L 256 so that all are active at the end, and later crossings of the bursts in entries 41 and 43 are"
+            " duplicates of their current bins",
+            many,
+            many[-1].start + WINDOW + MANY_EXTRA,
+            16,
+            Registers(search=0x11E, payload=32),
+            trim=False,
+            open_bursts=True,
+            check=combined(
+                counters_equal(cand_posted=MANY_BURSTS, cand_dropped=0, burst_allocated=MANY_BURSTS, message_count=0),
+                entries_active(MANY_BURSTS),
+                current_bin_needed((41, 43)),
+            ),
+        )
+    )
     return cases
+
+
+MANY_BURSTS = 44
+
+# Frames after the last preamble, which hold later crossings of the last bursts
+MANY_EXTRA = 8
+
+
+def entries_active(count):
+    """Every allocated burst keeps its entry, so the last one takes entry count - 1."""
+
+    def check(case, result):
+        entries = sorted(burst.entry for burst in result.bursts if burst.active)
+        return [] if entries == list(range(count)) else [f"active entries {entries}"]
+
+    return check
+
+
+class StuckBin(Simulation):
+    """The block with the current bin of one burst entry stuck at 0."""
+
+    stuck_entry = None
+
+    def is_duplicate(self, k, number):
+        saved = [(burst, burst.current_bin) for burst in self.bursts if burst.entry == self.stuck_entry]
+        for burst, _ in saved:
+            burst.current_bin = 0
+        found = super().is_duplicate(k, number)
+        for burst, value in saved:
+            burst.current_bin = value
+        return found
+
+
+def current_bin_needed(entries):
+    """A candidate count changes when the current bin of one of these entries reads as 0."""
+
+    def check(case, result):
+        problems = []
+        items = stimulus(case)
+        plain = Simulation(items, case.registers, Timing(lanes=4)).run()
+        for entry in entries:
+            simulation = StuckBin(items, case.registers, Timing(lanes=4))
+            simulation.stuck_entry = entry
+            stuck = simulation.run()
+            if stuck.counters == plain.counters:
+                problems.append(f"entry {entry}: the counters do not depend on its current bin")
+        return problems
+
+    return check
 
 
 def edge_bins(tones, index, span, registers):

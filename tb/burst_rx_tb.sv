@@ -220,7 +220,10 @@ module burst_rx_tb;
   // ==========================================================================
 
   // Inputs change only at falling edges of their clock, and the handshake of
-  // the next rising edge is judged 1 ps after that.
+  // the next rising edge is judged 1 ps after that. Outputs are registers, so
+  // a handshake that is already off at the falling edge stays off, and the
+  // 1 ps step is taken only when it is on: every extra time step costs
+  // simulation time.
 
   logic [71:0] stim [STIM_MAX];
   int          stim_count       = 0;
@@ -278,8 +281,10 @@ module burst_rx_tb;
       else
         present_idle();
     end
-    #0.001;
-    input_fire = s_axis_tvalid && s_axis_tready && rst_n;
+    if (s_axis_tvalid && s_axis_tready && rst_n) begin
+      #0.001;
+      input_fire = s_axis_tvalid && s_axis_tready && rst_n;
+    end
   end
 
   function automatic void stream_start(int gap_percent);
@@ -411,7 +416,8 @@ module burst_rx_tb;
 
   always @(negedge clk) begin : output_monitor
     m_axis_tready = !output_hold && ((output_stall_percent == 0) || (random_below(100) >= output_stall_percent));
-    #0.001;
+    if (m_axis_tvalid || output_was_waiting)
+      #0.001;
     if (checks_on && rst_n && output_reset_seen == core_reset_events && output_was_waiting) begin
       if (!m_axis_tvalid)
         report_error("m_axis_tvalid fell before its beat was accepted");
@@ -436,20 +442,27 @@ module burst_rx_tb;
   // Reset monitors
   // ==========================================================================
 
+  // Each takes its 1 ps step only while its reset is low. An rst_n that falls
+  // on the edge itself is judged 1 ps later by pulse_resets, and a presetn at
+  // the next edge, since it stays low for two pclk cycles.
   always @(negedge clk) begin : core_reset_monitor
-    #0.002;
-    if (checks_on && !rst_n) begin
-      if (s_axis_tready)
-        report_error("s_axis_tready is high while rst_n is low");
-      if (m_axis_tvalid)
-        report_error("m_axis_tvalid is high while rst_n is low");
+    if (!rst_n) begin
+      #0.001;
+      if (checks_on && !rst_n) begin
+        if (s_axis_tready)
+          report_error("s_axis_tready is high while rst_n is low");
+        if (m_axis_tvalid)
+          report_error("m_axis_tvalid is high while rst_n is low");
+      end
     end
   end
 
   always @(negedge pclk) begin : apb_reset_monitor
-    #0.002;
-    if (checks_on && !presetn && apb_ready)
-      report_error("apb_ready is high while presetn is low");
+    if (!presetn) begin
+      #0.001;
+      if (checks_on && !presetn && apb_ready)
+        report_error("apb_ready is high while presetn is low");
+    end
   end
 
   // ==========================================================================

@@ -20,6 +20,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    002  1e5aa75  detailed placement   -0.692  -14.983  -        41,587 [1]_  -     3053.92 x 2035.84 um, 55.9%
    003  1a679c3  detailed placement   +0.045  0.000    -        -            -     3070.72 x 2047.18 um, 55.8%
    004  05c2497  detailed route [3]_  -0.179  -0.705   +0.049   3,480 [4]_   [5]_  3070.72 x 2047.18 um, 55.8%
+   005  e62d9c9  detailed route [6]_  -1.608  -53.575  -1.036   1,494 [7]_   [8]_  3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  =======  =======  ===========  ====  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -38,3 +39,13 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. [5] 47,526 router violations after the first iteration, 34,734 after the
    second and 32,155 after the third, when the route was stopped.
+
+.. [6] Detailed routing was stopped after two iterations. Slacks are on the
+   global-route estimate of the repaired netlist, setup at the slow corner and
+   hold at the fast corner; after the tree, with placement parasitics, they
+   read +0.072 ns and +0.050 ns.
+
+.. [7] CUGR wire overflow; FastRoute's map by channel reads 1,853.
+
+.. [8] 52,160 router violations after the first iteration and 32,508 after the
+   second, when the route was stopped.

@@ -424,7 +424,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $pair_space \
   -pitch $pair_pitch -offset [expr {[strap_x VDD 0 $strap_width] - $core_x1}] -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A rail carries a few microamps into each strap, so four cuts a via layer
+# serve. Stacks the full strap width wide would close Metal2 and Metal4 under
+# every strap, a fifth of the vertical tracks, and the first detailed route
+# failed on Metal4 shorts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # The macro grid's halo stays inside the 5 um row keep-out, as the via stacks
 # of a rail that touches that halo are left out.

@@ -17,6 +17,7 @@ from burst_rx_model import (  # noqa: E402
     BEATS,
     BINS,
     COUNTERS,
+    QUEUE_DEPTH,
     WINDOW,
     Candidate,
     Detector,
@@ -869,7 +870,9 @@ def case_list():
     # a burst table filled up to entry 43, every burst still active at the end.
     # Bins rise with the start frame, so that no burst is a duplicate of a
     # queued candidate, and every fourth burst starts a frame later, so that
-    # the queue stays below 16 while the searches fall behind.
+    # the queue stays below 16 while the searches fall behind. CORR_THRESHOLD
+    # lies just below the weakest winner, so that a search disturbed by the
+    # tracker's reads for the many active bursts loses its winner.
     generator = random.Random(1601)
     many = []
     for n in range(MANY_BURSTS):
@@ -888,17 +891,50 @@ def case_list():
             "c16_many_bursts",
             f"{MANY_BURSTS} bursts 11 bins apart from bin 6 up, starting two or three frames apart, one search each,"
             " L 256 so that all are active at the end, and later crossings of the bursts in entries 41 and 43 are"
-            " duplicates of their current bins",
+            " duplicates of their current bins, CORR_THRESHOLD within 1% of the weakest winner",
             many,
             many[-1].start + WINDOW + MANY_EXTRA,
             16,
-            Registers(search=0x11E, payload=32),
+            Registers(search=0x11E, corr_threshold=MANY_THRESHOLD, payload=32),
             trim=False,
             open_bursts=True,
             check=combined(
-                counters_equal(cand_posted=MANY_BURSTS, cand_dropped=0, burst_allocated=MANY_BURSTS, message_count=0),
+                counters_equal(
+                    cand_posted=MANY_BURSTS,
+                    cand_dropped=0,
+                    burst_allocated=MANY_BURSTS,
+                    winner_rejected=0,
+                    message_count=0,
+                ),
                 entries_active(MANY_BURSTS),
                 current_bin_needed((41, 43)),
+                weakest_winner_within(0.01),
+            ),
+        )
+    )
+
+    # Search order among equal last frames, and the look-ahead of a last
+    # search. Every winner is rejected, so that no burst hides a duplicate.
+    tones = [Burst(2, 120.0 + 24 * n, (), amplitude=100, duration=2) for n in range(7)]
+    tones.append(Burst(3, 40.0, (), amplitude=100, duration=2))
+    tones.append(Burst(32, 264.0, (), amplitude=100, duration=2))
+    cases.append(
+        Case(
+            "c17_search_order",
+            "seven candidates at bins 120 to 264 in frame 3 and one at bin 40 in frame 4, two searches each, winners"
+            " rejected, so the first search at bin 40 goes ahead of the second ones of the other seven, and frame 33"
+            " enters during the last search at bin 264, whose candidate at bin 264 is then a duplicate",
+            tones,
+            35,
+            17,
+            Registers(search=0x21C, corr_threshold=0xFFFFF),
+            trim=False,
+            back_to_back=True,
+            check=combined(
+                counters_equal(cand_posted=8, cand_duplicate=1, searches_done=16, winner_rejected=8),
+                order_needed(40, 32),
+                fault_changes_counters("searches taken in entry order", entry_order=True),
+                fault_changes_counters("entry 6 without look-ahead", held_entry=6),
             ),
         )
     )
@@ -906,6 +942,7 @@ def case_list():
 
 
 MANY_BURSTS = 44
+MANY_THRESHOLD = 150000
 
 # Frames after the last preamble, which hold later crossings of the last bursts
 MANY_EXTRA = 8
@@ -917,6 +954,19 @@ def entries_active(count):
     def check(case, result):
         entries = sorted(burst.entry for burst in result.bursts if burst.active)
         return [] if entries == list(range(count)) else [f"active entries {entries}"]
+
+    return check
+
+
+def weakest_winner_within(fraction):
+    """CORR_THRESHOLD lies below the weakest winner by less than the given fraction of it."""
+
+    def check(case, result):
+        weakest = min(candidate.best.mag for candidate in result.candidates)
+        threshold = case.registers.correlation_threshold
+        if not threshold <= weakest < threshold * (1 + fraction):
+            return [f"weakest winner {weakest} against CORR_THRESHOLD {threshold}"]
+        return []
 
     return check
 
@@ -950,6 +1000,67 @@ def current_bin_needed(entries):
             if stuck.counters == plain.counters:
                 problems.append(f"entry {entry}: the counters do not depend on its current bin")
         return problems
+
+    return check
+
+
+class QueueEntries(Simulation):
+    """The block with each queued candidate in the lowest free entry, and two faults to choose: searches taken in
+    entry order instead of by last frame and bin, or no look-ahead while one entry is searched."""
+
+    entry_order = False
+    held_entry = None
+
+    def on_crossing(self, payload):
+        count = len(self.queue)
+        super().on_crossing(payload)
+        if len(self.queue) > count:
+            used = {candidate.entry for candidate in self.queue[:-1]}
+            self.queue[-1].entry = min(n for n in range(QUEUE_DEPTH) if n not in used)
+
+    def start_search(self):
+        if not self.entry_order:
+            super().start_search()
+            return
+        if self.running is not None:
+            return
+        ready = [candidate for candidate in self.queue if candidate.last_frame(candidate.done) <= self.newest]
+        if not ready:
+            return
+        candidate = min(ready, key=lambda queued: queued.entry)
+        self.running = (candidate, candidate.done, self.now, False)
+        self.post(self.now + self.timing.cache_load, "cache_loaded", candidate, priority=3)
+        self.post(self.now + self.timing.search_cycles, "search_end", candidate, priority=3)
+
+    def on_cache_loaded(self, candidate):
+        if candidate.entry != self.held_entry:
+            super().on_cache_loaded(candidate)
+
+
+def fault_changes_counters(label, **faults):
+    """The counters differ from those of the block with the given QueueEntries fault."""
+
+    def check(case, result):
+        items = stimulus(case)
+        plain = QueueEntries(items, case.registers, Timing(lanes=4)).run()
+        faulty = QueueEntries(items, case.registers, Timing(lanes=4))
+        for name, value in faults.items():
+            setattr(faulty, name, value)
+        if faulty.run().counters == plain.counters:
+            return [f"the counters do not show {label}"]
+        return []
+
+    return check
+
+
+def order_needed(first_bin, last_frame):
+    """The first search whose window ends on last_frame is the one at first_bin."""
+
+    def check(case, result):
+        searches = [entry for entry in result.search_log if entry[3] == last_frame]
+        if not searches or searches[0][2] != first_bin:
+            return [f"the searches ending on frame {last_frame} start at bins {[entry[2] for entry in searches]}"]
+        return []
 
     return check
 

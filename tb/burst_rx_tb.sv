@@ -518,8 +518,9 @@ module burst_rx_tb;
   int apb_transfers = 0;
 
   // One transfer. With aligned clear the setup phase is driven at once, which
-  // the reset tests use to start in the first cycle after a reset. completed
-  // stays clear when presetn cut the transfer short.
+  // the reset tests use to start in the first cycle after a reset, and the
+  // register test to run transfers back to back. completed stays clear when
+  // presetn cut the transfer short.
   task automatic apb_transfer(input  logic [11:0] address,
                               input  bit          write,
                               input  logic [31:0] data,
@@ -769,6 +770,54 @@ module burst_rx_tb;
       address = random_below(4) == 0 ? 12'($urandom) : register_address(random_below(REGISTERS));
       apb_transfer(address, !random_apb_reads_only && random_below(2) == 0, $urandom, data, error_flag, completed, 1'b0);
     end
+  endtask
+
+  // Transfers back to back, each setup phase in the cycle after the one that
+  // completed the transfer before. The bridge then sees a new transfer while
+  // the core still holds its acknowledge of the last one.
+  task automatic back_to_back_transfers(int transfers);
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] held [REGISTERS];
+    bit          write;
+    bit          error_flag;
+    bit          completed;
+    int          index;
+    int          writes;
+    foreach (held[other])
+      held[other] = register_reset(other);
+    writes = 0;
+    @(negedge pclk);
+    for (int transfer = 0; transfer < transfers; transfer++) begin
+      index   = int'(random_below(8));
+      index   = index < 2 ? 2 * index : index + 2;
+      write   = register_access(index) == READ_WRITE && random_below(2) == 0;
+      written = $urandom;
+      apb_transfer(register_address(index), write, written, data, error_flag, completed, 1'b0);
+      if (!completed || error_flag) begin
+        report_error($sformatf("back-to-back %s %0d of %s: completed %b, apb_slverr %b", direction(write), transfer,
+                               register_name(index), completed, error_flag));
+        return;
+      end
+      if (write) begin
+        held[index] = written & register_mask(index);
+        writes++;
+      end else if (data !== held[index]) begin
+        report_error($sformatf("back-to-back read %0d of %s: 0x%08h, expected 0x%08h", transfer, register_name(index),
+                               data, held[index]));
+      end
+    end
+
+    // defaults back, also back to back
+    for (index = 0; index < REGISTERS; index++) begin
+      if (register_access(index) != READ_WRITE)
+        continue;
+      apb_transfer(register_address(index), 1'b1, register_reset(index), data, error_flag, completed, 1'b0);
+      if (!completed || error_flag)
+        report_error($sformatf("back-to-back write of the reset value of %s: completed %b, apb_slverr %b",
+                               register_name(index), completed, error_flag));
+    end
+    $display("%0d transfers back to back, %0d of them writes", transfers, writes);
   endtask
 
   // ==========================================================================
@@ -1292,6 +1341,9 @@ module burst_rx_tb;
     for (int index = 0; index < REGISTERS; index++)
       if (register_access(index) == READ_WRITE)
         apb_write_register(register_address(index), register_reset(index));
+
+    back_to_back_transfers(64);
+    check_reset_values("after transfers back to back");
 
     // writes to read-only registers
     for (int index = 0; index < REGISTERS; index++) begin

@@ -21,6 +21,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    003  1a679c3  detailed placement   +0.045  0.000    -        -            -     3070.72 x 2047.18 um, 55.8%
    004  05c2497  detailed route [3]_  -0.179  -0.705   +0.049   3,480 [4]_   [5]_  3070.72 x 2047.18 um, 55.8%
    005  e62d9c9  detailed route [6]_  -1.608  -53.575  -1.036   1,494 [7]_   [8]_  3070.72 x 2047.18 um, 55.8%
+   006  fb98401  GDS [9]_             -4.764  -821.389 -0.302   613 [10]_    0     3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  =======  =======  ===========  ====  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -49,3 +50,8 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. [8] 52,160 router violations after the first iteration and 32,508 after the
    second, when the route was stopped.
+
+.. [9] Slacks after extraction of the routed layout, setup at the slow corner
+   and hold at the fast corner. 423 antenna violations are left.
+
+.. [10] CUGR wire overflow; FastRoute's map by channel reads 3.

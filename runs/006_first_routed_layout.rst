@@ -88,7 +88,63 @@ with slews near 3 ns. The clock check on the clock-tree database also misses:
 port registers of the output stream, now south of the lengthened east column,
 see the clock up to 0.555 ns after the mean at the slow corner.
 
-6 Next fixes
+6 Sign-off
+==========
+
+signoff run signoff/burst_rx.toml (eight cores) ran on this layout. The table
+gives each check's verdict in the order the command printed them.
+
+.. table:: Sign-off of run 006
+
+   ============  =======  =========================================================
+   Check         Verdict  Figure or first miss
+   ============  =======  =========================================================
+   lock          PASS     2 of 2
+   design        PASS     14 of 14
+   size          PASS     2 of 2
+   structure     FAIL     3 constant and 6 unread APB bits not listed [1]_
+   bench         PASS     15 of 15
+   crossings     PASS     11 of 11
+   equiv         PASS     6 of 6, final netlist against the synthesized one
+   coverage      PASS     3 of 3
+   placement     PASS     3 of 3
+   parasitics    PASS     3 of 3
+   electrical    FAIL     466 slew and 241 capacitance pins at the slow corner
+   slack         FAIL     setup -5.915 ns, hold -0.242 ns, recovery -2.940 ns
+   corners       PASS     12 of 12
+   antenna       FAIL     423 nets, worst ratio 458 against 200
+   grid          PASS     7 of 7
+   clocks        FAIL     port skew 0.554 ns against 0.5 ns, clock slew 221.6 ps
+   exceptions    PASS     3 of 3
+   constrained   PASS     19 of 19
+   sdc           PASS     21 of 21
+   macros        PASS     11 of 11
+   routing       PASS     6 of 6
+   power         PASS     4 of 4
+   gatesim       PASS     22 of 22
+   ir            PASS     2 of 2
+   rtl           PASS     6 of 6
+   mutants       PASS     28 of 30 and 20 of 20
+   lvs           PASS     11 of 11
+   drc           DRC_VERDICT
+   ============  =======  =========================================================
+
+.. [1] These bits are unused by the register map (interface, sections 3 and
+   4). They are now listed under [[allow]] with that reason, and the
+   structure check passes on the same layout (signoff run --only structure).
+
+The project's own layout checks on the same layout:
+
+.. code-block:: text
+
+   scan shift, final netlist     16 chains, 717 bits each, no mismatch   SCAN SHIFT PASS
+   IR at 1.25 x peak             VDD 9.12 mV, VSS 9.90 mV (24 mV)         IR AND CURRENT DENSITY CHECK PASS
+   TopMetal2                     0 shapes                                 TOPMETAL2 CHECK PASS
+   utilization                   59.89% final, 97.78% with fill           UTILIZATION CHECK PASS
+   SRAM clock offset             1.359 to 1.443 ns (1.0 to 1.2 ns)        CLOCK CHECK FAIL
+   port registers, slow corner   +0.520 ns (0.300 ns)
+
+7 Next fixes
 ============
 
 * Repair on the routed database as a scripted ECO stage (resizing the weak

@@ -89,6 +89,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
 
+# Register bits that the interface leaves unused
+
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[28]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "no register field lies above bit 27 and the ID value 0x42525801 has these bits clear, so they always read 0 (interface, section 4)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are at word addresses and no writable field lies above bit 27, so these bits are ignored (interface, sections 3 and 4)"
+
 # Power
 
 [power]

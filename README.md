@@ -7,42 +7,50 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Placed burst_rx with channel fences, run 004](runs/placement_fenced.png)
+![Placed burst_rx, run 006](runs/placement_006.png)
 
-The picture shows the placed design of run 004: the spectrogram banks and the
+The picture shows the placed design of run 006: the spectrogram banks and the
 detector's accumulator in the west column, the soft-bit store, burst table and
 banks 6 and 7 in the east column, the logic between them, and in each channel
 only the cells of the SRAMs that face it.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (below). The flow runs from
-synthesis through scan stitching, clock trees with the early SRAM branch and
-global routing. The first detailed route of run 004 was stopped after three
-iterations, as it was not converging, so no routed GDS and no full sign-off
-run exist yet.
+The block is not signed off. The RTL is frozen (below). Run 006 is the first
+routed layout: the flow runs from synthesis through scan stitching, clock
+trees with the early SRAM branch, repair on global-route parasitics, global
+and detailed routing, extraction and GDS, and the router ends with no
+violation. In the full sign-off run on this layout, bench, gate-level
+simulation, equivalence, RTL match, crossings, coverage, mutants, routing,
+grid, IR, power, macros and LVS pass. Slack, electrical, antenna and clocks
+fail, and stand in signoff/pending with their figures. Structure failed on
+nine APB bits that the register map leaves unused; they are now listed with
+that reason, and the check passes on the same layout. DRC_README (runs/006).
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| bench passes on the RTL, ten runs under 40 s together | PASS, 14 of 14 items, runs 30.8 s of CPU | signoff --only bench | 23cd06c |
+| bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items, runs 28.4 s of CPU | signoff --only bench | dbc5eab |
 | coverage, 90% of lines and branches | lines 98.8%, branches 95.1% | signoff --only coverage | 6960731 |
 | sustained workload under 50,000 cycles | 45,710 cycles | +test=workload | 23cd06c |
 | search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload | 23cd06c |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
-| mutants caught, 85% of 30 and 70% of 20 | 27 of 30 (90%), 15 of 20 (75%) | signoff --only mutants | 23cd06c |
+| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | signoff --only mutants | dbc5eab |
 | no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh | cfc25ee |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um | scripts/check_utilization.tcl, runs/004 | 05c2497 |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on the clock-tree database | 6fd3216 |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.058 to 1.121 ns, placement parasitics | flow/cts.tcl, runs/004 | 05c2497 |
-| port registers within 300 ps of the mean arrival | -0.238 to +0.233 ns, both modes, placement parasitics; CLOCK CHECK PASS | scripts/check_clocks.tcl on the clock-tree database | 6fd3216 |
-| slack after the tree and repair, both corners | setup -0.179 ns (reset recovery), hold +0.049 ns | runs/004 | 05c2497 |
-| global route with no overflow (R7) | 3,480 wire overflow (CUGR); 10,732 in FastRoute's map by channel | runs/004, make congestion | 05c2497 |
-| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 19.36 mV; VSS 24.30 mV, missed, pending | scripts/grid_estimate.py on runs/003 | 1a679c3 |
-| current density under 70% of the LEF limits, estimate | TopMetal1 5.97 of 10.5 mA/um, Metal5 0.83 of 1.4, Metal1 0.44 of 0.7, vias under a quarter of their limits | scripts/grid_estimate.py on runs/003 | 1a679c3 |
-| detailed route with no violation | 32,155 after three iterations, stopped | runs/004 | 05c2497 |
-| full sign-off, both modes, both corners | not run: no routed database yet | | |
+| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 006's final netlist | fb98401 |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.359 to 1.443 ns after extraction, missed (1.091 to 1.172 ns with placement parasitics) | scripts/check_clocks.tcl on the final layout, runs/006 | fb98401 |
+| port registers within 300 ps of the mean arrival | up to +0.520 ns at the slow corner after extraction (50 of 330 late, output stream), missed; fast corner +0.295 ns | scripts/check_clocks.tcl on the final layout, runs/006 | fb98401 |
+| slack after the tree and repair, both corners | setup +0.072 ns, hold +0.050 ns, placement parasitics | runs/005, runs/006 | fb98401 |
+| global route with no overflow (R7) | 613 wire overflow (CUGR); 3 in FastRoute's map by channel, all in one west channel | runs/006, make congestion | fb98401 |
+| slack on global-route parasitics | setup -1.875 ns, hold -0.400 ns | runs/006 | fb98401 |
+| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 17.40 mV; VSS 26.50 mV, missed, pending | scripts/grid_estimate.py, runs/006 | fb98401 |
+| current density under 70% of the LEF limits, estimate | TopMetal1 5.81 of 10.5 mA/um, Metal5 0.82 of 1.4, Metal1 0.65 of 0.7, vias under a third of their limits | scripts/grid_estimate.py, runs/006 | fb98401 |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 006's GDS | fb98401 |
+| detailed route with no violation | 0 router violations; 423 antenna violations left | runs/006 | fb98401 |
+| slack after extraction, both corners | setup -4.764 ns, hold -0.302 ns (fast corner) | runs/006, flow/final.tcl | fb98401 |
+| full sign-off, both modes, both corners | 22 checks pass; slack, electrical, antenna and clocks fail (pending); DRC_ROW | signoff run, runs/006 | fb98401 |
 
 ## RTL freeze
 
@@ -62,30 +70,32 @@ four-state reset simulation and RTL freeze.
 
 Open:
 
-- Routing (runs/004). Detailed routing of the first pass left 47,526, 34,734
-  and 32,155 violations after its first three iterations, half of them Metal4
-  shorts, and was stopped as it was not converging. The routed GDS, the full sign-off run and the
-  layout checks on it (IR and current density, TopMetal2, SRAM offset and port
-  skew after extraction, scan shift of the final netlist) follow once it does.
-  `make signoff` runs all of them.
-- Timing on global-route parasitics (runs/004): -6.231 ns setup on the burst
-  table's byte mask, driven through weak buffers round the east column, and
-  -1.342 ns hold at 1,492 endpoints, since register clock nets that reach into
-  the channels detour round the macros. The next fix is a tree that sees the
-  macros.
-- Global route leaves overflow with the channel fences: 3,480 wire overflow in
-  CUGR, 10,732 in FastRoute's map by channel (R7), most of it in the east
-  column around the burst table's 60 um channel and the soft-bit stores
-  (runs/004).
-- After the tree, the recovery of the core reset tree misses by 0.179 ns at the
-  slow corner.
-- The clock check (SRAM offset, port skew) has passed only with placement
-  parasitics on the clock-tree database; it must run again on the extracted
-  layout.
-- The floorplan-stage grid estimate misses on VSS: 24.30 mV against 24 mV at
-  1.25 times peak power, near the detector east of the west column. The grid
-  was sized by the flow's own solve, which leaves out Metal5 and reads 10.2 mV.
-  The item stands in signoff/pending, and make check reports that step as OPEN.
+- Routing. Run 004's detailed route stalled at 32,155 violations and run
+  005's at 32,508 after two iterations, both mostly Metal4 shorts. The cause
+  was traced to the rail via stacks, which closed Metal2 and Metal4 under
+  every TopMetal1 strap (runs/005). With four cuts a layer, run 006's detailed
+  route ends with no violation. The antenna round after it stopped (DPL-0036,
+  no site for the diodes), so 423 antenna violations are left.
+- Global route still overflows (R7): 613 wire overflow in CUGR and 3 in
+  FastRoute's map by channel on run 006.
+- Timing after extraction (run 006): setup -4.764 ns (TNS -821 ns) on SRAM
+  inputs driven through sg13g2_buf_1 repair buffers that carry 0.36 to
+  0.46 pF on the routed nets, and hold -0.302 ns at the fast corner, partly
+  from upper clock nets of the register tree that run far. Repair on the
+  routed database, as a scripted ECO stage, is not written yet.
+- Clock offsets after extraction (scripts/check_clocks.tcl on run 006's
+  final layout): every SRAM is clocked 1.359 to 1.443 ns ahead of the mean
+  register arrival, against 1.0 to 1.2 ns (R6), since the register trees grow
+  more than the SRAM branch once routed, and the branch is trimmed with
+  placement parasitics only. Port registers of the output stream, in the open
+  floor south of the east column, see the clock up to 0.520 ns after the mean
+  arrival at the slow corner (50 of 330 beyond 300 ps) since the east column
+  was lengthened in run 005. The repair stage trims only early registers.
+- The floorplan-stage grid estimate misses on VSS: 26.50 mV against 24 mV at
+  1.25 times peak power on run 006 (24.83 mV before the rail stacks were cut
+  to four cuts), next to the west column. The grid was sized by the flow's
+  own solve, which leaves out Metal5. The item stands in signoff/pending, and
+  make check reports that step as OPEN.
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
   (runs/001, runs/003).
@@ -93,9 +103,14 @@ Open:
   long payload with a drift error can lose decisions (specification, section 16).
 - A burst at bin 511 can post a candidate that races its own completion, so the
   candidate counters can depend on timing there (specification, section 16).
-- Three mutants survive: a clock gate of burst entry 41 (needs 42 bursts at
-  once) and two flip-flops without a reset whose inputs are reset, so the first
-  clock in reset clears them.
+- Two mutants survive in the draw of 30: flip-flops without a reset
+  (u_tracker.shape_valid, u_crossbar.lane_valid_q) whose inputs are reset, so
+  the first clock in reset clears them. No behaviour that the specification
+  defines tells them apart, since every core flip-flop sees a clock edge
+  while the synchronised reset is held.
+- Mutant 106 (tracker granted a bank that a lane reads) is caught only
+  because case c16's correlation threshold sits 0.6% under its weakest
+  winner. The arithmetic is exact, so the margin holds, but it is narrow.
 - Icarus 13 rejects one enum conditional in copy_combiner.sv, so the reset
   simulation compiles a copy of that file with an explicit cast of the same
   value; the RTL is unchanged for it.
@@ -143,7 +158,9 @@ the checks. `.ci/run` installs what it needs and calls it.
 `signoff run signoff/burst_rx.toml` and the project's own layout checks
 (reset X check, scan shift of the final netlist, clock offset and port skew,
 utilization, IR and current density at 1.25 times peak power, nothing on
-TopMetal2, and the planted faults of the clock and scan checks).
+TopMetal2, and the planted faults of the clock and scan checks). Run 006's
+layout was built by make gds in an empty build folder; the sign-off command
+and the own layout checks then ran on it one by one.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make gds`,

@@ -126,12 +126,23 @@ gives each check's verdict in the order the command printed them.
    rtl           PASS     6 of 6
    mutants       PASS     28 of 30 and 20 of 20
    lvs           PASS     11 of 11
-   drc           DRC_VERDICT
+   drc           -        not finished, 106 violations in its finished parts [2]_
    ============  =======  =========================================================
 
 .. [1] These bits are unused by the register map (interface, sections 3 and
    4). They are now listed under [[allow]] with that reason, and the
    structure check passes on the same layout (signoff run --only structure).
+
+.. [2] The deck runs in parts, one thread each. After about an hour the back
+   end, wells and three of the six rule-set parts had finished; the front end
+   and the other three parts were still running when the session ended, so
+   the check has no verdict and goals, faults and record were not reached.
+   The finished parts report 64 off-grid TopMetal1 edges where the edge bars
+   are cut for the taps at 3W/10 and 7W/10 (921.216 and 2149.504 um are off
+   the 5 nm grid), and 42 Slt.c misses on the 32 um Metal5 links and TopMetal1
+   inner bars, which need slits above 30 um. The fix, not yet made, is to
+   round the taps to the grid in flow/grid.tcl and keep links and bars at
+   30 um or less.
 
 The project's own layout checks on the same layout:
 
@@ -146,6 +157,9 @@ The project's own layout checks on the same layout:
 
 7 Next fixes
 ============
+
+* Taps on the manufacturing grid, and Metal5 links and TopMetal1 bars no
+  wider than 30 um (the DRC findings above).
 
 * Repair on the routed database as a scripted ECO stage (resizing the weak
   drivers of long routed nets, hold buffers), then the antenna round with

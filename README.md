@@ -25,7 +25,9 @@ simulation, equivalence, RTL match, crossings, coverage, mutants, routing,
 grid, IR, power, macros and LVS pass. Slack, electrical, antenna and clocks
 fail, and stand in signoff/pending with their figures. Structure failed on
 nine APB bits that the register map leaves unused; they are now listed with
-that reason, and the check passes on the same layout. DRC_README (runs/006).
+that reason, and the check passes on the same layout. The DRC deck had not
+finished when the session ended; its finished parts report 106 violations in the grid's edge
+bars and links (runs/006).
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -47,10 +49,11 @@ that reason, and the check passes on the same layout. DRC_README (runs/006).
 | slack on global-route parasitics | setup -1.875 ns, hold -0.400 ns | runs/006 | fb98401 |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 17.40 mV; VSS 26.50 mV, missed, pending | scripts/grid_estimate.py, runs/006 | fb98401 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 5.81 of 10.5 mA/um, Metal5 0.82 of 1.4, Metal1 0.65 of 0.7, vias under a third of their limits | scripts/grid_estimate.py, runs/006 | fb98401 |
+| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.12 mV, VSS 9.90 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py on run 006's sign-off files | fb98401 |
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 006's GDS | fb98401 |
 | detailed route with no violation | 0 router violations; 423 antenna violations left | runs/006 | fb98401 |
 | slack after extraction, both corners | setup -4.764 ns, hold -0.302 ns (fast corner) | runs/006, flow/final.tcl | fb98401 |
-| full sign-off, both modes, both corners | 22 checks pass; slack, electrical, antenna and clocks fail (pending); DRC_ROW | signoff run, runs/006 | fb98401 |
+| full sign-off, both modes, both corners | 22 checks pass; slack, electrical, antenna and clocks fail (pending); DRC not finished, 106 violations in its finished parts (pending) | signoff run, runs/006 | fb98401 |
 
 ## RTL freeze
 
@@ -66,7 +69,9 @@ a report, a review or a failing test, written in its commit.
 Closed: the trial netlist, the cases of the second design review
 (doc/design_review.rst, section 3), scan stitching and its shift simulation,
 the clock trees with the early SRAM branch at placement, coverage in CI, the
-four-state reset simulation and RTL freeze.
+four-state reset simulation, RTL freeze, a global route whose FastRoute map
+by channel is all but clear, and a detailed route with no router violation
+(run 006).
 
 Open:
 
@@ -76,6 +81,11 @@ Open:
   every TopMetal1 strap (runs/005). With four cuts a layer, run 006's detailed
   route ends with no violation. The antenna round after it stopped (DPL-0036,
   no site for the diodes), so 423 antenna violations are left.
+- DRC (run 006): the deck had not finished when the session ended. Its
+  finished parts report 64 off-grid TopMetal1 edges where the edge bars are
+  cut for the taps at 3W/10 and 7W/10, which lie off the 5 nm grid, and 42
+  slit misses on the 32 um Metal5 links and TopMetal1 inner bars. The grid
+  script must round the taps and keep those shapes at 30 um or less.
 - Global route still overflows (R7): 613 wire overflow in CUGR and 3 in
   FastRoute's map by channel on run 006.
 - Timing after extraction (run 006): setup -4.764 ns (TNS -821 ns) on SRAM

@@ -133,10 +133,11 @@ gives each check's verdict in the order the command printed them.
    4). They are now listed under [[allow]] with that reason, and the
    structure check passes on the same layout (signoff run --only structure).
 
-.. [2] The deck runs in parts, one thread each. After about an hour the back
-   end, wells and three of the six rule-set parts had finished; the front end
-   and the other three parts were still running when the session ended, so
-   the check has no verdict and goals, faults and record were not reached.
+.. [2] The deck runs in parts, one thread each. After about 65 minutes the
+   front end, back end, wells and four of the six rule-set parts had
+   finished; the other two parts were still running when the session ended,
+   so the check has no verdict and goals, faults and record were not reached.
+   Apart from the findings below, every finished part reports nothing.
    The finished parts report 64 off-grid TopMetal1 edges where the edge bars
    are cut for the taps at 3W/10 and 7W/10 (921.216 and 2149.504 um are off
    the 5 nm grid), and 42 Slt.c misses on the 32 um Metal5 links and TopMetal1

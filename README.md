@@ -81,8 +81,8 @@ Open:
   every TopMetal1 strap (runs/005). With four cuts a layer, run 006's detailed
   route ends with no violation. The antenna round after it stopped (DPL-0036,
   no site for the diodes), so 423 antenna violations are left.
-- DRC (run 006): the deck had not finished when the session ended. Its
-  finished parts report 64 off-grid TopMetal1 edges where the edge bars are
+- DRC (run 006): two of the deck's parts were still running when the
+  session ended, and every other part had finished. Those parts report 64 off-grid TopMetal1 edges where the edge bars are
   cut for the taps at 3W/10 and 7W/10, which lie off the 5 nm grid, and 42
   slit misses on the 32 um Metal5 links and TopMetal1 inner bars. The grid
   script must round the taps and keep those shapes at 30 um or less.

@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair route-repair global-route detail-route final gds congestion ir-estimate clean-flow FORCE
+.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair route-repair global-route detail-route eco final gds congestion ir-estimate clean-flow FORCE
 
 all: place
 
@@ -100,7 +100,10 @@ $(STAMPS)/global_route.md5: $(BUILD)/5_0_route_repair.odb FORCE
 $(STAMPS)/detail_route.md5: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) flow/detail_route.tcl)
 
-$(STAMPS)/final.md5: $(BUILD)/5_2_detail_route.odb FORCE
+$(STAMPS)/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/eco.tcl,$(SDC))
+
+$(STAMPS)/final.md5: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/final.tcl,$(SDC))
 
 $(STAMPS)/congestion.md5: $(BUILD)/4_2_cts_repair.odb FORCE
@@ -142,6 +145,7 @@ cts-repair: $(BUILD)/4_2_cts_repair.odb
 route-repair: $(BUILD)/5_0_route_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 congestion: $(REPORTS)/congestion.rpt
@@ -185,6 +189,9 @@ $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route.md5
 
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call run_stage,detail_route)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
+	$(call run_stage,eco)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final)

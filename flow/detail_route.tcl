@@ -23,22 +23,9 @@ write_db $build/5_2_detail_route.odb
 # Antennas
 # ------------------------------------------------------------------------------
 
-# Diodes and another pass of the router, twice at most. The routed database
-# above stands if a round fails.
+# Diodes follow in the ECO stage, once the channel fences are gone and
+# repair has changed the wires
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-for {set round 0} {$round < 2 && $antennas > 0} {incr round} {
-  if {[catch {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_args
-  } message]} {
-    puts "Antenna round [expr {$round + 1}] stopped: $message"
-    break
-  }
-  set markers [detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-  global_connect
-  write_db $build/5_2_detail_route.odb
-}
 
 # Violations are judged by the sign-off DRC. They are reported here so that
 # the run record can count them.

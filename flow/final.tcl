@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/late.tcl
-load_design $build/5_2_detail_route.odb
+load_design $build/5_3_eco.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

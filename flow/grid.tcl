@@ -88,8 +88,10 @@ proc current_in {x1 y1 x2 y2} {
 # Taps at W/10, 3W/10, 5W/10, 7W/10 and 9W/10: VDD VSS VDD VSS VDD on the
 # north edge and VSS VDD VSS VDD VSS on the south edge
 set taps {}
+# Each tap centre is rounded to 10 nm, so that the tap and the cuts in the
+# outer bars lie on the 5 nm manufacturing grid
 foreach k {1 3 5 7 9} {
-  set x [expr {$k * $die_width / 10.0}]
+  set x [expr {round($k * $die_width / 10.0 * 100.0) / 100.0}]
   set inner_tap [expr {$k == 3 || $k == 7}]
   dict set taps north $x [expr {$inner_tap ? "VSS" : "VDD"}]
   dict set taps south $x [expr {$inner_tap ? "VDD" : "VSS"}]
@@ -192,6 +194,11 @@ proc strap_x {net pair strap_width} {
   return [expr {$net eq "VDD" ? $centre - $shift : $centre + $shift}]
 }
 
+# A Metal5 link is twice its strap's width, and at most 30 um (Slt.c)
+proc link_width_of {strap_width} {
+  return [expr {min(2.0 * $strap_width, 30.0)}]
+}
+
 proc solve_net {net strap_width outer_width inner_width} {
   global die_width die_height core_x1 core_x2 core_y1 core_y2 taps outer_net
   global rho_top1 rho_metal5 topvia1_ohm edge_gap bar_space landing pair_count
@@ -265,14 +272,14 @@ proc solve_net {net strap_width outer_width inner_width} {
     }
 
     # Strap ends: onto the inner bar directly, or to the outer bar by a
-    # Metal5 link of twice the strap width with a TopVia1 array at each end
+    # Metal5 link (link_width_of) with a TopVia1 array at each end
     set k [expr {$edge eq "north" ? $segments - 1 : 0}]
     set half [expr {$rho_top1 * $step / 2.0 / $strap_width}]
     if {$outer} {
       set span [expr {$inner_width + 2 * $bar_space + $landing / 2.0 + $outer_width / 2.0}]
       set cuts_landing [topvia1_cuts $strap_width $landing]
-      set cuts_bar [topvia1_cuts [expr {2 * $strap_width}] $outer_width]
-      set resistance [expr {$half + $rho_metal5 * $span / (2 * $strap_width) \
+      set cuts_bar [topvia1_cuts [link_width_of $strap_width] $outer_width]
+      set resistance [expr {$half + $rho_metal5 * $span / [link_width_of $strap_width] \
         + $topvia1_ohm / $cuts_landing + $topvia1_ohm / $cuts_bar}]
     } else {
       set resistance [expr {$half + $rho_top1 * ($inner_width / 2.0) / $strap_width}]
@@ -361,7 +368,7 @@ proc try_widths {strap_width inner_width} {
         || $strap_amps > $topmetal1_limit * $strap_width \
         || $outer_amps > $topmetal1_limit * $outer_width \
         || $inner_amps > $topmetal1_limit * $inner_width \
-        || $link_amps > $metal5_limit * 2 * $strap_width} {
+        || $link_amps > $metal5_limit * [link_width_of $strap_width]} {
       set fits 0
     }
     dict set results $net $result
@@ -374,8 +381,9 @@ proc try_widths {strap_width inner_width} {
   return [list $fits $results]
 }
 
-# Bars stay under 35 um, above which TopMetal1 needs slits
-set inner_widths {32 28 24 20 16 12}
+# Bars and links stay at 30 um or less, the widest wire on Metal5 and
+# TopMetal1 that needs no slit (Slt.c)
+set inner_widths {30 28 24 20 16 12}
 set chosen {}
 foreach strap_width {8 10 12 14 16 18 20 22 24} {
   lassign [try_widths $strap_width [lindex $inner_widths 0]] fits results
@@ -397,7 +405,7 @@ if {[llength $chosen] == 0} {
 }
 lassign $chosen strap_width inner_width sizing
 plan_pairs $strap_width
-set link_width [expr {2 * $strap_width}]
+set link_width [link_width_of $strap_width]
 
 # Metal1 rails: a rail between two straps of its net is fed from both ends
 set rail_width 0.44

@@ -492,3 +492,112 @@ proc count_column_nets {} {
   }
   return $count
 }
+
+# ------------------------------------------------------------------------------
+# Clock trims on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The register trees grow more than the SRAM branch once routed, which leaves
+# the SRAMs too early. A cell between the clock port and the branch root
+# delays the whole branch: of the candidates, the one that brings the offset
+# nearest the target stays. Returns the offsets before and after.
+proc trim_sram_branch {target} {
+  set block [ord::get_db_block]
+  set srams [macro_insts]
+  set root [$block findInst sram_clock_root_buffer]
+  if {$root eq "NULL"} {
+    flow_error "no SRAM branch root buffer"
+  }
+  lassign [sram_clock_offset $srams] before
+  if {$before <= $target + 0.05} {
+    return [list $before $before none]
+  }
+  set pin [$root findITerm A]
+  lassign [$root getLocation] x y
+  set delay [insert_driver sram_clock_delay sg13g2_buf_1 [$pin getNet] [list $pin] \
+    [um $x] [expr {[um $y] + 4.0}]]
+  set best ""
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    lassign [sram_clock_offset $srams] offset
+    puts [format "SRAM clock offset %.3f ns with a %s ahead of the branch" $offset $master]
+    if {$best eq "" || abs($offset - $target) < $best_gap} {
+      set best $master
+      set best_gap [expr {abs($offset - $target)}]
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best]
+  lassign [sram_clock_offset $srams] after
+  return [list $before $after $best]
+}
+
+# A clock buffer that drives more than eight sinks gets clones of itself on
+# the same input, each taking a share of the sinks by position, so that no
+# clock net exceeds Liberty's fanout limit of 8. Returns the clones.
+proc split_clock_fanout {{limit 8}} {
+  set block [ord::get_db_block]
+  set clones {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm A] eq "NULL" || [$master findMTerm X] eq "NULL"} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    # Sinks ordered by x, then cut into equal shares
+    set placed {}
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sx sy
+      lappend placed [list $sink $sx $sy]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set shares [expr {int(ceil([llength $placed] / double($limit)))}]
+    set size [expr {int(ceil([llength $placed] / double($shares)))}]
+    for {set share 1} {$share < $shares} {incr share} {
+      set members [lrange $placed [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+      set sx 0
+      set sy 0
+      set pins {}
+      foreach member $members {
+        lappend pins [lindex $member 0]
+        set sx [expr {$sx + [lindex $member 1]}]
+        set sy [expr {$sy + [lindex $member 2]}]
+      }
+      set name "[$inst getName]_clone_$share"
+      set clone [insert_driver $name [$master getName] $input $pins \
+        [um [expr {$sx / [llength $members]}]] [um [expr {$sy / [llength $members]}]]]
+      lappend clones $name
+    }
+    puts [format "%s drove %d clock sinks; %d clones share them" [$inst getName] [llength $sinks] [expr {$shares - 1}]]
+  }
+  return $clones
+}
+
+# Nets with more than limit sinks (OpenSTA's own fanout count crashes here)
+proc count_fanout_over {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] - 1 > $limit} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -21,13 +21,13 @@ source scripts/steps.sh
 # ------------------------------------------------------------------------------
 
 flow_to_gds() {
-  make gds BUILD="$BUILD" THREADS="$THREADS"
+  make gds congestion BUILD="$BUILD" THREADS="$THREADS"
 }
 
 # Every check in both modes at both corners. A miss listed in signoff/pending
 # leaves the verdict OPEN, which exits 0.
 signoff_run() {
-  signoff run signoff/burst_rx.toml --out "$report" ${RECORD:+--record}
+  signoff run signoff/burst_rx.toml -j "$THREADS" --out "$report" ${RECORD:+--record}
 }
 
 # ------------------------------------------------------------------------------

@@ -110,10 +110,10 @@ to_ns = "power_to_ns"
 
 # Centres of the ten TopMetal1 tap pins, which follow the outline
 sources.VDD = [
-  ["TopMetal1",  307.072, 2038.180], ["TopMetal1", 1535.360, 2038.180], ["TopMetal1", 2763.648, 2038.180],
-  ["TopMetal1",  921.216,    9.000], ["TopMetal1", 2149.504,    9.000],
+  ["TopMetal1",  307.070, 2038.180], ["TopMetal1", 1535.360, 2038.180], ["TopMetal1", 2763.650, 2038.180],
+  ["TopMetal1",  921.220,    9.000], ["TopMetal1", 2149.500,    9.000],
 ]
 sources.VSS = [
-  ["TopMetal1",  921.216, 2038.180], ["TopMetal1", 2149.504, 2038.180],
-  ["TopMetal1",  307.072,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.648,    9.000],
+  ["TopMetal1",  921.220, 2038.180], ["TopMetal1", 2149.500, 2038.180],
+  ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]

@@ -1,0 +1,188 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : repair on extracted parasitics of the routed database, antenna
+#           diodes, incremental detailed route and fill
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/late.tcl
+load_design $build/5_2_detail_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints
+free_test_ports
+set_routing_resources
+set_dont_use $dont_use_cells
+
+set report [open $reports/eco.rpt w]
+set route_args [list -droute_end_iter 64 -or_seed 42 -verbose 1]
+
+# Timing, slew, capacitance and fanout on parasitics extracted from the wires
+proc extracted_figures {label} {
+  global build report
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
+  file delete $build/eco.spef
+  puts $report [format "%-36s %10.3f" "setup slack $label (ns)" [sta::worst_slack -max -scene slow]]
+  puts $report [format "%-36s %10.3f" "hold slack $label (ns)" [sta::worst_slack -min -scene fast]]
+  puts $report [format "%-36s %10d" "slew misses $label" [sta::max_slew_violation_count]]
+  puts $report [format "%-36s %10d" "capacitance misses $label" [sta::max_capacitance_violation_count]]
+  puts $report [format "%-36s %10d" "nets over fanout 8 $label" [count_fanout_over 8]]
+  flush $report
+}
+
+# Instances by master and place, nets by the pins they join
+proc snapshot {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# The wires of every net whose pins changed, or whose cells moved or changed
+# master, are removed so that the router lays them again
+proc destroy_changed_wires {before} {
+  lassign $before insts_before nets_before
+  lassign [snapshot] insts_after nets_after
+  set changed_insts {}
+  dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+      lappend changed_insts $name
+    }
+  }
+  set names {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set names $name 1
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return [list [llength $changed_insts] $destroyed]
+}
+
+# ------------------------------------------------------------------------------
+# Figures of the routed database
+# ------------------------------------------------------------------------------
+
+extracted_figures "before"
+
+# The channel fences served placement. Cells that repair adds in a channel
+# would find no site in an exclusive fence that they do not belong to, so the
+# fences go; every placed cell stays where it is.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+remove_fillers
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Placed cells are locked, so that only new and resized cells move
+set before [snapshot]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Clock trims: the SRAM branch back to 1.1 ns ahead of the registers (the
+# offset grows once the register trees are routed), and clock nets over
+# Liberty's fanout limit shared among clones of their buffer
+set_propagated_clock [all_clocks]
+lassign [trim_sram_branch 1.10] offset_before offset_after offset_cell
+puts $report [format "%-36s %10.3f" "SRAM clock offset before (ns)" $offset_before]
+puts $report [format "%-36s %10.3f" "SRAM clock offset after (ns)" $offset_after]
+puts $report [format "%-36s %10s" "cell ahead of the SRAM branch" $offset_cell]
+puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
+
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental -allow_congestion
+lassign [destroy_changed_wires $before] changed destroyed
+puts $report [format "%-36s %10d" "cells added, moved or resized" $changed]
+puts $report [format "%-36s %10d" "nets routed again" $destroyed]
+
+detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
+set markers [detailed_route_num_drvs]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes and another pass of the router, three rounds at most. A round that
+# cannot place its diodes stops the stage.
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
+for {set round 0} {$round < 3 && $antennas > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
+  set markers [detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+  puts $report [format "%-36s %10d" "antenna violations, round [expr {$round + 1}]" $antennas]
+  flush $report
+}
+
+# ------------------------------------------------------------------------------
+# Fill and checks
+# ------------------------------------------------------------------------------
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supply_pins
+utl::redirectStringBegin
+set failed [catch {check_placement -verbose} message]
+set log [utl::redirectStringEnd]
+if {$failed} {
+  flow_error "placement is not legal: $message" [split [string trim $log] "\n"]
+}
+write_db $build/5_3_eco.odb
+
+# The final stage extracts the result again and reports its timing
+puts $report [format "%-36s %10d" "router violations" $markers]
+puts $report [format "%-36s %10d" "antenna violations" $antennas]
+close $report
+puts [exec cat $reports/eco.rpt]

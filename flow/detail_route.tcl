@@ -34,3 +34,16 @@ puts $report [format "%-36s %10d" "router violations" $markers]
 puts $report [format "%-36s %10d" "antenna violations" $antennas]
 close $report
 puts [exec cat $reports/detail_route.rpt]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The ECO stage repairs on these parasitics. Extraction changes the wires in
+# memory (it drops the router's patches), so it follows the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_2_detail_route.spef
+if {![file exists $build/5_2_detail_route.spef]} {
+  flow_error "extraction wrote no SPEF"
+}

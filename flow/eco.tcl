@@ -17,14 +17,12 @@ set_dont_use $dont_use_cells
 set report [open $reports/eco.rpt w]
 set route_args [list -droute_end_iter 64 -or_seed 42 -verbose 1]
 
-# Timing, slew, capacitance and fanout on parasitics extracted from the wires
+# Timing, slew, capacitance and fanout on the parasitics that the detailed
+# route stage extracted. Extraction here would change the wires that the
+# router is to keep.
 proc extracted_figures {label} {
   global build report
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/eco.spef
-  read_spef $build/eco.spef
-  file delete $build/eco.spef
+  read_spef $build/5_2_detail_route.spef
   puts $report [format "%-36s %10.3f" "setup slack $label (ns)" [sta::worst_slack -max -scene slow]]
   puts $report [format "%-36s %10.3f" "hold slack $label (ns)" [sta::worst_slack -min -scene fast]]
   puts $report [format "%-36s %10d" "slew misses $label" [sta::max_slew_violation_count]]
@@ -90,6 +88,25 @@ proc destroy_changed_wires {before} {
   return [list [llength $changed_insts] $destroyed]
 }
 
+# The mouth buffers that split nets across a macro column also split some
+# upper clock nets of the register trees. At the size chosen for data they
+# put 0.55 ns into those branches, which left the output-stream registers
+# 0.52 ns behind the mean arrival: clock ones take the tree's own size.
+proc size_clock_mouth_buffers {} {
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match colbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr sized
+    }
+  }
+  return $sized
+}
+
 # ------------------------------------------------------------------------------
 # Figures of the routed database
 # ------------------------------------------------------------------------------
@@ -126,6 +143,7 @@ global_route -start_incremental
 # offset grows once the register trees are routed), and clock nets over
 # Liberty's fanout limit shared among clones of their buffer
 set_propagated_clock [all_clocks]
+puts $report [format "%-36s %10d" "mouth buffers on clock nets resized" [size_clock_mouth_buffers]]
 lassign [trim_sram_branch 1.10] offset_before offset_after offset_cell
 puts $report [format "%-36s %10.3f" "SRAM clock offset before (ns)" $offset_before]
 puts $report [format "%-36s %10.3f" "SRAM clock offset after (ns)" $offset_after]

@@ -15,7 +15,7 @@ set_routing_resources
 set_dont_use $dont_use_cells
 
 set report [open $reports/eco.rpt w]
-set route_args [list -droute_end_iter 64 -or_seed 42 -verbose 1]
+set route_args [list -droute_end_iter 30 -or_seed 42 -verbose 1]
 
 # Timing, slew, capacitance and fanout on the parasitics that the detailed
 # route stage extracted. Extraction here would change the wires that the
@@ -171,11 +171,11 @@ set markers [detailed_route_num_drvs]
 # Antennas
 # ------------------------------------------------------------------------------
 
-# Diodes and another pass of the router, three rounds at most. A round that
+# Diodes and another pass of the router, two rounds at most. A round that
 # cannot place its diodes stops the stage.
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
-for {set round 0} {$round < 3 && $antennas > 0} {incr round} {
+for {set round 0} {$round < 2 && $antennas > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
   set markers [detailed_route_num_drvs]

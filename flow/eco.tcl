@@ -130,11 +130,11 @@ remove_fillers
 
 # Placed cells are locked, so that only new and resized cells move
 set before [snapshot]
-set locked {}
+set locked [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set locked [$inst getName] 1
   }
 }
 global_route -start_incremental
@@ -153,9 +153,22 @@ puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fa
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+# Resized cells were locked with the rest, and may now overlap their
+# neighbours: they move with the new cells
+set insts_before [lindex $before 0]
+set unlocked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $insts_before $name]
+      && [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr unlocked
+  }
+}
+puts $report [format "%-36s %10d" "resized cells legalized" $unlocked]
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $locked [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

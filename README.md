@@ -7,53 +7,63 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Placed burst_rx, run 006](runs/placement_006.png)
+![Routed burst_rx, run 007](runs/layout_007.png)
 
-The picture shows the placed design of run 006: the spectrogram banks and the
-detector's accumulator in the west column, the soft-bit store, burst table and
-banks 6 and 7 in the east column, the logic between them, and in each channel
-only the cells of the SRAMs that face it.
+The picture shows the routed layout of run 007 (power nets hidden): the
+spectrogram banks 0 to 5 and the detector's accumulator in the west column,
+the soft-bit store, burst table and banks 6 and 7 in the east column, and the
+logic between and around them.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (below). Run 006 is the first
-routed layout: the flow runs from synthesis through scan stitching, clock
-trees with the early SRAM branch, repair on global-route parasitics, global
-and detailed routing, extraction and GDS, and the router ends with no
-violation. In the full sign-off run on this layout, bench, gate-level
-simulation, equivalence, RTL match, crossings, coverage, mutants, routing,
-grid, IR, power, macros and LVS pass. Slack, electrical, antenna and clocks
-fail, and stand in signoff/pending with their figures. Structure failed on
-nine APB bits that the register map leaves unused; they are now listed with
-that reason, and the check passes on the same layout. The DRC deck had not
-finished when the session ended; its finished parts report 106 violations in the grid's edge
-bars and links (runs/006).
+The block is not signed off. The RTL is frozen (below). Run 007 is the first
+run of `make signoff` from a clean checkout: a fresh clone with an empty build
+folder, through synthesis, scan stitching, clock trees with the early SRAM
+branch, repair on global-route parasitics, global and detailed routing, the
+ECO stage on the routed database (repair on the detailed route's own
+extraction, clock trims, antenna diodes), extraction and GDS, then the full
+sign-off run and the project's own layout checks (runs/007). The ECO stage
+stopped once on overlapping cells and was fixed; it and the stages after it
+ran again in the same build folder (runs/007, section 1). The routed layout
+has no router violation and no antenna violation, and the DRC deck finds
+nothing (density is not checked by the command).
+
+In the full sign-off run, lock, design, placement, bench, size, structure,
+grid, coverage, equivalence, macros, crossings, parasitics, corners, mutants,
+exceptions, constrained, sdc, gate-level simulation, power, routing, RTL
+match, IR, LVS and goals pass. Electrical, slack and clocks fail and stand in
+signoff/pending with their figures. The command's verdict on that run was
+SIGNOFF FAIL, on antenna and DRC only because their pending rows from run
+006 no longer had a miss under them ("nothing fails under the pending row:
+remove the row"); both rows are gone, and `signoff run --only antenna` passes
+on the same layout.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
 | bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items, runs 28.4 s of CPU | signoff --only bench | dbc5eab |
 | coverage, 90% of lines and branches | lines 98.8%, branches 95.1% | signoff --only coverage | 6960731 |
-| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload | 23cd06c |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload | 23cd06c |
+| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 007 sign-off | 304d7da |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 007 sign-off | 304d7da |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
-| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | signoff --only mutants | dbc5eab |
-| no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh | cfc25ee |
+| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 007 sign-off | 304d7da |
+| no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh, run 007 | 304d7da |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
-| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um | scripts/check_utilization.tcl, runs/004 | 05c2497 |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 006's final netlist | fb98401 |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.359 to 1.443 ns after extraction, missed (1.091 to 1.172 ns with placement parasitics) | scripts/check_clocks.tcl on the final layout, runs/006 | fb98401 |
-| port registers within 300 ps of the mean arrival | up to +0.520 ns at the slow corner after extraction (50 of 330 late, output stream), missed; fast corner +0.295 ns | scripts/check_clocks.tcl on the final layout, runs/006 | fb98401 |
-| slack after the tree and repair, both corners | setup +0.072 ns, hold +0.050 ns, placement parasitics | runs/005, runs/006 | fb98401 |
-| global route with no overflow (R7) | 613 wire overflow (CUGR); 3 in FastRoute's map by channel, all in one west channel | runs/006, make congestion | fb98401 |
-| slack on global-route parasitics | setup -1.875 ns, hold -0.400 ns | runs/006 | fb98401 |
-| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 17.40 mV; VSS 26.50 mV, missed, pending | scripts/grid_estimate.py, runs/006 | fb98401 |
-| current density under 70% of the LEF limits, estimate | TopMetal1 5.81 of 10.5 mA/um, Metal5 0.82 of 1.4, Metal1 0.65 of 0.7, vias under a third of their limits | scripts/grid_estimate.py, runs/006 | fb98401 |
-| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.12 mV, VSS 9.90 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py on run 006's sign-off files | fb98401 |
-| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 006's GDS | fb98401 |
-| detailed route with no violation | 0 router violations; 423 antenna violations left | runs/006 | fb98401 |
-| slack after extraction, both corners | setup -4.764 ns, hold -0.302 ns (fast corner) | runs/006, flow/final.tcl | fb98401 |
-| full sign-off, both modes, both corners | 22 checks pass; slack, electrical, antenna and clocks fail (pending); DRC not finished, 106 violations in its finished parts (pending) | signoff run, runs/006 | fb98401 |
+| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 59.99% final | scripts/check_utilization.tcl, run 007 | 304d7da |
+| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 007's final netlist | 304d7da |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | west column and accumulator 1.094 to 1.192 ns; east column 1.245 to 1.271 ns, missed | scripts/check_clocks.tcl on run 007's final layout | 304d7da |
+| port registers within 300 ps of the mean arrival | up to +0.419 ns at the slow corner (34 of 330, output stream), missed; fast corner +0.278 ns | scripts/check_clocks.tcl, run 007 | 304d7da |
+| slack after the tree and repair, both corners | setup +0.072 ns, hold +0.050 ns, placement parasitics | runs/007 | 304d7da |
+| global route with no overflow (R7) | 595 wire overflow (CUGR); 6 in FastRoute's map by channel, all in one west channel | runs/007, make congestion | 304d7da |
+| slack on global-route parasitics | setup -1.509 ns, hold -0.088 ns | runs/007 | 304d7da |
+| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 19.83 mV; VSS 25.98 mV, missed, pending | scripts/grid_estimate.py on run 007's placement | 304d7da |
+| current density under 70% of the LEF limits, estimate | TopMetal1 5.86 of 10.5 mA/um, Metal5 0.83 of 1.4, Metal1 0.46 of 0.7, vias under a third of their limits | scripts/grid_estimate.py on run 007's placement | 304d7da |
+| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py on run 007's sign-off files | 304d7da |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 007's GDS | 304d7da |
+| detailed route with no violation, antenna repair | 0 router violations, 0 antenna violations after the ECO stage | runs/007 | 304d7da |
+| slack after extraction, both corners | flow: setup -1.349 ns, hold -0.085 ns (fast corner); sign-off: setup -2.278 ns, hold -0.074 ns | runs/007 | 304d7da |
+| DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
+| full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
 
 ## RTL freeze
 
@@ -68,44 +78,43 @@ a report, a review or a failing test, written in its commit.
 
 Closed: the trial netlist, the cases of the second design review
 (doc/design_review.rst, section 3), scan stitching and its shift simulation,
-the clock trees with the early SRAM branch at placement, coverage in CI, the
-four-state reset simulation, RTL freeze, a global route whose FastRoute map
-by channel is all but clear, and a detailed route with no router violation
-(run 006).
+the clock trees with the early SRAM branch, coverage in CI, the four-state
+reset simulation, RTL freeze, and the first full pass: `make signoff` from a
+clean checkout to a routed GDS with no router, antenna or DRC violation, the
+full sign-off run in both modes at every corner and every own layout check on
+it, with each miss recorded below and in signoff/pending (run 007).
 
 Open:
 
-- Routing. Run 004's detailed route stalled at 32,155 violations and run
-  005's at 32,508 after two iterations, both mostly Metal4 shorts. The cause
-  was traced to the rail via stacks, which closed Metal2 and Metal4 under
-  every TopMetal1 strap (runs/005). With four cuts a layer, run 006's detailed
-  route ends with no violation. The antenna round after it stopped (DPL-0036,
-  no site for the diodes), so 423 antenna violations are left.
-- DRC (run 006): two of the deck's parts were still running when the
-  session ended, and every other part had finished. Those parts report 64 off-grid TopMetal1 edges where the edge bars are
-  cut for the taps at 3W/10 and 7W/10, which lie off the 5 nm grid, and 42
-  slit misses on the 32 um Metal5 links and TopMetal1 inner bars. The grid
-  script must round the taps and keep those shapes at 30 um or less.
-- Global route still overflows (R7): 613 wire overflow in CUGR and 3 in
-  FastRoute's map by channel on run 006.
-- Timing after extraction (run 006): setup -4.764 ns (TNS -821 ns) on SRAM
-  inputs driven through sg13g2_buf_1 repair buffers that carry 0.36 to
-  0.46 pF on the routed nets, and hold -0.302 ns at the fast corner, partly
-  from upper clock nets of the register tree that run far. Repair on the
-  routed database, as a scripted ECO stage, is not written yet.
-- Clock offsets after extraction (scripts/check_clocks.tcl on run 006's
-  final layout): every SRAM is clocked 1.359 to 1.443 ns ahead of the mean
-  register arrival, against 1.0 to 1.2 ns (R6), since the register trees grow
-  more than the SRAM branch once routed, and the branch is trimmed with
-  placement parasitics only. Port registers of the output stream, in the open
-  floor south of the east column, see the clock up to 0.520 ns after the mean
-  arrival at the slow corner (50 of 330 beyond 300 ps) since the east column
-  was lengthened in run 005. The repair stage trims only early registers.
-- The floorplan-stage grid estimate misses on VSS: 26.50 mV against 24 mV at
-  1.25 times peak power on run 006 (24.83 mV before the rail stacks were cut
-  to four cuts), next to the west column. The grid was sized by the flow's
-  own solve, which leaves out Metal5. The item stands in signoff/pending, and
-  make check reports that step as OPEN.
+- Timing after extraction (run 007 sign-off): setup -2.278 ns at the slow
+  corner (95 endpoints; the crossbar's bank 0 transport register to the
+  scheduler's start cache), hold -0.074 ns at the fast corner (64 endpoints;
+  the input stream's beat data into the detector's work register), recovery
+  -0.039 ns in func (core reset tree) and -1.407 ns in shift (rst_n to the
+  crossbar). The ECO stage's repair saw no wire on the nets it created; a
+  second round on a fresh extraction is next.
+- Electrical (run 007): 193 slew and 170 capacitance pins over at the slow
+  corner (worst 6.99 ns against 2.51 ns, 471 fF against 300 fF), and SRAM
+  read-data pins over their 64 fF limit at the fast corner (46 pins); same
+  cause and next step.
+- Clocks (run 007): clock slew 214 ps against 150 ps at the typical corner on
+  7 of 9,882 clock pins (sign-off). The own clock check: the ECO stage delays
+  the whole SRAM branch by one cell, which brought the west column and the
+  accumulator to 1.094 to 1.192 ns but leaves the east column 1.245 to
+  1.271 ns ahead of the registers (R6, 1.0 to 1.2 ns); a trim per column is
+  next. Output-stream port registers see the clock up to 0.419 ns after the
+  mean at the slow corner (0.300 ns), because the mouth buffers that split
+  nets across a macro column also split an upper clock net after the tree was
+  balanced; sizing them up recovered 0.10 ns. Sign-off's own port skew check
+  passes.
+- Global route still overflows (R7): 595 wire overflow in CUGR and 6 in
+  FastRoute's map by channel, all in west channel 2 (run 007).
+- The floorplan-stage grid estimate misses on VSS: 25.98 mV against 24 mV at
+  1.25 times an assumed 110 mW peak (run 007's placement), in the central
+  logic next to the west column. The routed layout's own IR check, from the
+  sign-off run's workload currents at 1.25 times, reads 9.53 mV. The item
+  stands in signoff/pending, and make check reports that step as OPEN.
+- The sign-off command does not check density (its note on run 007).
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
   (runs/001, runs/003).
@@ -138,7 +147,7 @@ Open:
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis settings and the Tcl stages from floorplan to GDS |
 | signoff/ | sign-off configuration and the locked limits of the specification |
-| runs/ | run table, run records, layout picture |
+| runs/ | run table, run records, layout picture, sign-off figures (runs/signoff.csv, written by signoff run --record) |
 
 ## Tools
 
@@ -165,14 +174,16 @@ still runs and prints its misses, and is reported as OPEN instead of failing
 the checks. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds from a clean checkout to GDS, runs the full
-`signoff run signoff/burst_rx.toml` and the project's own layout checks
-(reset X check, scan shift of the final netlist, clock offset and port skew,
-utilization, IR and current density at 1.25 times peak power, nothing on
-TopMetal2, and the planted faults of the clock and scan checks). Run 006's
-layout was built by make gds in an empty build folder; the sign-off command
-and the own layout checks then ran on it one by one.
+`signoff run signoff/burst_rx.toml --record` (on THREADS cores; it writes
+runs/signoff.csv, which is that command's output) and the project's own
+layout checks (reset X check, scan shift of the final netlist, clock offset
+and port skew, utilization, IR and current density at 1.25 times peak power,
+nothing on TopMetal2, and the planted faults of the clock and scan checks).
+In run 007 (RECORD=1) synthesis to the detailed route took about 80 minutes
+at eight threads, the ECO stage to the GDS and congestion map 51 minutes at
+14, and the sign-off run 92 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make global-route`, `make detail-route`, `make gds`,
+`make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,
 `make congestion`, `make ir-estimate`, and
 `python3 scripts/gen_cases.py` to regenerate the cases.

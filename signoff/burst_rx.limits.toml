@@ -5,7 +5,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells, so the ceiling is twice that.
+# The planned size was about 31,000 cells, and the ceiling is twice that.
+# The first synthesis at four lanes counted about 78,500 logic cells, which
+# the size check's 1.5 times allows, so the ceiling stands.
 cells = 62000
 
 [limits]
@@ -103,3 +105,13 @@ max = 64
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# Outline fixed at RTL freeze: 56% starting utilization of the synthesized
+# cells with scan plus the macros, 3:2 die of 3070.72 x 2047.18 um
+# (6,286,317 um2), core inset 20 um. Four copies are placed on the chip, so
+# the die may not grow, and the chip plans its grid on this outline.
+
+[[goal]]
+figure = "die_area_um2"
+min = 6280000
+max = 6290000

@@ -11,6 +11,7 @@ PLATFORM_HOME ?= $(FLOW_HOME)/platforms
 PLATFORM_DIR   = $(PLATFORM_HOME)/ihp-sg13g2
 THREADS       ?= 8
 SDC           ?= constraints/func.sdc
+SHIFT_SDC      = constraints/shift.sdc
 
 include flow/config.mk
 
@@ -57,6 +58,7 @@ endef
 
 COMMON = flow/common.tcl flow/config.mk
 LATE   = flow/late.tcl
+REPAIR = flow/late.tcl flow/repair.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	$(call stamp,$(VERILOG_FILES) flow/config.mk,$(VERILOG_FILES))
@@ -89,22 +91,25 @@ $(STAMPS)/cts.md5: $(BUILD)/3_3_scan_chains.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts.tcl,$(SDC))
 
 $(STAMPS)/cts_repair.md5: $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/cts_repair.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/cts_repair.tcl,$(SDC))
 
 $(STAMPS)/route_repair.md5: $(BUILD)/4_2_cts_repair.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/route_repair.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/route_repair.tcl,$(SDC))
 
 $(STAMPS)/global_route.md5: $(BUILD)/5_0_route_repair.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/global_route.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/global_route.tcl,$(SDC))
 
 $(STAMPS)/detail_route.md5: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) flow/detail_route.tcl)
+	$(call stamp,$< $(COMMON) $(REPAIR) flow/detail_route.tcl)
 
 $(STAMPS)/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/eco.tcl,$(SDC))
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/eco.tcl,$(SDC) 1)
 
-$(STAMPS)/final.md5: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$< $(COMMON) $(LATE) $(SDC) flow/final.tcl,$(SDC))
+$(STAMPS)/eco_2.md5: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/eco.tcl,$(SDC) 2)
+
+$(STAMPS)/final.md5: $(BUILD)/5_4_eco.odb FORCE
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/final.tcl,$(SDC))
 
 $(STAMPS)/congestion.md5: $(BUILD)/4_2_cts_repair.odb FORCE
 	$(call stamp,$< $(COMMON) $(LATE) flow/congestion.tcl)
@@ -145,7 +150,7 @@ cts-repair: $(BUILD)/4_2_cts_repair.odb
 route-repair: $(BUILD)/5_0_route_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 congestion: $(REPORTS)/congestion.rpt
@@ -191,7 +196,12 @@ $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route.md5
 	$(call run_stage,detail_route)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
-	$(call run_stage,eco)
+	@mkdir -p $(LOGS) $(REPORTS)
+	ECO_ROUND=1 /usr/bin/time -f 'eco 1: %e s, %M KB' $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_1.log
+
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco_2.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	ECO_ROUND=2 /usr/bin/time -f 'eco 2: %e s, %M KB' $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final)

@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 source flow/late.tcl
+source flow/repair.tcl
 load_design $build/4_1_cts.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 # Port delays count from the mean arrival of the built tree
@@ -84,16 +86,38 @@ detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# SRAM read data
+# ------------------------------------------------------------------------------
+
+set sram_buffers [buffer_sram_outputs 100.0]
+puts "$sram_buffers SRAM read-data nets buffered beside the pin."
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.02 -max_passes 10
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
+
+estimate_parasitics -placement
+timing_reports cts
+
+# Shift mode: the reset tree behind the test-mode bypass and the scan paths
+read_shift_constraints
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 
@@ -127,4 +151,4 @@ write_db $build/4_2_cts_repair.odb
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-timing_reports cts
+timing_reports cts_shift

@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 source flow/late.tcl
+source flow/repair.tcl
 load_design $build/5_1_global_route.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 set_routing_resources
@@ -39,11 +41,5 @@ puts [exec cat $reports/detail_route.rpt]
 # Extraction
 # ------------------------------------------------------------------------------
 
-# The ECO stage repairs on these parasitics. Extraction changes the wires in
-# memory (it drops the router's patches), so it follows the database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_2_detail_route.spef
-if {![file exists $build/5_2_detail_route.spef]} {
-  flow_error "extraction wrote no SPEF"
-}
+# The ECO stage repairs on these parasitics, extracted as sign-off extracts
+extract_corners $build/5_2_detail_route

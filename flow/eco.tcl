@@ -5,7 +5,14 @@
 
 source flow/common.tcl
 source flow/late.tcl
-load_design $build/5_2_detail_route.odb
+source flow/repair.tcl
+
+# Each round repairs on the extraction of the one before
+set round $::env(ECO_ROUND)
+set input [dict get {1 5_2_detail_route 2 5_3_eco} $round]
+set output [dict get {1 5_3_eco 2 5_4_eco} $round]
+load_design $build/$input.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -14,15 +21,15 @@ free_test_ports
 set_routing_resources
 set_dont_use $dont_use_cells
 
-set report [open $reports/eco.rpt w]
+set report [open $reports/eco_$round.rpt w]
 set route_args [list -droute_end_iter 30 -or_seed 42 -verbose 1]
 
-# Timing, slew, capacitance and fanout on the parasitics that the detailed
-# route stage extracted. Extraction here would change the wires that the
-# router is to keep.
+# Timing, slew, capacitance and fanout on the parasitics that the stage
+# before extracted. Extraction here would change the wires that the router
+# is to keep.
 proc extracted_figures {label} {
-  global build report
-  read_spef $build/5_2_detail_route.spef
+  global build report input
+  read_corner_spef $build/$input
   puts $report [format "%-36s %10.3f" "setup slack $label (ns)" [sta::worst_slack -max -scene slow]]
   puts $report [format "%-36s %10.3f" "hold slack $label (ns)" [sta::worst_slack -min -scene fast]]
   puts $report [format "%-36s %10d" "slew misses $label" [sta::max_slew_violation_count]]
@@ -143,16 +150,28 @@ global_route -start_incremental
 # offset grows once the register trees are routed), and clock nets over
 # Liberty's fanout limit shared among clones of their buffer
 set_propagated_clock [all_clocks]
-puts $report [format "%-36s %10d" "mouth buffers on clock nets resized" [size_clock_mouth_buffers]]
-lassign [trim_sram_branch 1.10] offset_before offset_after offset_cell
-puts $report [format "%-36s %10.3f" "SRAM clock offset before (ns)" $offset_before]
-puts $report [format "%-36s %10.3f" "SRAM clock offset after (ns)" $offset_after]
-puts $report [format "%-36s %10s" "cell ahead of the SRAM branch" $offset_cell]
-puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
+if {$round == 1} {
+  puts $report [format "%-36s %10d" "mouth buffers on clock nets resized" [size_clock_mouth_buffers]]
+  lassign [trim_sram_branch 1.10] offset_before offset_after offset_cell
+  puts $report [format "%-36s %10.3f" "SRAM clock offset before (ns)" $offset_before]
+  puts $report [format "%-36s %10.3f" "SRAM clock offset after (ns)" $offset_after]
+  puts $report [format "%-36s %10s" "cell ahead of the SRAM branch" $offset_cell]
+  puts $report [format "%-36s %10d" "SRAM clock pins trimmed" [llength [trim_sram_pins 1.10 1.18]]]
+  puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
+}
 
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# Shift mode last, over the functional constraints
+read_shift_constraints
+puts $report [format "%-36s %10.3f" "shift setup slack before (ns)" [sta::worst_slack -max -scene slow]]
+puts $report [format "%-36s %10.3f" "shift hold slack before (ns)" [sta::worst_slack -min -scene fast]]
+repair_timing -setup -setup_margin 0.0 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+puts $report [format "%-36s %10.3f" "shift setup slack estimate (ns)" [sta::worst_slack -max -scene slow]]
+puts $report [format "%-36s %10.3f" "shift hold slack estimate (ns)" [sta::worst_slack -min -scene fast]]
 # Resized cells were locked with the rest, and may now overlap their
 # neighbours: they move with the new cells
 set insts_before [lindex $before 0]
@@ -177,8 +196,12 @@ lassign [destroy_changed_wires $before] changed destroyed
 puts $report [format "%-36s %10d" "cells added, moved or resized" $changed]
 puts $report [format "%-36s %10d" "nets routed again" $destroyed]
 
-detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
-set markers [detailed_route_num_drvs]
+# A round that changed nothing leaves the wires as they are
+set markers 0
+if {$changed > 0} {
+  detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
+  set markers [detailed_route_num_drvs]
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -210,10 +233,12 @@ set log [utl::redirectStringEnd]
 if {$failed} {
   flow_error "placement is not legal: $message" [split [string trim $log] "\n"]
 }
-write_db $build/5_3_eco.odb
+write_db $build/$output.odb
 
-# The final stage extracts the result again and reports its timing
 puts $report [format "%-36s %10d" "router violations" $markers]
 puts $report [format "%-36s %10d" "antenna violations" $antennas]
 close $report
-puts [exec cat $reports/eco.rpt]
+puts [exec cat $reports/eco_$round.rpt]
+
+# The next round repairs on this extraction
+extract_corners $build/$output

@@ -4,12 +4,13 @@
 
 source flow/common.tcl
 source flow/late.tcl
-load_design $build/5_3_eco.odb
+source flow/repair.tcl
+load_design $build/5_4_eco.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_constraints
-free_test_ports
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
@@ -21,13 +22,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Extraction and timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-if {![file exists $build/6_final.spef]} {
-  flow_error "extraction wrote no SPEF"
-}
-read_spef $build/6_final.spef
+extract_corners $build/6_final
 timing_reports final
 report_clock_skew > $reports/clock_skew_final.rpt
 
@@ -38,3 +33,10 @@ report_clock_skew > $reports/clock_skew_final.rpt
 report_design_area
 save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $reports/final.png
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+
+read_shift_constraints
+timing_reports final_shift

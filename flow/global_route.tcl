@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 source flow/late.tcl
+source flow/repair.tcl
 load_design $build/5_0_route_repair.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -17,25 +19,17 @@ set_dont_use $dont_use_cells
 # Global route
 # ------------------------------------------------------------------------------
 
-# The CUGR router takes seconds where FastRoute took half an hour on this
-# floorplan. The congestion map by channel comes from FastRoute in a run of
-# its own (congestion.tcl).
-proc route_globally {} {
-  utl::redirectStringBegin
-  global_route -use_cugr -allow_congestion -verbose
-  set log [utl::redirectStringEnd]
-  puts -nonewline $log
-  if {![regexp {Total wire overflow:\s+(\d+)} $log -> overflow] ||
-      ![regexp {Nets with overflow: (\d+)\.\s*Routing statistics} $log -> nets]} {
-    flow_error "the global route log has no overflow figures"
-  }
-  return [list $overflow $nets]
+# FastRoute, since CUGR's guides took hundreds of nets round the west column
+# and back in run 007
+utl::redirectStringBegin
+set failed [catch {global_route -allow_congestion -congestion_iterations 30 -verbose} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {$failed} {
+  flow_error "global route failed: $message"
 }
-
-lassign [route_globally] overflow overflow_nets
 set report [open $reports/global_route.rpt w]
-puts $report [format "%-36s %10d" "wire overflow" $overflow]
-puts $report [format "%-36s %10d" "nets with overflow" $overflow_nets]
+puts $report [format "%-36s %10d" "wire overflow" [total_overflow $log]]
 
 estimate_parasitics -global_routing
 puts $report [format "%-36s %10.3f" "setup slack (ns)" [sta::worst_slack -max -scene slow]]
@@ -65,3 +59,6 @@ puts [exec cat $reports/global_route.rpt]
 
 write_db $build/5_1_global_route.odb
 timing_reports global_route
+read_shift_constraints
+estimate_parasitics -global_routing
+timing_reports global_route_shift

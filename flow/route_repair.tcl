@@ -4,7 +4,9 @@
 
 source flow/common.tcl
 source flow/late.tcl
+source flow/repair.tcl
 load_design $build/4_2_cts_repair.odb
+set_corner_rc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -21,38 +23,35 @@ unset_dont_touch [get_cells colbuf_*]
 # First global route
 # ------------------------------------------------------------------------------
 
-# The CUGR router takes seconds where FastRoute took half an hour on this
-# floorplan. The congestion map by channel comes from FastRoute in a run of
-# its own (congestion.tcl).
+# CUGR's guides took 369 nets of run 007 round the west column and back
+# (a 343 um net laid 2,429 um), so FastRoute routes here as in the later
+# stages.
 proc route_globally {} {
   utl::redirectStringBegin
-  global_route -use_cugr -allow_congestion -verbose
+  set failed [catch {global_route -allow_congestion -congestion_iterations 30 -verbose} message]
   set log [utl::redirectStringEnd]
   puts -nonewline $log
-  if {![regexp {Total wire overflow:\s+(\d+)} $log -> overflow] ||
-      ![regexp {Nets with overflow: (\d+)\.\s*Routing statistics} $log -> nets]} {
-    flow_error "the global route log has no overflow figures"
+  if {$failed} {
+    flow_error "global route failed: $message"
   }
-  return [list $overflow $nets]
+  return [total_overflow $log]
 }
 
-lassign [route_globally] overflow overflow_nets
+set overflow [route_globally]
 set report [open $reports/route_repair.rpt w]
 puts $report [format "%-36s %10d" "wire overflow" $overflow]
-puts $report [format "%-36s %10d" "nets with overflow" $overflow_nets]
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# FastRoute's incremental reroute after CUGR leaves a few pins uncovered
-# (GRT-0304). Its routes serve only the estimate here, since the next stage
-# routes the repaired netlist again from scratch.
+# The routes serve only the estimate here, since the next stage routes the
+# repaired netlist again from scratch.
 estimate_parasitics -global_routing
 puts $report [format "%-36s %10.3f" "setup slack before repair (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "hold slack before repair (ns)" [sta::worst_slack -min -scene fast]]
 
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
@@ -60,7 +59,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
@@ -69,6 +68,22 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts $report [format "%-36s %10.3f" "setup slack after repair (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "hold slack after repair (ns)" [sta::worst_slack -min -scene fast]]
+timing_reports route_repair
+
+# Shift mode: the reset tree behind the test-mode bypass and the scan paths
+read_shift_constraints
+estimate_parasitics -global_routing
+puts $report [format "%-36s %10.3f" "shift setup slack before repair (ns)" [sta::worst_slack -max -scene slow]]
+puts $report [format "%-36s %10.3f" "shift hold slack before repair (ns)" [sta::worst_slack -min -scene fast]]
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+global_route -start_incremental
+adopt_channel_cells
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts $report [format "%-36s %10.3f" "shift setup slack after repair (ns)" [sta::worst_slack -max -scene slow]]
+puts $report [format "%-36s %10.3f" "shift hold slack after repair (ns)" [sta::worst_slack -min -scene fast]]
 puts $report [format "%-36s %10d" "nets across a column" [count_column_nets]]
 close $report
 puts [exec cat $reports/route_repair.rpt]
@@ -82,4 +97,4 @@ if {$failed} {
 global_connect
 check_supply_pins
 write_db $build/5_0_route_repair.odb
-timing_reports route_repair
+timing_reports route_repair_shift

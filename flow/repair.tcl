@@ -1,0 +1,161 @@
+# ------------------------------------------------------------------------------
+# repair.tcl : corner parasitics, scan-mode repair and SRAM outputs
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Corner parasitics
+# ------------------------------------------------------------------------------
+
+# Sign-off extracts once, with the technology LEF's cut resistances, and
+# scales every capacitance by corner. The estimates and the flow's own
+# extraction follow it, so that repair judges the figures that sign-off
+# reads. The platform's wire model gives vias 2 ohm where the LEF gives 20.
+set ::rc_scale [dict create slow 1.12 fast 0.88]
+set ::cut_ohms [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+
+proc set_corner_rc {} {
+  set model [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $model] "\n"]
+  close $model
+  foreach corner {slow fast} {
+    set scale [dict get $::rc_scale $corner]
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+        set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+      }
+    }
+    dict for {layer ohms} $::cut_ohms {
+      if {[string match *Via* $layer]} {
+        set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
+}
+
+# One extraction, written as stem.spef, and a copy for each corner with its
+# capacitance unit scaled, read at that corner. Extraction drops the router's
+# patches from the wires in memory, so the database is written first.
+proc extract_corners {stem} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $stem.spef
+  if {![file exists $stem.spef]} {
+    flow_error "extraction wrote no SPEF"
+  }
+  read_corner_spef $stem
+}
+
+proc read_corner_spef {stem} {
+  foreach corner {slow fast} {
+    set scale [dict get $::rc_scale $corner]
+    exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT.*/*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
+    if {[exec grep -m1 {^\*C_UNIT} ${stem}_$corner.spef] ne "*C_UNIT $scale PF"} {
+      flow_error "${stem}_$corner.spef has no scaled capacitance unit"
+    }
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan shift mode
+# ------------------------------------------------------------------------------
+
+# The shift constraints read over the functional ones replace their clocks,
+# case analysis, port delays and reset bounds, which gives the figures of
+# sign-off's shift mode. The functional constraints are not read back, since
+# the reset ports keep their shift input delays: this comes last in a stage.
+proc read_shift_constraints {} {
+  set ::env(SDC) [file join [file dirname $::env(SDC)] shift.sdc]
+  read_constraints
+}
+
+# ------------------------------------------------------------------------------
+# SRAM read data
+# ------------------------------------------------------------------------------
+
+# A read-data pin drives at most 64 fF at the fast corner. Nets that leave
+# the macro's channel for the central region get a buffer beside the pin.
+proc buffer_sram_outputs {reach} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [$pin xMin]
+      set py [$pin yMin]
+      set far 0
+      set sinks {}
+      foreach sink [$net getITerms] {
+        if {$sink eq $iterm} {
+          continue
+        }
+        lappend sinks $sink
+        lassign [[$sink getInst] getLocation] sx sy
+        set far [expr {max($far, abs($sx - $px) + abs($sy - $py))}]
+      }
+      if {[um $far] < $reach || [llength $sinks] == 0} {
+        continue
+      }
+      if {abs($py - [$box yMin]) < abs($py - [$box yMax])} {
+        set y [expr {[um [$box yMin]] - 6.0}]
+      } else {
+        set y [expr {[um [$box yMax]] + 2.0}]
+      }
+      set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]_buffer"
+      set name [string map {[ _ ] _} $name]
+      insert_driver $name sg13g2_buf_4 $net $sinks [um $px] $y
+      incr buffered
+    }
+  }
+  return $buffered
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# One delay ahead of the SRAM branch cannot part the columns, which route to
+# different lengths. An SRAM still more than high ns ahead of the register
+# mean gets a cell of its own ahead of its clock pin: of the candidates, the
+# one that brings it nearest the target stays. Returns the SRAMs trimmed.
+proc trim_sram_pins {target high} {
+  set trimmed {}
+  foreach inst [macro_insts] {
+    lassign [sram_clock_offset [list $inst]] offset
+    if {$offset <= $high} {
+      continue
+    }
+    set pin [$inst findITerm A_CLK]
+    lassign [clock_pin_point $inst] x y
+    set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock_trim"
+    set cell [insert_driver $name sg13g2_buf_1 [$pin getNet] [list $pin] $x $y]
+    set best ""
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      lassign [sram_clock_offset [list $inst]] trial
+      if {$best eq "" || abs($trial - $target) < $best_gap} {
+        set best $master
+        set best_gap [expr {abs($trial - $target)}]
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    lassign [sram_clock_offset [list $inst]] after
+    puts [format "%s clock %.3f ns ahead, %.3f ns with a %s" [$inst getName] $offset $after $best]
+    lappend trimmed [$inst getName]
+  }
+  return $trimmed
+}

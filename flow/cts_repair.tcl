@@ -99,7 +99,7 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_channel_cells

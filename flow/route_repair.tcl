@@ -51,7 +51,7 @@ estimate_parasitics -global_routing
 puts $report [format "%-36s %10.3f" "setup slack before repair (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "hold slack before repair (ns)" [sta::worst_slack -min -scene fast]]
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}

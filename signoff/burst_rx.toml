@@ -117,3 +117,57 @@ sources.VSS = [
   ["TopMetal1",  921.220, 2038.180], ["TopMetal1", 2149.500, 2038.180],
   ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]
+
+# Planted faults of the own layout checks
+
+# Supply load three times heavier
+[[fault]]
+name = "ir_load_tripled"
+build = "python3 tests/faults/ir_load_tripled.py"
+command = "python3 scripts/ir_em_check.py build/signoff/burst_rx/ir --odb build/flow/6_final.odb --work build/owncheck/ir_em"
+says = "IR AND CURRENT DENSITY CHECK FAIL"
+needs = [
+  "build/flow/6_final.odb",
+  "build/signoff/burst_rx/ir/VDD.current.csv", "build/signoff/burst_rx/ir/VDD.voltage.csv",
+  "build/signoff/burst_rx/ir/VSS.current.csv", "build/signoff/burst_rx/ir/VSS.voltage.csv",
+]
+
+# SRAM bank 0 on a register leaf. The test judges the offset table alone,
+# because run 007 misses port skew at every stage of the clock tree.
+[[fault]]
+name = "sram_clock_on_leaf"
+build = "openroad -no_init -exit -threads 4 tests/faults/sram_clock_on_leaf.tcl"
+command = "bash tests/faults/sram_clock_offsets.sh"
+says = "SRAM CLOCK OFFSETS FAIL"
+needs = ["build/flow/4_1_cts.odb"]
+
+# Scan input of one flip-flop left open
+[[fault]]
+name = "scan_chain_open"
+build = "openroad -no_init -exit -threads 4 tests/faults/scan_chain_open.tcl"
+command = "bash scripts/scan_shift.sh build/flow/6_final.odb"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/6_final.odb"]
+
+# Strap on TopMetal2
+[[fault]]
+name = "topmetal2_strap"
+build = "/opt/eda/bin/python3 tests/faults/topmetal2_strap.py"
+command = "/opt/eda/bin/python3 scripts/check_topmetal2.py build/flow/6_final.gds"
+says = "TOPMETAL2 CHECK FAIL"
+needs = ["build/flow/6_final.gds"]
+
+# Floorplan 5% shorter
+[[fault]]
+name = "core_shortened"
+build = "openroad -no_init -exit -threads 4 tests/faults/core_shortened.tcl"
+command = "openroad -no_init -exit -threads 4 scripts/check_utilization.tcl"
+says = "UTILIZATION CHECK FAIL"
+needs = ["build/flow/2_4_scan.odb", "build/flow/3_2_detail_place.odb", "build/flow/6_final.odb"]
+
+# APB error flag without reset
+[[fault]]
+name = "apb_slverr_no_reset"
+patch = "tests/faults/apb_slverr_no_reset.patch"
+command = "bash scripts/reset_xcheck.sh"
+says = "RESET XCHECK FAIL"

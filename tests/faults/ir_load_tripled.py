@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# ir_load_tripled.py : supply files of a load three times heavier
+# ------------------------------------------------------------------------------
+#
+# python3 tests/faults/ir_load_tripled.py [FOLDER], from the root of a copy of
+# the project. FOLDER is the sign-off run's ir/ folder, by default
+# build/signoff/burst_rx/ir.
+#
+# The grid is linear, so a load three times heavier triples every drop and
+# every current. Each file is written next to the original and then renamed
+# over it, so that a linked file is replaced and its target never written.
+
+import os
+import sys
+
+SUPPLY_VOLTS = 1.2
+FACTOR = 3.0
+
+folder = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/burst_rx/ir"
+
+
+def rewrite(path, change):
+    temporary = path + ".fault"
+    with open(path) as source, open(temporary, "w") as target:
+        target.write(source.readline())
+        for line in source:
+            fields = line.rstrip("\n").split(",")
+            fields[-1] = change(float(fields[-1]))
+            target.write(",".join(fields) + "\n")
+    os.replace(temporary, path)
+    print(f"{path}: load scaled by {FACTOR:g}")
+
+
+rewrite(os.path.join(folder, "VDD.voltage.csv"), lambda volts: f"{SUPPLY_VOLTS - FACTOR * (SUPPLY_VOLTS - volts):.6f}")
+rewrite(os.path.join(folder, "VSS.voltage.csv"), lambda volts: f"{FACTOR * volts:.6f}")
+for net in ("VDD", "VSS"):
+    rewrite(os.path.join(folder, f"{net}.current.csv"), lambda amps: f"{FACTOR * amps:.4g}")

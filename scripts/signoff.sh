@@ -57,6 +57,11 @@ ir_em() {
   python3 scripts/ir_em_check.py "$report/ir" --odb "$BUILD/6_final.odb"
 }
 
+# doc/ir_em.rst from the same files, naming the run given as RUN (e.g. RUN=008)
+ir_em_report() {
+  python3 scripts/ir_em_report.py "$report" --odb "$BUILD/6_final.odb" ${RUN:+--run "$RUN"}
+}
+
 no_topmetal2() {
   "${PYTHON_EXE:-/opt/eda/bin/python3}" scripts/check_topmetal2.py "$BUILD/6_final.gds"
 }
@@ -81,6 +86,7 @@ step scan_shift scan_shift
 step clocks clocks
 step utilization utilization
 step ir_em ir_em
+step ir_em_report ir_em_report
 step no_topmetal2 no_topmetal2
 step clock_faults clock_faults
 step scan_shift_faults scan_shift_faults

@@ -117,3 +117,20 @@ sources.VSS = [
   ["TopMetal1",  921.220, 2038.180], ["TopMetal1", 2149.500, 2038.180],
   ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]
+
+# Planted faults of the own checks
+
+# The VSS pin voltages and the solver's log of the sign-off run, three times
+# over as from a grid of three times the resistance, which puts the VSS drop at
+# 1.25 x peak power over 24 mV
+[[fault]]
+name = "weak_vss_grid"
+build = "python3 tests/cases/ir_em_report_faults.py --plant build/signoff/burst_rx"
+command = "python3 scripts/ir_em_report.py build/signoff/burst_rx --output build/owncheck/ir_em_fault.rst"
+says = "OVER: worst drop on VSS"
+needs = [
+  "build/flow/6_final.odb",
+  "build/signoff/burst_rx/ir/VDD.current.csv", "build/signoff/burst_rx/ir/VSS.current.csv",
+  "build/signoff/burst_rx/ir/VDD.voltage.csv", "build/signoff/burst_rx/ir/VSS.voltage.csv",
+  "build/signoff/burst_rx/power/instances.tsv",
+]

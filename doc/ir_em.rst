@@ -1,0 +1,138 @@
+..
+   ----------------------------------------------------------------------------
+   ir_em.rst : supply drop and current density of the final layout
+   ----------------------------------------------------------------------------
+
+========================================
+burst_rx supply drop and current density
+========================================
+
+This report was written by scripts/ir_em_report.py from the final layout of run
+007 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+it again after each sign-off run, so it must not be edited by hand. Every
+figure below is of run 007.
+
+1 Grid and analysis
+===================
+
+Each rail is fed at its own 5 TopMetal1 tap pins and carries the load to the
+cells and SRAMs through grid wires on Metal1, Metal5 and TopMetal1. The rail
+via stacks land on pads on Metal2, Metal3 and Metal4. The sign-off run's ir
+check solves each rail statically, with an ideal supply at the tap pins, the
+kit's sheet and via resistances and the power of every instance in the workload
+of section 2. Its files give the voltage at every supply pin and the current in
+every resistor of the grid.
+
+The grid is linear, so every drop and every current grows in proportion to the
+load. The workload's power is taken as peak power, and the figures at 1.25
+times peak power are the solved ones multiplied by 1.25. The solved layout has
+the SHA-256 digest a4418c296d9980da, which the sign-off run recorded for it.
+
+2 Workload and power
+====================
+
+The power is that of the testbench's sustained run (+test=workload, case
+c13_workload). It feeds 69 frames back to back and makes 10 searches for 4
+candidates at 4 lanes, so every lane sweeps while the tracker and the combiner
+are busy. The sign-off run simulated it on the final netlist with clk at 8.51
+ns and counted the activity from 8,395.1 ns to 397,370.2 ns. These are the
+first input beat and the last output beat, which the bench prints as its
+figures power_from_ns and power_to_ns and which power.from_ns and power.to_ns
+of the sign-off configuration name. The window is 388,975.1 ns long, 45,709 clk
+cycles, under the 50,000 cycles that the workload must stay within.
+
+The power of that window at the typ_1p20V_25C corner (mode func) is given below
+by what draws it, as the sign-off run's power check reports it, and at 1.25
+times.
+
+.. table:: Workload power
+
+   ===============================================  =========  ==========  ======
+   Drawn by                                         1.0 x, mW  1.25 x, mW  Share
+   ===============================================  =========  ==========  ======
+   SRAM macros                                      21.03      26.28       23.4%
+   clock network (buffers, inverters, clock gates)  32.15      40.19       35.8%
+   registers (flip-flops with their clock pins)     26.04      32.55       29.0%
+   combinational logic                              10.64      13.30       11.8%
+   total                                            89.86      112.32      100.0%
+   ===============================================  =========  ==========  ======
+
+Internal power is 70.17 mW, switching power 19.66 mW and leakage 0.028 mW. The
+SRAMs are 13 RM_IHPSG13_1P_512x64_c2_bm_bist drawing 20.91 mW and 2
+RM_IHPSG13_1P_64x64_c2_bm_bist drawing 0.12 mW. At 1.25 times each rail carries
+93.6 mA. Glitches are not counted, because the activity comes from a simulation
+without cell delays.
+
+3 Static drop
+=============
+
+The worst drop on each rail is given below at the workload's power and at 1.25
+times, with the pin where it occurs. The limit is 2% of 1.2 V (24 mV) at 1.25
+times peak power. Every pin lies within its supply.
+
+.. table:: Worst static drop
+
+   ====  =======  =========  ==========  =========  ===============  ======================  ======
+   Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)        Pin                     Result
+   ====  =======  =========  ==========  =========  ===============  ======================  ======
+   VDD   307,742  7.04       8.80        24         871.52, 1475.30  FILLER_384_1770/VDD     pass
+   VSS   307,727  7.63       9.53        24         875.60, 542.03   clkbuf_leaf_31_clk/VSS  pass
+   ====  =======  =========  ==========  =========  ===============  ======================  ======
+
+4 Current density
+=================
+
+The worst current density on each layer at 1.25 times peak power is given below
+against 70% of the DC limit (DCCURRENTDENSITY AVERAGE) of the flow's technology
+LEF. Routing layers are judged in mA per um of width, over the narrow side of
+the grid shape under each segment, and via layers in mA per cut, the number of
+cuts of a via group being one cut's resistance over the group's. The via limits
+of the LEF are taken as mA per cut, as the specification (section 14) reads
+them. The place is the middle of the segment or via group.
+
+.. table:: Worst current density
+
+   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
+   Layer      LEF limit   Allowed (70%)  1.25 x  Of limit  Rail  x, y (um)         Current                  Result
+   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
+   Metal1     1 mA/um     0.7            0.2946  29.5%     VSS   998.87, 980.12    0.130 mA over 0.44 um    pass
+   Via1       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.05, 980.12    0.144 mA over 4 cuts     pass
+   Metal2     2 mA/um     1.4            none                                                               n/a
+   Via2       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.10, 980.12    0.144 mA over 4 cuts     pass
+   Metal3     2 mA/um     1.4            none                                                               n/a
+   Via3       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.10, 980.12    0.144 mA over 4 cuts     pass
+   Metal4     2 mA/um     1.4            0.1452  7.3%      VSS   840.75, 1943.12   0.408 mA over 2.81 um    pass
+   Via4       0.4 mA/cut  0.28           0.0360  9.0%      VSS   998.47, 980.12    0.144 mA over 4 cuts     pass
+   Metal5     2 mA/um     1.4            0.2635  13.2%     VSS   833.34, 1943.96   1.318 mA over 5.00 um    pass
+   TopVia1    1.4 mA/cut  0.98           0.0510  3.6%      VDD   1585.95, 2035.87  0.306 mA over 6 cuts     pass
+   TopMetal1  15 mA/um    10.5           2.5417  16.9%     VSS   921.22, 2032.68   30.500 mA over 12.00 um  pass
+   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
+
+Metal2 and Metal3 hold only the pads of the rail via stacks, so no current runs
+along them in the solved network. The current that passes through them is
+judged on the vias above and below.
+
+Segments inside the supply pins of cells and SRAMs (59,817 on Metal1 and 8,555
+on Metal4) are not judged here, since those pins are their libraries' own.
+
+5 Share of the chip's drop budget
+=================================
+
+The chip's TopMetal2 grid feeds the tap pins, and its drop adds to the block's
+own. Of the 24 mV allowed at 1.25 times peak power, the block takes the drops
+below and leaves the rest to the chip's grid between its supply pads and the
+block's tap pins.
+
+.. table:: Drop budget at 1.25 x peak power
+
+   ====  =========  ============  ====================
+   Rail  Block, mV  Of the limit  Left to the chip, mV
+   ====  =========  ============  ====================
+   VDD   8.80       37%           15.20
+   VSS   9.53       40%           14.47
+   ====  =========  ============  ====================
+
+The chip's grid must therefore drop at most 14.47 mV on VSS to any tap pin
+while every slice draws 1.25 times its peak power. Had peak power been the
+specification's estimate of 110 mW instead of the workload's 89.86 mW, the
+block would take 11.67 mV on VSS and leave 12.33 mV.

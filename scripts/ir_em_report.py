@@ -509,6 +509,6 @@ print(f"{arguments.output} written")
 if misses:
     for miss in misses:
         print(f"OVER: {miss}")
-    print(f"\nIR AND EM REPORT FAIL: {len(misses)} figures over their limits")
+    print(f"\nIR AND EM REPORT FAIL: {len(misses)} {'figure' if len(misses) == 1 else 'figures'} over the limits")
     sys.exit(1)
 print("\nIR AND EM REPORT PASS")

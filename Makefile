@@ -230,3 +230,23 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Integration notes
+# ------------------------------------------------------------------------------
+
+# Layout tables of doc/integration.rst, from the final database and the
+# sign-off run on it. RUN_NAME names the run in the tables.
+FINAL_ODB      ?= $(BUILD)/6_final.odb
+SIGNOFF_REPORT ?= build/signoff/burst_rx
+RUN_NAME       ?=
+
+.PHONY: integration-notes integration-notes-faults
+
+integration-notes:
+	@mkdir -p $(LOGS)
+	ODB=$(FINAL_ODB) SIGNOFF=$(SIGNOFF_REPORT) RUN_NAME="$(RUN_NAME)" \
+	  $(OPENROAD) scripts/integration_tables.tcl 2>&1 | tee $(LOGS)/integration_notes.log
+
+integration-notes-faults:
+	ODB=$(FINAL_ODB) SIGNOFF=$(SIGNOFF_REPORT) bash tests/cases/integration_tables_faults.sh

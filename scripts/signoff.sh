@@ -70,6 +70,12 @@ scan_shift_faults() {
   bash tests/cases/scan_shift_fault.sh "$BUILD/3_2_detail_place.odb" "$BUILD/3_3_scan_chains.odb"
 }
 
+# Layout tables of the integration notes, from the final layout and the
+# sign-off run's parasitics and supply files
+integration_notes() {
+  make integration-notes BUILD="$BUILD" SIGNOFF_REPORT="$report" THREADS="$THREADS"
+}
+
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
@@ -84,5 +90,6 @@ step ir_em ir_em
 step no_topmetal2 no_topmetal2
 step clock_faults clock_faults
 step scan_shift_faults scan_shift_faults
+step integration_notes integration_notes
 
 finish

@@ -351,8 +351,8 @@ rest of the block the chip draws horizontal TopMetal2 lines, which land on
 nothing in the block. They give the chip its TopMetal2 density over the four
 copies and a path across them. The kit's rule TM2.bR asks for 5 um between
 TopMetal2 lines where one of them is wider than 5 um and they run side by
-side for more than 50 um, which every line across a copy does. The lines
-below are 10 um wide and 20 um apart, and they keep 5 um from the tap rows.
+side for more than 50 um, which every line across a copy does, so the
+proposal keeps its lines 5 um or more apart and 5 um clear of the feeds.
 
 .. include:: integration_tables.rst
    :start-after: .. part chip_grid

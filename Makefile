@@ -230,3 +230,17 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Four copies under the chip grid
+# ------------------------------------------------------------------------------
+
+# The abstract in a test floorplan of four copies under the chip's TopMetal2
+# grid, then the same test on its planted bad inputs
+PYTHON_EXE      ?= /opt/eda/bin/python3
+FOUR_COPIES_LEF ?= $(BUILD)/views/burst_rx.lef
+
+.PHONY: four-copies
+four-copies:
+	$(PYTHON_EXE) scripts/four_copies.py --lef $(FOUR_COPIES_LEF)
+	PYTHON_EXE=$(PYTHON_EXE) python3 tests/cases/four_copies_faults.py $(FOUR_COPIES_LEF)

@@ -61,6 +61,12 @@ no_topmetal2() {
   "${PYTHON_EXE:-/opt/eda/bin/python3}" scripts/check_topmetal2.py "$BUILD/6_final.gds"
 }
 
+# Four copies of the abstract under the chip's TopMetal2 grid, and the test's
+# planted bad inputs
+four_copies() {
+  make four-copies BUILD="$BUILD"
+}
+
 # The clock and scan checks on their planted bad inputs
 clock_faults() {
   bash tests/cases/clock_faults.sh "$BUILD/4_1_cts.odb"
@@ -82,6 +88,7 @@ step clocks clocks
 step utilization utilization
 step ir_em ir_em
 step no_topmetal2 no_topmetal2
+step four_copies four_copies
 step clock_faults clock_faults
 step scan_shift_faults scan_shift_faults
 

@@ -117,3 +117,12 @@ sources.VSS = [
   ["TopMetal1",  921.220, 2038.180], ["TopMetal1", 2149.500, 2038.180],
   ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]
+
+# Planted faults of the project's own tests
+
+# A north VSS tap of the abstract moved 40 um off its TopMetal2 line
+[[fault]]
+name = "four_copies_tap_off_grid"
+build = "python3 tests/cases/four_copies_faults.py --plant off_grid build/flow/views/burst_rx.lef"
+command = "make four-copies"
+says = "FOUR COPIES FAIL"

@@ -188,3 +188,12 @@ needs = [
   "build/signoff/burst_rx/ir/VDD.voltage.csv", "build/signoff/burst_rx/ir/VSS.voltage.csv",
   "build/signoff/burst_rx/power/instances.tsv",
 ]
+
+# Planted faults of the project's own tests
+
+# A north VSS tap of the abstract moved 40 um off its TopMetal2 line
+[[fault]]
+name = "four_copies_tap_off_grid"
+build = "python3 tests/cases/four_copies_faults.py --plant off_grid build/flow/views/burst_rx.lef"
+command = "make four-copies"
+says = "FOUR COPIES FAIL"

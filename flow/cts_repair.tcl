@@ -100,6 +100,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_design
+hold_test_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_channel_cells

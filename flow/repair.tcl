@@ -159,3 +159,14 @@ proc trim_sram_pins {target high} {
   }
   return $trimmed
 }
+
+# ------------------------------------------------------------------------------
+# Test ports
+# ------------------------------------------------------------------------------
+
+# Timing repair sees the functional mode as sign-off does, with scan_en and
+# test_mode low. repair_design runs before this with them free, so that their
+# nets keep buffer trees, and the shift constraints cover the scan paths.
+proc hold_test_ports {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

@@ -52,6 +52,7 @@ puts $report [format "%-36s %10.3f" "setup slack before repair (ns)" [sta::worst
 puts $report [format "%-36s %10.3f" "hold slack before repair (ns)" [sta::worst_slack -min -scene fast]]
 
 repair_design
+hold_test_ports
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}

@@ -28,21 +28,22 @@ Every figure is at the slow corner (1.08 V, 125 C) with the 5% derates and the
 * Sign-off and the flow extract identically. The final stage's SPEF and the
   sign-off run's typical SPEF are the same file apart from the date line, and
   the slow SPEF differs only in its capacitance unit (1.12 pF). That scale
-  alone accounts for the whole gap between -1.349 ns and -2.278 ns; the
+  alone accounts for the whole gap between -1.349 ns and -2.278 ns, since the
   derates are the same in both. The flow never scales capacitance, neither in
   the ECO stage, which repaired on the detailed route's unscaled extraction,
   nor in the final report.
 * Vias. set_layer_rc writes its values into the technology layers of the
-  database, and write_db keeps them: every stage database of run 007 carries
-  2 ohm on Via1 to Via4 (the technology LEF gives 20 ohm), and per-square
-  resistance and area capacitance rewritten on Metal2 to Metal5 (Metal2
-  0.507 ohm/sq against 0.103 in the LEF). OpenRCX reads neither. It takes a
-  via's resistance from the via's own definition (20 ohm a cut in the LEF),
-  so the sign-off run's reset of the cut layers to the LEF values changes
-  nothing, while a trial with every technology via at ten times its
-  resistance changed the SPEF and moved setup to -4.112 ns. The estimates do
-  use the 2 ohm of setRC.tcl: ten times too low. Vias are 84% of the
-  extracted resistance of all signal nets and 62% on nets of 200 um or more.
+  database, and write_db keeps them. The stage databases of run 007 read here
+  (4_2, 5_0, 5_2 and 6_final) carry 2 ohm on Via1 to Via4, where the
+  technology LEF gives 20 ohm, and per-square resistance and area
+  capacitance rewritten on Metal2 to Metal5 (Metal2 0.507 ohm/sq against
+  0.103 in the LEF). OpenRCX reads neither. It takes a via's resistance from
+  the via's own definition (20 ohm a cut in the LEF), so the sign-off run's
+  reset of the cut layers to the LEF values changes nothing, while a trial
+  with every technology via at ten times its resistance changed the SPEF and
+  moved setup to -4.112 ns. The estimates do use the 2 ohm of setRC.tcl, ten
+  times too low. Vias are 84% of the extracted resistance of all signal nets
+  and 62% on nets of 200 um or more.
 * Metal5 capacitance. The router put 42% of the signal wire on Metal5 (52% on
   the worst paths). setRC.tcl gives Metal5 0.0857 fF/um, about half the
   0.159 fF/um of the extraction (0.178 at the slow corner). On the signal
@@ -54,8 +55,9 @@ Every figure is at the slow corner (1.08 V, 125 C) with the 5% derates and the
   beyond their boxes. The net of the worst path (_132946_, 347 um between
   its pins) runs from x = 906 um west along Metal5 to the core edge at
   x = 67 um, down Metal4 outside the west column, and back east along Metal5
-  at y = 428 um: 2,429 um. The global route had already taken that way
-  (2,441 um on Metal4 and Metal5); only the placement estimate cannot see it.
+  at y = 428 um, 2,429 um in all. The global route had already taken that
+  way (2,441 um on Metal4 and Metal5), and only the placement estimate
+  cannot see it.
 * An unrepaired long net. That detour is driven by an o21ai_1 (_217553_) at
   471 fF against its 300 fF limit, 5.15 ns of the path's 8.11 ns of logic.
   The ECO stage left it, although the parasitics it repaired on gave the net
@@ -74,7 +76,7 @@ values of section 6 (scripts/correlation_rc.tcl) in place of setRC.tcl.
    ====================================================  ===================  ========  =======  ========
    Method                                                Database             WNS ns    Failing  TNS ns
    ====================================================  ===================  ========  =======  ========
-   placement estimate, setRC.tcl                         4_2_cts_repair       +0.086          0     0.000
+   placement estimate, setRC.tcl [3]_                    4_2_cts_repair       +0.086          0     0.000
    placement estimate, fitted                            4_2_cts_repair       +0.013          0     0.000
    global-route estimate, setRC.tcl (flow)               5_0_route_repair     -1.509         73   -35.231
    global-route estimate, fitted                         5_0_route_repair     -5.683        672  -805.968
@@ -96,6 +98,9 @@ values of section 6 (scripts/correlation_rc.tcl) in place of setRC.tcl.
    in place: 950 wire overflow against 595 in the flow, and longer detours
    (_132946_ 4,226 um), so these rows do not stand for the flow's estimate.
 
+.. [3] The clock-tree stage's own report read +0.072 ns; this case times
+   the sign-off SDC at the slow corner alone.
+
 The fitted global-route estimate of the repaired netlist reads -5.683 ns where
 the extraction of the same netlist, scaled to the slow corner, reads
 -5.885 ns, and 672 failing endpoints against 530. With setRC.tcl the same
@@ -106,9 +111,9 @@ byte past the date line.
 4 Worst paths
 =============
 
-The worst 20 setup endpoints of the sign-off run fall into two groups: nine
+The worst 20 setup endpoints of the sign-off run fall into two groups. Nine
 start at the crossbar's bank 0 transport register 37 and end in the
-scheduler's start cache, through _217553_; the others start at bank 3 and 5
+scheduler's start cache, through _217553_. The others start at bank 3 and 5
 transport registers and end at the burst table's SRAM inputs and the
 tracker's alignment register. The table gives the slack of the same path
 (through the same logic cells) in each method, and in parentheses the worst
@@ -180,7 +185,10 @@ driver's delay, show it (fF / ns).
 
 On _132946_ the global route's 410 um of Metal4 and 2,030 um of Metal5 give
 242 fF with setRC.tcl (174 fF of it on Metal5) and 440 fF with the fitted
-values. The placement estimate sees the 347 um between the pins, hence 63 fF.
+values. Over the 128 nets of the 20 paths the global route of 5_0 is 45.1 mm
+long, against 41.2 mm routed and 22.7 mm of pin boxes, with 58% on Metal5
+(52% routed) and none on Metal2 (4%), so it knows the detours. The
+placement estimate sees the 347 um between the pins, hence 63 fF.
 Path 09 is the same story on the bank 5 transport register, whose net is
 routed 3,728 um for a pin box of 613 um (6.1 times).
 
@@ -199,7 +207,7 @@ The layer values that a stage database carries, as read back from run 007's
    Metal5   0.137 ohm/sq, 0.429 fF/um2     0.103 ohm/sq            0.440 ohm/um (rules file)
 
 The flow's final extraction ran on a database holding 2 ohm cuts and the
-sign-off extraction on one reset to 20 ohm; their SPEFs are the same. With
+sign-off extraction on one reset to 20 ohm, and their SPEFs are the same. With
 every technology via's own resistance scaled by ten (scripts/correlation.sh,
 case via_trial), the SPEF changes, so extraction follows the vias, not the cut
 layers. The estimates follow set_layer_rc -via, 2 ohm.
@@ -263,16 +271,37 @@ SPEFs of the sign-off run are (1.12 slow, 0.88 fast):
    ==================  ====================  ====================
 
 With them the global-route estimate predicts the slow extraction of the same
-netlist within 0.20 ns of worst slack and 6% of total negative slack (section
+netlist within 0.21 ns of worst slack and 7% of total negative slack (section
 3). The placement estimate barely moves (+0.086 to +0.013 ns), because what it
 misses is the detours, not the wire's value per micron.
+
+The change was also applied in parts to the global-route estimate of
+5_0_route_repair, to see what each part is worth:
+
+.. table:: Global-route estimate of the repaired netlist by part of the change
+
+   =========================================  ======  =======  ========  ============
+   Values                                     WNS ns  Failing  TNS ns    Path 00 ns
+   =========================================  ======  =======  ========  ============
+   setRC.tcl                                  -1.509       73   -35.231  +0.995
+   setRC.tcl, vias at 20 ohm                  -1.578       88   -40.449  +0.973
+   setRC.tcl, fitted capacitance x 1.12       -5.823      626  -780.509  -2.684
+   fitted resistance, capacitance and vias    -5.683      672  -805.968  -2.457
+   extraction of the same netlist x 1.12      -5.885      530  -757.467  -3.053
+   =========================================  ======  =======  ========  ============
+
+Capacitance is nearly the whole difference. The vias at their true value
+alone cost 0.07 ns. The fitted wire resistance (0.44 ohm/um against 0.63 to
+2.54 ohm/um in setRC.tcl) together with those vias gives back 0.14 ns, since
+setRC.tcl's high wire resistance had partly stood in for its low via
+resistance.
 
 7 Shift-mode recovery
 =====================
 
 Timed with the sign-off run's slow SPEF and constraints/shift.sdc, 173
 recovery endpoints fail, all from rst_n, as in the sign-off run. The worst
-paths split as follows; the port arrival is the 10 ns budget on top of the
+paths split as follows. The port arrival is the 10 ns budget on top of the
 2.868 ns clock arrival of the reference register and 0.007 ns of drive.
 
 .. table:: Worst shift recovery paths from rst_n, ns
@@ -299,11 +328,9 @@ delay is not offset on the capture side.
 8 Not covered
 =============
 
-* The fitted values were tried on the estimates of run 007 only; no flow run
+* The fitted values were tried on the estimates of run 007 only. No flow run
   with them was made, so their effect on repair is not known.
 * Whether set_layer_rc -corner also writes into the database was not tried.
 * Hold and the fast corner were not compared.
-* The global-route length report of scripts/timing_correlation.tcl leaves out
-  nets whose names hold brackets (the transport register nets).
-* The fit's capacitance spread is 44% of the mean net (19% on long nets): the
-  per-layer values hold for totals and long nets, not for every short one.
+* The fit's capacitance spread is 44% of the mean net (19% on long nets), so
+  the per-layer values hold for totals and long nets, not for every short one.

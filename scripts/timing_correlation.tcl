@@ -153,15 +153,17 @@ switch $parasitics {
     # Routed length by layer of the nets named in NETS_FILE, to set beside
     # the detailed route
     if {[setting NETS_FILE ""] ne ""} {
-      set names {}
+      # Names are looked up exactly, since most hold brackets
+      set nets {}
       set stream [open $::env(NETS_FILE) r]
       while {[gets $stream name] >= 0} {
-        if {$name ne "" && [[ord::get_db_block] findNet $name] ne "NULL"} {
-          lappend names [string map {[ \\[ ] \\]} $name]
+        set net [sta::find_net $name]
+        if {$name ne "" && $net ne "NULL" && $net ne ""} {
+          lappend nets $net
         }
       }
       close $stream
-      report_wire_length -net [get_nets $names] -global_route -verbose -file $out/wire_length.txt
+      report_wire_length -net $nets -global_route -verbose -file $out/wire_length.txt
     }
   }
   spef {

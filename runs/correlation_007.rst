@@ -67,8 +67,9 @@ Every figure is at the slow corner (1.08 V, 125 C) with the 5% derates and the
 =================
 
 Each method was timed with scripts/timing_correlation.tcl, one OpenROAD
-session a case, from scripts/correlation.sh. The table gives worst setup slack,
-the setup endpoints that fail and their total. Rows marked fitted use the
+session a case, from scripts/correlation.sh, which reruns every case into
+build/correlation (about an hour at four threads). The table gives worst setup
+slack, the setup endpoints that fail and their total. Rows marked fitted use the
 values of section 6 (scripts/correlation_rc.tcl) in place of setRC.tcl.
 
 .. table:: Setup slack by method, run 007, slow corner
@@ -218,7 +219,9 @@ layers. The estimates follow set_layer_rc -via, 2 ohm.
 scripts/wire_model_fit.py reads every net's routed length by layer and its
 vias from 6_final.def and its total resistance and capacitance from the final
 SPEF, and fits resistance and capacitance per micron of each layer and the
-resistance of each via by least squares over all nets of one use. The fit
+resistance of each via by least squares over all nets of one use (with
+--nets build/correlation/path_nets.txt it lists the nets of the worst paths as
+well). The fit
 reproduces the total extracted resistance to 0.02% and the capacitance to 3%
 (coupling is grounded, as the timer does).
 

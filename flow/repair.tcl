@@ -6,31 +6,33 @@
 # Corner parasitics
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts once, with the technology LEF's cut resistances, and
-# scales every capacitance by corner. The estimates and the flow's own
-# extraction follow it, so that repair judges the figures that sign-off
-# reads. The platform's wire model gives vias 2 ohm where the LEF gives 20.
+# Sign-off extracts once, with the kit's rules, and scales every capacitance
+# by corner. The estimates and the flow's own extraction follow it, so that
+# repair judges the figures that sign-off reads. The platform's wire model
+# gives Metal5 half its extracted capacitance and vias a tenth of their
+# resistance; the values below are fitted to run 007's extraction
+# (runs/correlation_007.rst, scripts/wire_model_fit.py).
 set ::rc_scale [dict create slow 1.12 fast 0.88]
 set ::cut_ohms [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 
 proc set_corner_rc {} {
-  set model [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set lines [split [read $model] "\n"]
-  close $model
   foreach corner {slow fast} {
     set scale [dict get $::rc_scale $corner]
-    foreach line $lines {
-      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
-        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
-      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
-        set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
-      }
+    foreach {layer ohms farads} {
+      Metal2 4.39E-04 1.349E-04
+      Metal3 4.41E-04 1.339E-04
+      Metal4 4.36E-04 1.698E-04
+      Metal5 4.40E-04 1.591E-04
+    } {
+      set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
     }
     dict for {layer ohms} $::cut_ohms {
       if {[string match *Via* $layer]} {
         set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
       }
     }
+    set_wire_rc -corner $corner -signal -resistance 1.15E-03 -capacitance [expr {1.586E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.59E-03 -capacitance [expr {1.466E-04 * $scale}]
   }
 }
 

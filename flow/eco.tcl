@@ -161,6 +161,7 @@ if {$round == 1} {
 }
 
 repair_design
+puts $report [format "%-36s %10d" "overloaded nets buffered" [buffer_overloaded_nets]]
 hold_test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5

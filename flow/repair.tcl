@@ -172,3 +172,69 @@ proc trim_sram_pins {target high} {
 proc hold_test_ports {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+
+# ------------------------------------------------------------------------------
+# Overloaded nets
+# ------------------------------------------------------------------------------
+
+# repair_design buffers by the Steiner estimate of a net, so a net that the
+# router laid much longer than that keeps its slew and capacitance misses on
+# extracted parasitics. Such a net gets a strong buffer beside its driver,
+# which then drives only that buffer. Returns the nets buffered.
+proc limit_violators {} {
+  set pins {}
+  foreach check {-max_capacitance -max_slew} {
+    utl::redirectStringBegin
+    report_check_types $check -violators -digits 3
+    set log [utl::redirectStringEnd]
+    foreach line [split $log "\n"] {
+      if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc buffer_overloaded_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name [limit_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set buffered 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set buffer "[string map {. _ [ _ ] _ \\ {} / _} $name]_drive"
+    if {[$block findInst $buffer] ne "NULL"} {
+      continue
+    }
+    insert_driver $buffer sg13g2_buf_8 $net $loads [um [$box xMin]] [um [$box yMin]]
+    incr buffered
+  }
+  return $buffered
+}

@@ -70,7 +70,8 @@ grid_estimate() {
 own_check_faults() {
   python3 tests/cases/ir_em_faults.py &&
     "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/cases/topmetal2_faults.py &&
-    bash tests/cases/utilization_faults.sh
+    bash tests/cases/utilization_faults.sh &&
+    bash tests/cases/grid_estimate_faults.sh
 }
 
 utilization() {

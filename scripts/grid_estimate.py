@@ -6,11 +6,11 @@
 # PLACED names the placed database and OUT the folder for the solver's files.
 #
 # The grid is solved by OpenROAD's analyze_power_grid on the placed database,
-# with every instance given an estimated power in place of a simulation.
+# with the kit's resistances and the workload's measured power spread over
+# the instances, at 1.25 times.
 
 import math
 import os
-import re
 import sys
 import tomllib
 from collections import defaultdict
@@ -27,23 +27,29 @@ OUT = os.environ.get("OUT", "build/checks/grid_estimate")
 CONFIG = os.environ.get("CONFIG", "signoff/burst_rx.toml")
 
 KIT = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref"
-TECH_LEF = f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef"
-LIBERTY = [
-    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib",
-]
+TECH_LEF = os.environ.get("TECH_LEF", f"{KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 SUPPLY_VOLTS = 1.2
 SCALE = 1.25
-BANK_READ_MW = 48.6 / 6
-OTHER_SRAM_MW = 64.0 - 48.6
-LOGIC_MW = 18.0 + 28.0
+
+# Workload power from run 007's sign-off power report (89.86 mW, of which
+# 21.03 mW in the SRAMs). Each SRAM takes the highest figure of its group,
+# and the rest goes to the standard cells by cell area.
+WORKLOAD_MW = 89.86
+SRAM_MW = {
+    "u_crossbar.g_bank[": 1.972,
+    "u_detector.u_accumulator.": 5.415,
+    "u_tracker.g_store[": 0.050,
+    "u_tracker.u_table_": 0.067,
+}
+SRAM_MEASURED_MW = 21.03
 
 DROP_LIMIT_V = 0.02 * SUPPLY_VOLTS
 DENSITY_SHARE = 0.70
 
-READING_BANK = re.compile(r"^u_crossbar\.g_bank\\?\[[0-5]\\?\]\.u_bank\.u_macro$")
+GRID_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+               "TopMetal1"]
+
 # A tap pin ends within this distance of the die edge
 EDGE_REACH = 2.0
 TAPS = {
@@ -63,19 +69,29 @@ def result(name, value, target, ok=None):
 
 
 # ------------------------------------------------------------------------------
-# Limits from the technology LEF
+# Technology LEF
 # ------------------------------------------------------------------------------
 
-# DCCURRENTDENSITY AVERAGE, in mA per um of width or mA per cut
+# DCCURRENTDENSITY AVERAGE in mA per um of width or mA per cut, RESISTANCE
+# RPERSQ in ohm per square, and a cut layer's RESISTANCE in ohm per cut
 limits = {}
+kit_ohms = {}
 layer = None
 with open(TECH_LEF) as lef:
     for line in lef:
-        words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER":
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER":
             layer = words[1]
-        elif len(words) >= 3 and words[0] == "DCCURRENTDENSITY" and words[1] == "AVERAGE":
+        elif len(words) == 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+        elif layer is None or len(words) < 3:
+            continue
+        elif words[0] == "DCCURRENTDENSITY" and words[1] == "AVERAGE":
             limits[layer] = float(words[2]) * DENSITY_SHARE
+        elif words[0] == "RESISTANCE" and words[1] == "RPERSQ":
+            kit_ohms[layer] = float(words[2])
+        elif words[0] == "RESISTANCE":
+            kit_ohms[layer] = float(words[1])
 
 # ------------------------------------------------------------------------------
 # Database
@@ -83,15 +99,39 @@ with open(TECH_LEF) as lef:
 
 tech = Tech()
 design = Design(tech)
+
+# No Liberty is read. With it analyze_power_grid adds every cell's Liberty
+# power at default activity to the powers set below, while its report
+# still shows only those.
 design.readDb(PLACED)
-for path in LIBERTY:
-    design.evalTclString(f"read_liberty {path}")
 
 block = design.getBlock()
 units = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 die_width = die.dx() / units
 die_height = die.dy() / units
+
+# ------------------------------------------------------------------------------
+# Resistances
+# ------------------------------------------------------------------------------
+
+# The flow's set_layer_rc values (setRC.tcl) are written into the layers of
+# every database it saves. They are fitted to signal wires, with Metal1 at ten
+# times the kit's sheet resistance and the vias at a tenth of its cut
+# resistance, so the solve takes the technology LEF's values instead.
+print(f"Resistances ({TECH_LEF})")
+missing = [name for name in GRID_LAYERS if name not in kit_ohms]
+result("grid layers with a LEF resistance", f"{len(GRID_LAYERS) - len(missing)} of {len(GRID_LAYERS)}",
+       f"{len(GRID_LAYERS)} of {len(GRID_LAYERS)}", not missing)
+if missing:
+    print(f"    no RESISTANCE for {', '.join(missing)}")
+    print("\nGRID ESTIMATE FAILED: the technology LEF lacks resistances")
+    sys.exit(1)
+for name in GRID_LAYERS:
+    layer = tech.getDB().getTech().findLayer(name)
+    unit = "ohm/sq" if layer.getType() == "ROUTING" else "ohm/cut"
+    result(f"{name} ({unit})", f"{kit_ohms[name]:g}", f"database {layer.getResistance():.4g}")
+    layer.setResistance(kit_ohms[name])
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -135,33 +175,39 @@ for point in stray:
 # Estimated currents
 # ------------------------------------------------------------------------------
 
-# Six banks reading in the west column, the other memory accesses over the
-# other macros by area, and the logic over the standard cells by area
-reading = []
-other_macros = []
+sram = []
 cells = []
 for inst in block.getInsts():
     master = inst.getMaster()
-    area = master.getWidth() * master.getHeight() / units / units
     if master.isBlock():
-        (reading if READING_BANK.match(inst.getName()) else other_macros).append((inst, area))
+        sram.append(inst)
     elif not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
-        cells.append((inst, area))
+        cells.append((inst, master.getWidth() * master.getHeight() / units / units))
 
-result("reading banks in the west column", len(reading), "6", len(reading) == 6)
-
-other_area = sum(area for _, area in other_macros) or 1.0
-cell_area = sum(area for _, area in cells) or 1.0
 powers = []
-for inst, _ in reading:
-    powers.append((inst, SCALE * BANK_READ_MW * 1e-3))
-for inst, area in other_macros:
-    powers.append((inst, SCALE * OTHER_SRAM_MW * 1e-3 * area / other_area))
+unknown = []
+for inst in sram:
+    name = inst.getName().replace("\\", "")
+    group = [mw for prefix, mw in SRAM_MW.items() if name.startswith(prefix)]
+    if group:
+        powers.append((inst, SCALE * group[0] * 1e-3))
+    else:
+        unknown.append(name)
+result("SRAMs with a measured power", f"{len(sram) - len(unknown)} of {len(sram)}", f"{len(sram)} of {len(sram)}",
+       bool(sram) and not unknown)
+for name in unknown:
+    print(f"    {name} has no figure in SRAM_MW")
+
+sram_w = sum(power for _, power in powers) / SCALE
+logic_w = (WORKLOAD_MW - SRAM_MEASURED_MW) * 1e-3
+cell_area = sum(area for _, area in cells) or 1.0
 for inst, area in cells:
-    powers.append((inst, SCALE * LOGIC_MW * 1e-3 * area / cell_area))
+    powers.append((inst, SCALE * logic_w * area / cell_area))
 
 total_w = sum(power for _, power in powers)
-result("estimated power (1.25 x peak)", f"{1e3 * total_w:.1f} mW", "(figure)")
+result("workload power, run 007 sign-off", f"{WORKLOAD_MW:.2f} mW", "(figure)")
+result("SRAMs, standard cells", f"{1e3 * sram_w:.2f} mW, {1e3 * logic_w:.2f} mW", "(figure)")
+result("estimated power (1.25 x workload)", f"{1e3 * total_w:.1f} mW", "(figure)")
 result("estimated current per rail", f"{1e3 * total_w / SUPPLY_VOLTS:.1f} mA", "(figure)")
 
 commands = [f"set_pdnsim_inst_power -inst {{{inst.getName()}}} -power {power:.6e}" for inst, power in powers]
@@ -183,7 +229,7 @@ for net in ("VDD", "VSS"):
 # Drop
 # ------------------------------------------------------------------------------
 
-print("\nStatic drop at 1.25 times peak power")
+print("\nStatic drop at 1.25 times the workload's power")
 for net in ("VDD", "VSS"):
     worst = 0.0
     where = ""
@@ -221,7 +267,7 @@ def via_layers(sbox):
     return routing[0][1], routing[-1][1], cuts[0].getName(), len(cuts)
 
 
-print("\nCurrent density at 1.25 times peak power, against 70% of the LEF's DC limits")
+print("\nCurrent density at 1.25 times the workload's power, against 70% of the LEF's DC limits")
 worst_wire = {}
 worst_cut = {}
 unjudged = 0

@@ -76,10 +76,11 @@ frame of the placed copy.
    :start-after: .. part orientations
    :end-before: .. end orientations
 
-Because of this, a copy placed MX directly north of an R0 copy faces it with
-taps of the same net at the same x, and one TopMetal2 feed can serve both
-facing taps. Two copies stacked with the same orientation face each other
-with opposite nets at every tap position.
+Both rows of taps lie at the same distance from their edge, so they keep
+their height above the copy's origin in every orientation. Each line pair of
+the chip grid (section 8.3) holds both nets over every tap, and therefore
+reaches every tap in any orientation. The four-copies test (section 8.4)
+covers only copies placed R0.
 
 3 Pins
 ======
@@ -337,30 +338,87 @@ wire of the grid.
 8.3 Chip grid on TopMetal2
 --------------------------
 
-The chip must bring both supplies onto the taps on TopMetal2 with TopVia2
-arrays. The values in this section are a proposal derived from the taps, not
-a measurement. They are kept in doc/chip_grid.toml, which the chip's
-four-copy test reads, and scripts/integration_tables.tcl checks them against
-the taps of the final database and the kit's TopMetal2 and TopVia2 rules.
+Supply enters the block only through the taps of section 8.1, and the block
+draws nothing on TopMetal2, so the chip's TopMetal2 grid can run horizontally
+over the copies. Every row of taps lies under a pair of TopMetal2 lines
+centred on the row, with VSS in the lower line and VDD in the upper one. Each
+line covers part of the tap height. A tap is joined to the line of its own
+net by a TopVia2 array and passes under the other net's line without a via.
+The lines continue across the gap between copies placed side by side, so the
+grid sets no bound on that gap.
 
-Each edge carries taps of both nets, so a single TopMetal2 line along an edge
-could land on only one of them. Each tap therefore gets a feed of its own, a
-TopMetal2 shape as wide as the tap that covers the whole tap and runs out
-across the die edge, where the chip's grid joins it outside the copy. Over the
-rest of the block the chip draws horizontal TopMetal2 lines, which land on
-nothing in the block. They give the chip its TopMetal2 density over the four
-copies and a path across them. The kit's rule TM2.bR asks for 5 um between
-TopMetal2 lines where one of them is wider than 5 um and they run side by
-side for more than 50 um, which every line across a copy does, so the
-proposal keeps its lines 5 um or more apart and 5 um clear of the feeds.
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
+is wider than 5 um and they run side by side for more than 50 um, which every
+line across a copy does. It sets the space within a pair. Because each pair
+reaches past the die edge, it also sets the least gap between two rows of
+copies.
+
+The grid is kept in doc/chip_grid.toml. The four-copies test of section 8.4
+draws it, and scripts/integration_tables.tcl checks it against the taps of
+the final database, the kit's TopMetal2 and TopVia2 rules and the current
+density limits of section 9. Each TopVia2 array is the largest that fits
+where a tap and its line overlap, inside both enclosures, at the kit's cut
+size and space. Both scripts read these rules from the kit's rule deck. The
+grid is listed below.
 
 .. include:: integration_tables.rst
    :start-after: .. part chip_grid
    :end-before: .. end chip_grid
 
-The estimate for the feed counts the TopVia2 array and the TopMetal2 from
-the tap's centre to the end of the feed at the kit's sheet and cut
-resistances, and leaves out the chip's grid beyond it.
+The currents are those of the tap table at 1.25 times peak power. The
+busiest line is taken to carry every tap of its net on its row of copies
+from one end. The estimates count the TopVia2 array at the kit's cut
+resistance and the line at its sheet resistance, and leave out the chip's
+grid beyond the pairs.
+
+8.4 Four-copies test
+--------------------
+
+``make four-copies`` reads the block's LEF abstract, places four copies as
+listed in section 8.3, draws the pairs over every row of taps and a TopVia2
+array wherever a line lies over a tap of its own net, and then reads the
+layout back by layer. Every tap of every copy must be joined to a line of the
+net that the abstract gives it, with at least the required number of cuts.
+No TopMetal2 shape may carry or join two nets, and every cut must join
+exactly one tap to one line. The taps must agree in net, layer and centre
+with the tap centres of the sign-off configuration. The copies must be the
+abstract as read, and the chip draws only on TopMetal2 and TopVia2. The test
+measures TM2.a, TM2.b, TM2.bR and Slt.c on the drawn TopMetal2, and TV2.a to
+TV2.d on the cuts, with the rule values read from the kit.
+
+On the abstract of run 007's final database the test gives the results
+below.
+
+.. table:: Four copies, run 007
+
+   ==========================================  ===============  ===========
+   Item                                        Measured         Limit
+   ==========================================  ===============  ===========
+   taps joined to a line of their own net      40 of 40         all
+   TopVia2 cuts                                480, 12 a tap    12 a tap
+   nearest space under TM2.bR                  6.000 um         5.0 um
+   TM2.a, TM2.b, Slt.c, TV2.a to TV2.d         no violation
+   ==========================================  ===============  ===========
+
+The kit's DRC deck compares TopMetal2 with its own parts wider than 5 um, so
+it reports a narrow line next to a wide one but not two wide lines. On the
+test floorplan with rows 30 um apart, which leaves 2 um between two 20 um
+lines, it reports nothing, while the test reports the TM2.bR miss. The test
+is run on the bad inputs below on every ``make four-copies`` and must fail
+each one with the line that names it.
+
+.. table:: Bad inputs of the four-copies test
+
+   ==========================================  ===========================================
+   Bad input                                   Failing item
+   ==========================================  ===========================================
+   north VSS tap at 3W/10 moved 40 um south    taps joined to a TopMetal2 line, 36 of 40
+   north taps at W/10 and 3W/10 trade nets     taps against the plan, 8 of 10 agree
+   rows of copies 30 um apart                  TM2.bR, 2.000 um
+   pair pitch of 18 um, lines overlapping      TopMetal2 shapes with exactly one net
+   tap coordinate not a number                 input cannot be read
+   abstract missing                            input cannot be read
+   ==========================================  ===========================================
 
 9 Left to the chip
 ==================
@@ -368,15 +426,16 @@ resistances, and leaves out the chip's grid beyond it.
 The items below are not covered by the block and must be met at chip level.
 
 * TopMetal2. The block draws nothing on it (run 007), and every TopMetal2
-  shape over a copy is the chip's, including the feeds of section 8.3.
+  shape over a copy is the chip's, including the line pairs of section 8.3.
 * Static drop. The chip's drop from its supply pads to the taps of every copy
   must stay within 24 mV less the block's own worst drop, both at 1.25 times
   peak power, with all four copies drawing current at once. The drop table of
   section 8.1 gives the block's drop and the chip's share, and the tap table
   the current that each copy draws on each rail.
-* Current density. The feeds and the chip's grid carry the tap currents of
-  section 8.1. Held to the same 70% of the kit LEF's DC limits as the block,
-  TopMetal2 may carry 11.2 mA/um and a TopVia2 cut 7 mA.
+* Current density. The line pairs and the chip's grid beyond them carry the
+  tap currents of section 8.1 for all four copies. Held to the same 70% of
+  the kit LEF's DC limits as the block, TopMetal2 may carry 11.2 mA/um and a
+  TopVia2 cut 7 mA.
 * Metal density and fill. The block's GDS holds no metal or active fill, and
   the sign-off DRC of run 007 did not check density. The kit's global density
   rules (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) must be
@@ -410,11 +469,12 @@ The whole set is rebuilt from a clean checkout, a fresh clone with an empty
 build folder, by ``make signoff``, which runs the flow to GDS, the full
 sign-off run and the project's own layout checks, and then ``make views``.
 make signoff also runs ``make integration-notes`` as its last step, which
-writes the tables of these notes from the final database, the sign-off run's parasitics and supply files and the proposal of
-section 8.3. The script stops without writing on a missing input, a value
-that it cannot read, a supply shape that fits no element of the grid, a scan
-chain that does not reach its output, sign-off files of another database, or
-a proposal that does not fit the taps. Its output names the run. The tables
+writes the tables of these notes from the final database, the sign-off
+run's parasitics and supply files and the chip grid of section 8.3. The
+script stops without writing on a missing input, a value that it cannot read,
+a supply shape that fits no element of the grid, a scan chain that does not
+reach its output, sign-off files of another database, or a chip grid that
+does not fit the taps, the kit's rules or the current density limits. Its output names the run. The tables
 in this issue are those of run 007 and will be written again on the release
 build.
 

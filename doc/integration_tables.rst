@@ -5,7 +5,7 @@
 
 .. Written by scripts/integration_tables.tcl from 6_final.odb of
    run 007 and the sign-off run on it (parasitics, ir and power), with the
-   proposal of chip_grid.toml. Do not edit; run make integration-notes.
+   chip grid of chip_grid.toml. Do not edit; run make integration-notes.
 
 .. part outline
 
@@ -131,19 +131,29 @@
 
 .. part chip_grid
 
-.. table:: TopMetal2 of the chip over each copy, proposed from the taps of run 007
+.. table:: Chip grid over four copies, checked against the taps of run 007
 
-   ==========================  ===========================================================================
-   Item                        Value
-   ==========================  ===========================================================================
-   feed, one over each tap     TopMetal2, 12.00 um wide, over the whole tap and 20.00 um past the die edge
-   feed pitch along an edge    614.14 um, nets alternating
-   TopVia2 array in each feed  6 x 8 cuts of 0.90 um, 1.06 um apart, 0.50 um enclosure, 11.70 x 15.62 um
-   worst tap, 1.25 x           30.5 mA, 0.64 mA a cut
-   feed and array, estimate    0.040 ohm, 1.21 mV at the worst tap
-   lines over the block        TopMetal2, 10.00 um wide at 30.00 um pitch, 20.00 um apart, 33% cover
-   first and last line         27.00 um from the north and south die edges, 67 lines
-   ==========================  ===========================================================================
+   ================================  =========================================================
+   Item                              Value
+   ================================  =========================================================
+   copies                            2 x 2, R0, 40.00 um apart in x and 40.00 um in y
+   copy pitch                        3110.72 um in x, 2087.18 um in y
+   TopMetal2 lines                   horizontal pairs, one centred on each row of taps
+   pair centred at y = 9.00 um       VSS lower, VDD upper
+   pair centred at y = 2038.18 um    VSS lower, VDD upper
+   line width and pitch in a pair    20.00 um at 26.00 um, 6.00 um apart
+   line over a tap of its own net    5.00 um of the tap height
+   lines past the die edge           14.00 um north, 14.00 um south
+   nearest space between two pairs   12.00 um
+   least gap between rows of copies  33.00 um (TM2.bR)
+   lines past the outermost copies   20.00 um
+   TopVia2 array in each tap         6 x 2 cuts of 0.90 um at 1.96 um pitch, 0.50 um enclosure
+   TopVia2 cuts in a tap, fewest     12, at least 12 required
+   worst tap, 1.25 x                 30.5 mA, 2.54 mA a cut of 7.00 mA allowed
+   busiest line, 1.25 x              100.6 mA from 2 copies, 224.0 mA allowed
+   TopVia2 array, estimate           0.018 ohm, 0.56 mV at the worst tap
+   TopMetal2 line, estimate          0.725 ohm per mm
+   ================================  =========================================================
 
 .. end chip_grid
 

@@ -5,8 +5,8 @@
 # openroad -no_init -exit -threads 4 scripts/integration_tables.tcl, from the
 # project root. ODB names the final database (by default in BUILD), SIGNOFF
 # the --out folder of the sign-off run on that database, NOTES the file to
-# write, CHIP_GRID the proposed chip grid and RUN_NAME the run that the
-# figures belong to (by default the commit of the checkout).
+# write, CHIP_GRID the chip grid of the four-copies test and RUN_NAME the run
+# that the figures belong to (by default the commit of the checkout).
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -22,9 +22,12 @@ set notes     [setting NOTES doc/integration_tables.rst]
 set chip_grid [setting CHIP_GRID doc/chip_grid.toml]
 set platform  [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
 set sram_libs [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set rule_deck [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+set tech_lef  $platform/lef/sg13g2_tech.lef
 
 set supply_scale 1.25
 set drop_limit_mv 24.0
+set density_share 0.70
 set sram_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set corners {
   slow slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C
@@ -59,7 +62,7 @@ proc fixed {value {digits 2}} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach path [list $database $chip_grid $signoff/report.json] {
+foreach path [list $database $chip_grid $rule_deck $tech_lef $signoff/report.json] {
   need_file $path
 }
 foreach net {VDD VSS} {
@@ -99,10 +102,18 @@ if {$signed ne $digest} {
 }
 
 # ------------------------------------------------------------------------------
-# Proposed chip grid
+# Chip grid
 # ------------------------------------------------------------------------------
 
-# A flat TOML subset: [section], key = number or "string", comments
+# A TOML subset: [section], key = number or "string", and an array of inline
+# tables of numbers and strings that may run over several lines
+proc grid_scalar {text where} {
+  if {[regexp {^"([^"]*)"$} $text -> value]} {
+    return $value
+  }
+  return [number $text $where]
+}
+
 set grid [dict create]
 set handle [open $chip_grid]
 set section ""
@@ -119,12 +130,34 @@ while {[gets $handle line] >= 0} {
   if {$section eq ""} {
     stop "$chip_grid line $line_number: a value before the first section: $line"
   }
-  if {[regexp {^([a-z0-9_]+)\s*=\s*"([^"]*)"$} $text -> key value]} {
-    dict set grid $section $key $value
-  } elseif {[regexp {^([a-z0-9_]+)\s*=\s*(\S+)$} $text -> key value]} {
-    dict set grid $section $key [number $value "$chip_grid line $line_number"]
+  set where "$chip_grid line $line_number"
+  if {[regexp {^([a-z0-9_]+)\s*=\s*\[(.*)$} $text -> key array]} {
+    while {![regexp {^(.*)\]$} $array -> body]} {
+      if {[gets $handle line] < 0} {
+        stop "$where: the array $key is not closed"
+      }
+      incr line_number
+      append array " " [string trim [regsub {#.*$} $line ""]]
+    }
+    set tables {}
+    foreach {whole inner} [regexp -all -inline {\{([^{}]*)\}} $body] {
+      set table [dict create]
+      foreach pair [split $inner ,] {
+        if {![regexp {^\s*([a-z0-9_]+)\s*=\s*(\S+)\s*$} $pair -> name value]} {
+          stop "$where: unparsed in $key: '[string trim $pair]'"
+        }
+        dict set table $name [grid_scalar $value $where]
+      }
+      lappend tables $table
+    }
+    if {[string trim [regsub -all {\{[^{}]*\}\s*,?} $body ""]] ne ""} {
+      stop "$where: unparsed in $key: $body"
+    }
+    dict set grid $section $key $tables
+  } elseif {[regexp {^([a-z0-9_]+)\s*=\s*("[^"]*"|\S+)$} $text -> key value]} {
+    dict set grid $section $key [grid_scalar $value $where]
   } else {
-    stop "$chip_grid line $line_number: unparsed: $line"
+    stop "$where: unparsed: $line"
   }
 }
 close $handle
@@ -138,11 +171,52 @@ proc grid_value {section key} {
 }
 
 foreach {section key} {
-  feed layer feed width_um feed beyond_edge_um
-  topvia2 cut_um topvia2 spacing_um topvia2 enclosure_um topvia2 columns topvia2 rows
-  lines layer lines width_um lines pitch_um lines clearance_um
+  copies columns copies rows copies gap_x copies gap_y
+  topmetal2 width topmetal2 pitch topmetal2 overhang topmetal2 pairs
+  topvia2 cuts_per_tap
 } {
   grid_value $section $key
+}
+foreach {section key} {copies columns copies rows topvia2 cuts_per_tap} {
+  set value [grid_value $section $key]
+  if {![string is double -strict $value] || $value < 1 || $value != floor($value)} {
+    stop "$chip_grid: $key in \[$section\] is not a whole number: $value"
+  }
+}
+set pairs [grid_value topmetal2 pairs]
+if {[llength $pairs] == 0} {
+  stop "$chip_grid has no TopMetal2 pair"
+}
+foreach pair $pairs {
+  if {[lsort [dict keys $pair]] ne {lower upper y} || ![string is double -strict [dict get $pair y]]
+      || [lsort [list [dict get $pair lower] [dict get $pair upper]]] ne {VDD VSS}} {
+    stop "$chip_grid: a pair must give y and one VDD and one VSS line: $pair"
+  }
+}
+
+# Kit rules, from the same deck as the four-copies test, and the DC limits of
+# the technology LEF
+set rule_text [read [set handle [open $rule_deck]]]
+close $handle
+proc kit_rule {name} {
+  global rule_text rule_deck
+  if {![regexp "\"$name\"\\s*:\\s*(\[^,\\s\}\]+)" $rule_text -> value]} {
+    stop "$rule_deck gives no $name"
+  }
+  return [number $value "$rule_deck $name"]
+}
+set tech_text [read [set handle [open $tech_lef]]]
+close $handle
+proc dc_limit {layer} {
+  global tech_text tech_lef
+  set start [string first "\nLAYER $layer\n" $tech_text]
+  set end [string first "\nEND $layer\n" $tech_text $start]
+  set body [string range $tech_text $start $end]
+  if {$start < 0 || $end < 0
+      || ![regexp {DCCURRENTDENSITY\s+AVERAGE\s+(\S+)\s*;} $body -> value]} {
+    stop "$tech_lef gives no DCCURRENTDENSITY AVERAGE for $layer"
+  }
+  return [number $value "$tech_lef $layer"]
 }
 
 # ------------------------------------------------------------------------------
@@ -703,88 +777,179 @@ part vias [table "Via arrays of the grid, $run_name" \
 # Chip grid on TopMetal2
 # ------------------------------------------------------------------------------
 
-set feed_width  [grid_value feed width_um]
-set beyond_edge [grid_value feed beyond_edge_um]
-set via_cut     [grid_value topvia2 cut_um]
-set via_space   [grid_value topvia2 spacing_um]
-set enclosure   [grid_value topvia2 enclosure_um]
-set via_columns [grid_value topvia2 columns]
-set via_rows    [grid_value topvia2 rows]
-set line_width  [grid_value lines width_um]
-set line_pitch  [grid_value lines pitch_um]
-set clearance   [grid_value lines clearance_um]
-foreach {section key} {feed layer lines layer} {
-  if {[grid_value $section $key] ne "TopMetal2"} {
-    stop "$chip_grid: \[$section\] is on [grid_value $section $key], not TopMetal2"
+# Kit values in nm, as the four-copies test draws on the 1 nm database grid
+proc nm {value} {
+  return [expr {int(round(1000.0 * $value))}]
+}
+foreach name {TM2_a TM2_b TM2_bR TM2_bR_w Slt_c TV2_a TV2_b TV2_c TV2_d} {
+  set rule($name) [nm [kit_rule $name]]
+}
+set columns     [expr {int([grid_value copies columns])}]
+set copy_rows   [expr {int([grid_value copies rows])}]
+set gap_x       [grid_value copies gap_x]
+set gap_y       [grid_value copies gap_y]
+set line_width  [nm [grid_value topmetal2 width]]
+set line_pitch  [nm [grid_value topmetal2 pitch]]
+set overhang    [grid_value topmetal2 overhang]
+set cuts_needed [expr {int([grid_value topvia2 cuts_per_tap])}]
+set die_top     [nm $die_height]
+
+# Lines of one copy as {net bottom top} in nm above its origin, placed as the
+# four-copies test places them
+set lines {}
+foreach pair $pairs {
+  set centre [nm [dict get $pair y]]
+  foreach net [list [dict get $pair lower] [dict get $pair upper]] \
+      offset [list [expr {-($line_pitch / 2)}] [expr {$line_pitch - $line_pitch / 2}]] {
+    set bottom [expr {$centre + $offset - $line_width / 2}]
+    lappend lines [list $net $bottom [expr {$bottom + $line_width}] $centre]
   }
 }
 
-# The recommendation must fit every tap and the kit's rules for TopMetal2
-# and TopVia2 (TM2.a, TM2.b, TM2.bR, TV2.a to TV2.d, TM2.c, TM2.d)
-set tap_widths [lsort -real -unique [lmap tap $taps {fixed [expr {[lindex $tap 4] - [lindex $tap 2]}]}]]
-set tap_depths [lsort -real -unique [lmap tap $taps {fixed [expr {[lindex $tap 5] - [lindex $tap 3]}]}]]
-set tap_width [lindex $tap_widths 0]
-set tap_depth [lindex $tap_depths 0]
-set array_x [expr {$via_columns * $via_cut + ($via_columns - 1) * $via_space + 2 * $enclosure}]
-set array_y [expr {$via_rows * $via_cut + ($via_rows - 1) * $via_space + 2 * $enclosure}]
-set line_space [expr {$line_pitch - $line_width}]
-set density [expr {$line_width / $line_pitch}]
+# The grid must reach every tap with enough cuts and keep to the kit's
+# rules for TopMetal2 and TopVia2 (TM2.a, TM2.b, TM2.bR, Slt.c, TV2.a to TV2.d)
 set faults {}
-if {$feed_width > $tap_width + 1e-6} {
-  lappend faults "the feed ($feed_width um) is wider than the narrowest tap ($tap_width um)"
+set tap_rows [lsort -unique -integer [lmap tap $taps {expr {([nm [lindex $tap 3]] + [nm [lindex $tap 5]]) / 2}}]]
+set pair_rows [lsort -unique -integer [lmap line $lines {lindex $line 3}]]
+foreach row $tap_rows {
+  if {$row ni $pair_rows} {
+    lappend faults "no pair is centred on the row of taps at y = [fixed [expr {$row / 1000.0}] 3] um"
+  }
 }
-if {$array_x > $feed_width + 1e-6 || $array_x > $tap_width + 1e-6} {
-  lappend faults "the TopVia2 array is [fixed $array_x] um across with its enclosure, the feed $feed_width um and the tap $tap_width um"
+foreach row $pair_rows {
+  if {$row ni $tap_rows} {
+    lappend faults "the pair at y = [fixed [expr {$row / 1000.0}] 3] um lies on no row of taps"
+  }
 }
-if {$array_y > $tap_depth + 1e-6} {
-  lappend faults "the TopVia2 array is [fixed $array_y] um deep with its enclosure, the tap $tap_depth um"
+if {$line_width < $rule(TM2_a)} {
+  lappend faults "lines [fixed [expr {$line_width / 1000.0}]] um wide are under TM2.a"
 }
-if {$via_cut != 0.9 || $via_space < 1.06 - 1e-6 || $enclosure < 0.5 - 1e-6} {
-  lappend faults "TopVia2 cuts are 0.90 um, at least 1.06 um apart and enclosed by 0.50 um"
+if {$line_width > $rule(Slt_c)} {
+  lappend faults "lines [fixed [expr {$line_width / 1000.0}]] um wide need slits (Slt.c)"
 }
-if {$feed_width < 2.0 || $line_width < 2.0} {
-  lappend faults "TopMetal2 is at least 2.00 um wide"
+if {$overhang < 0.0} {
+  lappend faults "the lines end inside the outermost copies"
 }
-set space_needed [expr {$line_width > 5.0 ? 5.0 : 2.0}]
-if {$line_space < $space_needed - 1e-6} {
-  lappend faults "lines [fixed $line_width] um wide need [fixed $space_needed] um between them, the pitch leaves [fixed $line_space] um"
+
+# Every line runs across the copies, far longer than the TM2.bR run, so a
+# line wider than the bound needs the wide space to its neighbours
+set space_needed [expr {$line_width > $rule(TM2_bR_w) ? $rule(TM2_bR) : $rule(TM2_b)}]
+set space_rule [expr {$line_width > $rule(TM2_bR_w) ? "TM2.bR" : "TM2.b"}]
+set stacked {}
+for {set row 0} {$row < $copy_rows} {incr row} {
+  set lift [expr {$row * ($die_top + [nm $gap_y])}]
+  foreach line $lines {
+    lassign $line net bottom top centre
+    lappend stacked [list [expr {$bottom + $lift}] [expr {$top + $lift}] [expr {$centre + $lift}]]
+  }
 }
-if {$clearance < 5.0 - 1e-6} {
-  lappend faults "the lines must stay 5.00 um from the feeds, which are wider than 5 um"
+set stacked [lsort -integer -index 0 $stacked]
+set pair_space ""
+set inner_space ""
+foreach below [lrange $stacked 0 end-1] above [lrange $stacked 1 end] {
+  set space [expr {[lindex $above 0] - [lindex $below 1]}]
+  if {$space < $space_needed} {
+    lappend faults "the line edges at y = [fixed [expr {[lindex $below 1] / 1000.0}] 3] and [fixed [expr {[lindex $above 0] / 1000.0}] 3] um are [fixed [expr {$space / 1000.0}]] um apart, $space_rule needs [fixed [expr {$space_needed / 1000.0}]] um"
+  }
+  if {[lindex $below 2] == [lindex $above 2]} {
+    set inner_space $space
+  } elseif {$pair_space eq "" || $space < $pair_space} {
+    set pair_space $space
+  }
 }
-if {$density < 0.25 || $density > 0.70} {
-  lappend faults "the lines cover [fixed [expr {100 * $density}] 1]% of the area, outside 25% to 70%"
+set north_reach [expr {[tcl::mathfunc::max {*}[lmap line $lines {lindex $line 2}]] - $die_top}]
+set south_reach [expr {-[tcl::mathfunc::min {*}[lmap line $lines {lindex $line 1}]]}]
+
+# TopVia2 array where a line of the tap's own net lies over the tap, as the
+# four-copies test fills the overlap inside both enclosures
+set cut $rule(TV2_a)
+set cut_pitch [expr {$rule(TV2_a) + $rule(TV2_b)}]
+set margin [expr {max($rule(TV2_c), $rule(TV2_d))}]
+proc cut_count {length} {
+  global cut cut_pitch margin
+  set room [expr {$length - 2 * $margin}]
+  return [expr {$room < $cut ? 0 : ($room - $cut) / $cut_pitch + 1}]
+}
+set fewest ""
+set overlap_least ""
+foreach tap $taps {
+  lassign $tap net edge x1 y1 x2 y2
+  set count 0
+  foreach line $lines {
+    lassign $line line_net bottom top
+    set overlap [expr {min([nm $y2], $top) - max([nm $y1], $bottom)}]
+    if {$line_net ne $net || $overlap <= 0} {
+      continue
+    }
+    set across [cut_count [expr {[nm $x2] - [nm $x1]}]]
+    set along [cut_count $overlap]
+    incr count [expr {$across * $along}]
+    if {$overlap_least eq "" || $overlap < $overlap_least} {
+      set overlap_least $overlap
+      set array "$across x $along"
+    }
+  }
+  if {$count < $cuts_needed} {
+    lappend faults "the $net tap at ([fixed [expr {($x1 + $x2) / 2.0}]], [fixed [expr {($y1 + $y2) / 2.0}]]) gets $count TopVia2 cuts from the lines of its net, $cuts_needed needed"
+  }
+  if {$fewest eq "" || $count < $fewest} {
+    set fewest $count
+  }
+}
+
+# Currents at 1.25 x peak power against the DC limits of the kit. Each line
+# is taken to carry all taps of its net on its row of copies from one end.
+set line_limit [expr {$density_share * [dc_limit TopMetal2] * $line_width / 1000.0}]
+set cut_limit [expr {$density_share * [dc_limit TopVia2]}]
+set worst_scaled [expr {$supply_scale * $worst_tap}]
+set row_amps [dict create]
+foreach tap $taps amps $tap_currents {
+  lassign $tap net edge
+  if {[dict exists $row_amps "$net $edge"]} {
+    set amps [expr {[dict get $row_amps "$net $edge"] + $amps}]
+  }
+  dict set row_amps "$net $edge" $amps
+}
+set busiest [expr {$supply_scale * $columns * [tcl::mathfunc::max {*}[dict values $row_amps]]}]
+if {$fewest > 0 && 1e3 * $worst_scaled / $fewest > $cut_limit} {
+  lappend faults [format "the worst tap puts %.2f mA on a cut, over %.2f mA" [expr {1e3 * $worst_scaled / $fewest}] $cut_limit]
+}
+if {1e3 * $busiest > $line_limit} {
+  lappend faults [format "the busiest line carries %.1f mA, over %.1f mA" [expr {1e3 * $busiest}] $line_limit]
 }
 if {[llength $faults] > 0} {
   stop "$chip_grid does not fit the taps or the kit's rules: [join $faults {; }]"
 }
 
-set cuts [expr {int($via_columns * $via_rows)}]
 set cut_ohms [[$tech findLayer TopVia2] getResistance]
 set sheet_ohms [[$tech findLayer TopMetal2] getResistance]
-# Lines start the clearance away from the deepest tap on either edge
-set tap_reach 0.0
-foreach tap $taps {
-  lassign $tap net edge x1 y1 x2 y2
-  set tap_reach [expr {max($tap_reach, $edge eq "south" ? $y2 : $die_height - $y1)}]
+set array_ohms [expr {$cut_ohms / $fewest}]
+proc micron {value} {
+  return [fixed [expr {$value / 1000.0}]]
 }
-set first_line [expr {$tap_reach + $clearance}]
-set line_count [expr {int(floor(($die_height - 2 * $first_line - $line_width) / $line_pitch)) + 1}]
-
-# From the tap centre out to the end of the feed, and the via array
-set feed_length [expr {$tap_reach - $tap_depth / 2.0 + $beyond_edge}]
-set feed_ohms [expr {$cut_ohms / $cuts + $sheet_ohms * $feed_length / $feed_width}]
-set worst_scaled [expr {$supply_scale * $worst_tap}]
 
 set rows {}
-lappend rows [list "feed, one over each tap" "TopMetal2, [fixed $feed_width] um wide, over the whole tap and [fixed $beyond_edge] um past the die edge"]
-lappend rows [list "feed pitch along an edge" "[fixed [expr {$die_width / 5.0}]] um, nets alternating"]
-lappend rows [list "TopVia2 array in each feed" "[expr {int($via_columns)}] x [expr {int($via_rows)}] cuts of [fixed $via_cut] um, [fixed $via_space] um apart, [fixed $enclosure] um enclosure, [fixed $array_x] x [fixed $array_y] um"]
-lappend rows [list "worst tap, 1.25 x" [format "%.1f mA, %.2f mA a cut" [expr {1e3 * $worst_scaled}] [expr {1e3 * $worst_scaled / $cuts}]]]
-lappend rows [list "feed and array, estimate" [format "%.3f ohm, %.2f mV at the worst tap" $feed_ohms [expr {1e3 * $feed_ohms * $worst_scaled}]]]
-lappend rows [list "lines over the block" "TopMetal2, [fixed $line_width] um wide at [fixed $line_pitch] um pitch, [fixed $line_space] um apart, [fixed [expr {100 * $density}] 0]% cover"]
-lappend rows [list "first and last line" "[fixed [expr {$first_line + $line_width / 2.0}]] um from the north and south die edges, $line_count lines"]
-part chip_grid [table "TopMetal2 of the chip over each copy, proposed from the taps of $run_name" {Item Value} $rows]
+lappend rows [list "copies" "$columns x $copy_rows, R0, [fixed $gap_x] um apart in x and [fixed $gap_y] um in y"]
+lappend rows [list "copy pitch" "[fixed [expr {$die_width + $gap_x}]] um in x, [fixed [expr {$die_height + $gap_y}]] um in y"]
+lappend rows [list "TopMetal2 lines" "horizontal pairs, one centred on each row of taps"]
+foreach pair $pairs {
+  lappend rows [list "pair centred at y = [fixed [dict get $pair y]] um" "[dict get $pair lower] lower, [dict get $pair upper] upper"]
+}
+lappend rows [list "line width and pitch in a pair" "[micron $line_width] um at [micron $line_pitch] um, [micron $inner_space] um apart"]
+lappend rows [list "line over a tap of its own net" "[micron $overlap_least] um of the tap height"]
+lappend rows [list "lines past the die edge" "[micron $north_reach] um north, [micron $south_reach] um south"]
+if {$pair_space ne ""} {
+  lappend rows [list "nearest space between two pairs" "[micron $pair_space] um"]
+}
+lappend rows [list "least gap between rows of copies" "[micron [expr {$north_reach + $south_reach + $space_needed}]] um ($space_rule)"]
+lappend rows [list "lines past the outermost copies" "[fixed $overhang] um"]
+lappend rows [list "TopVia2 array in each tap" "$array cuts of [micron $cut] um at [micron $cut_pitch] um pitch, [micron $margin] um enclosure"]
+lappend rows [list "TopVia2 cuts in a tap, fewest" "$fewest, at least $cuts_needed required"]
+lappend rows [list "worst tap, 1.25 x" [format "%.1f mA, %.2f mA a cut of %.2f mA allowed" [expr {1e3 * $worst_scaled}] [expr {1e3 * $worst_scaled / $fewest}] $cut_limit]]
+lappend rows [list "busiest line, 1.25 x" [format "%.1f mA from %d copies, %.1f mA allowed" [expr {1e3 * $busiest}] $columns $line_limit]]
+lappend rows [list "TopVia2 array, estimate" [format "%.3f ohm, %.2f mV at the worst tap" $array_ohms [expr {1e3 * $array_ohms * $worst_scaled}]]]
+lappend rows [list "TopMetal2 line, estimate" [format "%.3f ohm per mm" [expr {$sheet_ohms * 1e6 / $line_width}]]]
+part chip_grid [table "Chip grid over four copies, checked against the taps of $run_name" {Item Value} $rows]
 
 # ------------------------------------------------------------------------------
 # Signal pins
@@ -1043,7 +1208,7 @@ puts $handle "..
 
 .. Written by scripts/integration_tables.tcl from [file tail $database] of
    $run_name and the sign-off run on it (parasitics, ir and power), with the
-   proposal of [file tail $chip_grid]. Do not edit; run make integration-notes.
+   chip grid of [file tail $chip_grid]. Do not edit; run make integration-notes.
 "
 foreach {name text} $parts {
   puts $handle ".. part $name\n"

@@ -67,11 +67,16 @@ expect no_spef '^ERROR: .*typ_1p20V_25C\.spef does not exist' SIGNOFF=$out/no_sp
 # Unparsed values
 # ------------------------------------------------------------------------------
 
-sed 's/^width_um *= *12.0$/width_um = wide/' doc/chip_grid.toml > "$out/word.toml"
+sed 's/^width *= *20\.0 /width = wide /' doc/chip_grid.toml > "$out/word.toml"
 expect grid_word "^ERROR: .*word\.toml line [0-9]+: not a number: 'wide'" CHIP_GRID=$out/word.toml
 
-sed 's/^columns *= *6$/columns 6/' doc/chip_grid.toml > "$out/no_equals.toml"
-expect grid_line '^ERROR: .*no_equals\.toml line [0-9]+: unparsed: columns 6' CHIP_GRID=$out/no_equals.toml
+sed 's/^columns *= *2$/columns 2/' doc/chip_grid.toml > "$out/no_equals.toml"
+expect grid_line '^ERROR: .*no_equals\.toml line [0-9]+: unparsed: columns 2' CHIP_GRID=$out/no_equals.toml
+
+# A semicolon for a comma inside the array of pairs
+sed 's/^\(  { y = *9\.000\),/\1;/' doc/chip_grid.toml > "$out/pair_semicolon.toml"
+expect pair_semicolon '^ERROR: .*pair_semicolon\.toml line [0-9]+: unparsed in pairs: .y = +9\.000; lower' \
+  CHIP_GRID=$out/pair_semicolon.toml
 
 # One current in the middle of the file made unreadable
 mkdir -p "$out/bad_current"
@@ -100,10 +105,18 @@ rm "$out/other_layout/report.json"
 sed -E 's/("[^"]*6_final\.odb": *")[0-9a-f]{8}/\100000000/' "$signoff/report.json" > "$out/other_layout/report.json"
 expect other_layout '^ERROR: the sign-off files in .* are of another database' SIGNOFF=$out/other_layout
 
-# A feed wider than the taps, found once the database is read
-sed 's/^width_um *= *12.0$/width_um = 14.0/' doc/chip_grid.toml > "$out/wide_feed.toml"
-expect wide_feed '^ERROR: .*wide_feed\.toml does not fit the taps .*the feed \(14\.0 um\) is wider than the narrowest tap' \
-  CHIP_GRID=$out/wide_feed.toml
+# Grids that miss the taps or the kit's rules, found once the database is read
+sed 's/^\(  { y = *\)9\.000,/\119.000,/' doc/chip_grid.toml > "$out/pair_off_row.toml"
+expect pair_off_row '^ERROR: .*pair_off_row\.toml does not fit the taps .*no pair is centred on the row of taps at y = 9\.000 um' \
+  CHIP_GRID=$out/pair_off_row.toml
+
+sed 's/^pitch *= *26\.0 /pitch    = 30.0 /' doc/chip_grid.toml > "$out/wide_pitch.toml"
+expect wide_pitch '^ERROR: .*wide_pitch\.toml does not fit the taps .*tap at \([0-9.]+, [0-9.]+\) gets 6 TopVia2 cuts from the lines of its net, 12 needed' \
+  CHIP_GRID=$out/wide_pitch.toml
+
+sed 's/^gap_y *= *40\.0$/gap_y   = 30.0/' doc/chip_grid.toml > "$out/close_rows.toml"
+expect close_rows '^ERROR: .*close_rows\.toml does not fit the taps .*are 2\.00 um apart, TM2\.bR needs 5\.00 um' \
+  CHIP_GRID=$out/close_rows.toml
 
 if [ $missed -gt 0 ]; then
   echo "INTEGRATION TABLES FAULTS FAIL: $missed missed"

@@ -197,3 +197,18 @@ name = "four_copies_tap_off_grid"
 build = "python3 tests/cases/four_copies_faults.py --plant off_grid build/flow/views/burst_rx.lef"
 command = "make four-copies"
 says = "FOUR COPIES FAIL"
+
+# Chip grid pairs at 30 um pitch, which leaves 3 um of each tap under its
+# own line and 6 TopVia2 cuts a tap
+[[fault]]
+name = "chip_grid_wide_pitch"
+build = "sed -i 's/^pitch *= *26\\.0 /pitch    = 30.0 /' doc/chip_grid.toml"
+command = "make integration-notes THREADS=4 RUN_NAME=fault"
+says = "INTEGRATION TABLES FAIL"
+needs = [
+  "build/flow/6_final.odb", "build/signoff/burst_rx/report.json",
+  "build/signoff/burst_rx/ir/VDD.current.csv", "build/signoff/burst_rx/ir/VDD.voltage.csv", "build/signoff/burst_rx/ir/VDD.log",
+  "build/signoff/burst_rx/ir/VSS.current.csv", "build/signoff/burst_rx/ir/VSS.voltage.csv", "build/signoff/burst_rx/ir/VSS.log",
+  "build/signoff/burst_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/burst_rx/parasitics/typ_1p20V_25C.spef",
+  "build/signoff/burst_rx/parasitics/fast_1p32V_m40C.spef",
+]

@@ -230,3 +230,72 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The views follow the content of the final database and GDS only, so they
+# never start a flow stage again. Liberty models and SDCs get one OpenROAD
+# session each.
+VIEWS         = $(BUILD)/views
+VIEW_CORNERS  = slow typ fast
+VIEW_MODES    = func shift
+TYP_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+export TYP_LIB_FILES
+
+VIEWS_LAYOUT = $(VIEWS)/burst_rx.v $(VIEWS)/burst_rx.pg.v $(VIEWS)/burst_rx.lef \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/burst_rx_$(corner).spef)
+VIEWS_ALL    = $(VIEWS)/burst_rx.gds $(VIEWS_LAYOUT) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/burst_rx_$(corner).lib) \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS)/burst_rx_$(mode).sdc)
+
+.PHONY: views check-views
+
+views: $(VIEWS_ALL)
+
+$(STAMPS)/views_gds.md5: FORCE
+	$(call stamp,$(BUILD)/6_final.gds)
+
+$(STAMPS)/views_layout.md5: FORCE
+	$(call stamp,$(BUILD)/6_final.odb $(COMMON) flow/views.tcl)
+
+$(STAMPS)/views_model.md5: FORCE
+	$(call stamp,$(BUILD)/6_final.odb $(COMMON) constraints/func.sdc flow/timing_model.tcl)
+
+$(STAMPS)/views_sdc.md5: FORCE
+	$(call stamp,$(BUILD)/6_final.odb $(COMMON) constraints/func.sdc constraints/shift.sdc flow/mode_sdc.tcl)
+
+$(VIEWS)/burst_rx.gds: $(STAMPS)/views_gds.md5
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $@
+
+$(VIEWS_LAYOUT) &: $(STAMPS)/views_layout.md5
+	$(call run_stage,views)
+
+$(VIEWS)/burst_rx_%.lib: $(VIEWS)/burst_rx_%.spef $(STAMPS)/views_model.md5
+	@mkdir -p $(LOGS)
+	CORNER=$* /usr/bin/time -f 'timing model $*: %e s, %M KB' \
+	  $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+$(VIEWS)/burst_rx_%.sdc: $(VIEWS)/burst_rx_slow.spef $(VIEWS)/burst_rx_fast.spef $(STAMPS)/views_sdc.md5
+	@mkdir -p $(LOGS)
+	MODE=$* /usr/bin/time -f 'constraints $*: %e s, %M KB' \
+	  $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(LOGS)/mode_sdc_$*.log
+
+# Each Liberty model against the layout's own port timing at its corner.
+# MODELS names another folder of models, such as a damaged one.
+MODELS     ?= $(VIEWS)
+CHECK_LOGS ?= $(LOGS)
+
+check-views:
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner MODEL=$(MODELS)/burst_rx_$$corner.lib SPEF=$(VIEWS)/burst_rx_$$corner.spef \
+	    $(OPENROAD) scripts/check_views.tcl > $(CHECK_LOGS)/check_views_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(ERROR|Error|MODEL|  )' $(CHECK_LOGS)/check_views_$$corner.log; \
+	done; \
+	exit $$failed

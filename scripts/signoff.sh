@@ -24,6 +24,16 @@ flow_to_gds() {
   make gds congestion BUILD="$BUILD" THREADS="$THREADS"
 }
 
+# Netlists, abstract, parasitics, timing models and constraints for the top
+views() {
+  make views BUILD="$BUILD" THREADS="$THREADS"
+}
+
+# Each timing model against the layout's own port timing at its corner
+check_views() {
+  make check-views BUILD="$BUILD" THREADS="$THREADS"
+}
+
 # Every check in both modes at both corners. A miss listed in signoff/pending
 # leaves the verdict OPEN, which exits 0.
 signoff_run() {
@@ -70,11 +80,17 @@ scan_shift_faults() {
   bash tests/cases/scan_shift_fault.sh "$BUILD/3_2_detail_place.odb" "$BUILD/3_3_scan_chains.odb"
 }
 
+views_faults() {
+  BUILD="$BUILD" bash tests/cases/views_faults.sh
+}
+
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
 
 step flow_to_gds flow_to_gds
+step views views
+step check_views check_views
 step signoff_run signoff_run
 step reset_xcheck reset_xcheck
 step scan_shift scan_shift
@@ -84,5 +100,6 @@ step ir_em ir_em
 step no_topmetal2 no_topmetal2
 step clock_faults clock_faults
 step scan_shift_faults scan_shift_faults
+step views_faults views_faults
 
 finish

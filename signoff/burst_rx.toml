@@ -22,6 +22,24 @@ synth = "build/flow/synth/results/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# Views for the top, committed copies against the ones built from the final layout
+
+[[rebuilt]]
+committed = "views/burst_rx.lef"
+built = "build/flow/views/burst_rx.lef"
+
+[[rebuilt]]
+committed = "views/burst_rx_slow.lib"
+built = "build/flow/views/burst_rx_slow.lib"
+
+[[rebuilt]]
+committed = "views/burst_rx_typ.lib"
+built = "build/flow/views/burst_rx_typ.lib"
+
+[[rebuilt]]
+committed = "views/burst_rx_fast.lib"
+built = "build/flow/views/burst_rx_fast.lib"
+
 # Memories
 
 [[macro]]

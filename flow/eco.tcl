@@ -157,6 +157,7 @@ if {$round == 1} {
   puts $report [format "%-36s %10.3f" "SRAM clock offset after (ns)" $offset_after]
   puts $report [format "%-36s %10s" "cell ahead of the SRAM branch" $offset_cell]
   puts $report [format "%-36s %10d" "SRAM clock pins trimmed" [llength [trim_sram_pins 1.10 1.18]]]
+  puts $report [format "%-36s %10d" "late port registers moved up" [llength [advance_port_registers 0.26]]]
   puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
 }
 

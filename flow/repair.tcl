@@ -238,3 +238,73 @@ proc buffer_overloaded_nets {} {
   }
   return $buffered
 }
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Clock pins of the registers at data ports, which the port budgets time
+# from the mean arrival. Test and reset inputs reach every flip-flop, so they
+# are left out.
+proc port_register_clock_pins {} {
+  set pins {}
+  foreach port [get_ports -filter "direction == input" {s_axis_* m_axis_* apb_* scan_in*}] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {![regexp {/(D|SCD)$} [get_full_name $pin]]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+      if {[llength $clock_pin] == 1 && [get_full_name $clock_pin] ni $pins} {
+        lappend pins [get_full_name $clock_pin]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_full_name $pin] ni $pins} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+# A port register that the routed tree reaches more than limit ns after the
+# mean moves up one level: its clock pin joins the net that feeds its leaf
+# buffer. The mouth buffers on upper clock nets leave some branches late,
+# which the tree builder could not see. Returns the registers moved.
+proc advance_port_registers {limit} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means slow]
+  set ports [port_register_clock_pins]
+  set moved {}
+  dict for {pin corners} $latencies {
+    set full [get_full_name $pin]
+    if {$full ni $ports || ![dict exists $corners slow]} {
+      continue
+    }
+    set skew [expr {([dict get $corners slow] - $mean) * 1e9}]
+    if {$skew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$input getNet]
+    puts [format "%s %.3f ns after the mean joins %s" $full $skew [[$input getNet] getName]]
+    lappend moved $full
+  }
+  return $moved
+}

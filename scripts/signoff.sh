@@ -94,7 +94,7 @@ scan_shift_faults() {
 # Layout tables of the integration notes, from the final layout and the
 # sign-off run's parasitics and supply files
 integration_notes() {
-  make integration-notes BUILD="$BUILD" SIGNOFF_REPORT="$report" THREADS="$THREADS"
+  make integration-notes BUILD="$BUILD" SIGNOFF_REPORT="$report" THREADS="$THREADS" RUN_NAME="${RUN:+run $RUN}"
 }
 
 views_faults() {

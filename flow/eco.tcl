@@ -214,12 +214,12 @@ if {$changed > 0} {
 # cannot place its diodes stops the stage.
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
-for {set round 0} {$round < 2 && $antennas > 0} {incr round} {
+for {set pass 1} {$pass <= 2 && $antennas > 0} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
   set markers [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-  puts $report [format "%-36s %10d" "antenna violations, round [expr {$round + 1}]" $antennas]
+  puts $report [format "%-36s %10d" "antenna violations, pass $pass" $antennas]
   flush $report
 }
 

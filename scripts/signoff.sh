@@ -53,7 +53,7 @@ scan_shift() {
 }
 
 clocks() {
-  CLOCKED="$BUILD/6_final.odb" SPEF="$BUILD/6_final.spef" \
+  CLOCKED="$BUILD/6_final.odb" SPEF_SLOW="$BUILD/6_final_slow.spef" SPEF_FAST="$BUILD/6_final_fast.spef" \
     openroad -no_init -exit scripts/check_clocks.tcl
 }
 

@@ -134,19 +134,47 @@ Open:
   simulation compiles a copy of that file with an explicit cast of the same
   value; the RTL is unchanged for it.
 
+## Hand-off
+
+`make views` writes the hand-off views from the final database and GDS into
+build/flow/views/: the GDS, the netlist with and without supply connections,
+the LEF abstract (the ten TopMetal1 taps as VDD and VSS pins, obstructions on
+Metal1 to TopMetal1, nothing on TopMetal2), Liberty timing models at the slow,
+typical and fast corners (each written in a session of its own, from the
+functional SDC without driving cells and loads), SPEF at the three corners
+(extracted as sign-off extracts) and the SDC of each mode. `make check-views`
+compares every arc of each model with the layout's own timing at its corner
+within 1 ps. The LEF and the three models are committed in views/ and the
+sign-off run compares them with the rebuilt ones; views/README.md describes
+them.
+
+doc/integration.rst gives the chip team the outline and orientation rules,
+every pin, clocks and insertion delays, port timing by mode, resets, scan,
+supply taps and their currents, the block grid and the TopMetal2 grid that the
+chip must draw; its layout tables (doc/integration_tables.rst) are written by
+`make integration-notes` (scripts/integration_tables.tcl) from the final
+database and its sign-off files. doc/ir_em.rst is written by
+scripts/ir_em_report.py from the sign-off run's power and IR files.
+`make four-copies` (scripts/four_copies.py) places four copies of the LEF
+abstract two by two, draws the chip grid of doc/chip_grid.toml on TopMetal2,
+joins it to every tap by TopVia2 and checks that every tap of every copy is on
+its own net and that the kit's TopMetal2 rules, TM2.bR included, hold.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes and their generated tables, chip TopMetal2 grid (chip_grid.toml), IR and EM report |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact reference model and its unit tests |
 | scripts/ | case generator, phase table generator, check and sign-off scripts, own layout checks |
 | tests/cases/ | generated stimulus and expected results, and the drivers that plant bad inputs for the own checks |
+| tests/faults/ | patches and damage scripts of the sign-off configuration's planted faults |
 | tb/ | top-level testbench, reset X check and scan shift benches |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | synthesis settings and the Tcl stages from floorplan to GDS |
-| signoff/ | sign-off configuration and the locked limits of the specification |
+| signoff/ | sign-off configuration, planted faults of the own checks and the locked limits of the specification |
+| views/ | committed LEF abstract and Liberty timing models, compared with the rebuilt ones in sign-off |
 | runs/ | run table, run records, layout picture, sign-off figures (runs/signoff.csv, written by signoff run --record) |
 
 ## Tools
@@ -173,17 +201,20 @@ about 40 minutes on 15 cores. A step whose name is a key in signoff/pending
 still runs and prints its misses, and is reported as OPEN instead of failing
 the checks. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds from a clean checkout to GDS, runs the full
+`make signoff` rebuilds from a clean checkout to GDS, writes the hand-off
+views and checks the timing models against the layout, runs the full
 `signoff run signoff/burst_rx.toml --record` (on THREADS cores; it writes
 runs/signoff.csv, which is that command's output) and the project's own
-layout checks (reset X check, scan shift of the final netlist, clock offset
-and port skew, utilization, IR and current density at 1.25 times peak power,
-nothing on TopMetal2, and the planted faults of the clock and scan checks).
-In run 007 (RECORD=1) synthesis to the detailed route took about 80 minutes
-at eight threads, the ECO stage to the GDS and congestion map 51 minutes at
-14, and the sign-off run 92 minutes.
+layout checks: reset X check, scan shift of the final netlist, clock offset
+and port skew, utilization, IR and current density at 1.25 times peak power
+and the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
+planted faults of the clock, scan and view checks, and the layout tables of
+the integration notes. In run 007 (RECORD=1) synthesis to the detailed route
+took about 80 minutes at eight threads, the ECO stage to the GDS and
+congestion map 51 minutes at 14, and the sign-off run 92 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,
-`make congestion`, `make ir-estimate`, and
+`make congestion`, `make ir-estimate`, `make views`, `make check-views`,
+`make four-copies`, `make integration-notes`, and
 `python3 scripts/gen_cases.py` to regenerate the cases.

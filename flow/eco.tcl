@@ -118,6 +118,23 @@ proc size_clock_mouth_buffers {} {
 # Figures of the routed database
 # ------------------------------------------------------------------------------
 
+# The antenna diodes of the round before go, since repair_design counts them
+# as fanout where sign-off does not (28 nets split for nothing in run 008).
+# The antenna passes below place them again.
+set diode_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set diode_nets [[$iterm getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts $report [format "%-36s %10d" "nets that lost their diodes" [dict size $diode_nets]]
+
 extracted_figures "before"
 
 # The channel fences served placement. Cells that repair adds in a channel
@@ -161,6 +178,13 @@ if {$round == 1} {
   puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
 }
 
+# The placement estimate is set ahead of the extraction again, so that nets
+# which repair makes get a Steiner estimate. With the SPEF alone they had no
+# wire at all, and run 008's second round sized buf_1 fanout buffers on the
+# reset tree for nets that routed to 451 fF. The estimate comes after the
+# edits above, which it would not follow (EST-0104).
+estimate_parasitics -placement
+read_corner_spef $build/$input
 repair_design
 puts $report [format "%-36s %10d" "overloaded nets buffered" [buffer_overloaded_nets]]
 hold_test_ports
@@ -196,6 +220,16 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -allow_congestion
 lassign [destroy_changed_wires $before] changed destroyed
+foreach name [dict keys $diode_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+if {[dict size $diode_nets] > 0} {
+  incr changed
+}
 puts $report [format "%-36s %10d" "cells added, moved or resized" $changed]
 puts $report [format "%-36s %10d" "nets routed again" $destroyed]
 

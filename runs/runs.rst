@@ -13,17 +13,18 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. table:: Runs
 
-   ===  =======  ===================  ======  =======  =======  ===========  ======  ===========================
-   Run  Commit   Stage reached        WNS ns  TNS ns   Hold ns  Overflow     DRC     Area
-   ===  =======  ===================  ======  =======  =======  ===========  ======  ===========================
-   001  [2]_     synthesis            -       -        -        -            -       90,590 cells, LANES = 6
-   002  1e5aa75  detailed placement   -0.692  -14.983  -        41,587 [1]_  -       3053.92 x 2035.84 um, 55.9%
-   003  1a679c3  detailed placement   +0.045  0.000    -        -            -       3070.72 x 2047.18 um, 55.8%
-   004  05c2497  detailed route [3]_  -0.179  -0.705   +0.049   3,480 [4]_   [5]_    3070.72 x 2047.18 um, 55.8%
-   005  e62d9c9  detailed route [6]_  -1.608  -53.575  -1.036   1,494 [7]_   [8]_    3070.72 x 2047.18 um, 55.8%
-   006  fb98401  GDS [9]_             -4.764  -821.389 -0.302   613 [10]_    0       3070.72 x 2047.18 um, 55.8%
-   007  304d7da  sign-off [11]_       -1.349  -12.439  -0.085   595 [12]_    [13]_   3070.72 x 2047.18 um, 55.8%
-   ===  =======  ===================  ======  =======  =======  ===========  ======  ===========================
+   ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
+   Run  Commit   Stage reached        WNS ns  TNS ns    Hold ns  Overflow     DRC     Area
+   ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
+   001  [2]_     synthesis            -       -         -        -            -       90,590 cells, LANES = 6
+   002  1e5aa75  detailed placement   -0.692  -14.983   -        41,587 [1]_  -       3053.92 x 2035.84 um, 55.9%
+   003  1a679c3  detailed placement   +0.045  0.000     -        -            -       3070.72 x 2047.18 um, 55.8%
+   004  05c2497  detailed route [3]_  -0.179  -0.705    +0.049   3,480 [4]_   [5]_    3070.72 x 2047.18 um, 55.8%
+   005  e62d9c9  detailed route [6]_  -1.608  -53.575   -1.036   1,494 [7]_   [8]_    3070.72 x 2047.18 um, 55.8%
+   006  fb98401  GDS [9]_             -4.764  -821.389  -0.302   613 [10]_    0       3070.72 x 2047.18 um, 55.8%
+   007  304d7da  sign-off [11]_       -1.349  -12.439   -0.085   595 [12]_    [13]_   3070.72 x 2047.18 um, 55.8%
+   008  5f90ff0  sign-off [14]_       -1.635  -255.295  +0.040   0 [15]_      -       3070.72 x 2047.18 um, 55.8%
+   ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
    run 002's database.
@@ -66,3 +67,12 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. [13] The sign-off DRC deck reports no violation in any part (density is
    not checked by the command).
+
+.. [14] Incremental from run 007's clock tree database, judged by a subset of
+   the sign-off checks (runs/008). The worst slack is recovery of the core
+   reset tree; the worst setup is -0.099 ns, and shift recovery -2.075 ns.
+   Slacks agree with the sign-off run's within 1 ps. DRC was not run on this
+   layout; one antenna net is left.
+
+.. [15] FastRoute, which the detailed router follows here; CUGR is no longer
+   used.

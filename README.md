@@ -7,36 +7,47 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 007](runs/layout_007.png)
+![Routed burst_rx, run 008](runs/layout_008.png)
 
-The picture shows the routed layout of run 007 (power nets hidden): the
+The picture shows the routed layout of run 008 (power nets hidden): the
 spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (below). Run 007 is the first
-run of `make signoff` from a clean checkout: a fresh clone with an empty build
-folder, through synthesis, scan stitching, clock trees with the early SRAM
-branch, repair on global-route parasitics, global and detailed routing, the
-ECO stage on the routed database (repair on the detailed route's own
-extraction, clock trims, antenna diodes), extraction and GDS, then the full
-sign-off run and the project's own layout checks (runs/007). The ECO stage
-stopped once on overlapping cells and was fixed; it and the stages after it
-ran again in the same build folder (runs/007, section 1). The routed layout
-has no router violation and no antenna violation, and the DRC deck finds
-nothing (density is not checked by the command).
+The block is not signed off. The RTL is frozen (below). The last full
+sign-off run is that of run 007, the first run of `make signoff` from a clean
+checkout (runs/007): 24 checks passed there, and slack, electrical and clocks
+failed.
 
-In the full sign-off run, lock, design, placement, bench, size, structure,
-grid, coverage, equivalence, macros, crossings, parasitics, corners, mutants,
-exceptions, constrained, sdc, gate-level simulation, power, routing, RTL
-match, IR, LVS and goals pass. Electrical, slack and clocks fail and stand in
-signoff/pending with their figures. The command's verdict on that run was
-SIGNOFF FAIL, on antenna and DRC only because their pending rows from run
-006 no longer had a miss under them ("nothing fails under the pending row:
-remove the row"); both rows are gone, and `signoff run --only antenna` passes
-on the same layout.
+Run 008 (runs/008) reworked the flow at the causes that a correlation study
+of run 007 found (runs/correlation_007.rst). The flow's estimates now use a
+wire model fitted to the extraction and scaled by corner as sign-off scales
+it, the detailed-route, ECO and final stages extract as sign-off extracts, and
+every repair stage times the shift mode too. FastRoute replaced CUGR, whose
+guides had taken hundreds of nets round the west column and back; the global
+route has no overflow. The ECO stage now runs two rounds, trims the SRAM clock
+pins and the late port registers, and buffers nets that stay over their
+limits. Run 008 restarted from run 007's clock tree database, and its final
+layout was judged by a subset of the sign-off checks (below). After the
+detailed route and the first ECO round it read setup -0.187 ns, hold
+-0.005 ns, one slew and five capacitance misses on sign-off's parasitics; the
+second round then made the reset tree late (runs/008, section 3.3), which
+sets its final figures. The project's own clock check passes on it.
+
+The sign-off checks that were run on run 008's final layout (runs/008,
+section 3.4): lock, design, size, placement, structure, equivalence, grid,
+macros, parasitics, corners, exceptions, constrained and sdc pass, and so do
+hold at every corner in both modes and port skew. Slack fails on recovery of
+the core reset tree (-1.635 ns in func, -2.075 ns in shift), on 8 antenna
+pins of that tree in shift (-1.743 ns) and on two combiner endpoints
+(-0.099 ns); electrical on 8 slew and 2 capacitance pins of the same tree;
+clocks on clock slew at the typical corner (204 ps against 150 ps on 9 pins);
+antenna on one net. The flow's own final figures agree with sign-off's within
+1 ps on every binding figure. Bench, coverage, mutants, gate-level simulation,
+RTL match, crossings, power, IR, DRC, LVS and faults were not run on this
+layout; their figures are run 007's.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -51,19 +62,22 @@ on the same layout.
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 59.99% final | scripts/check_utilization.tcl, run 007 | 304d7da |
 | 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 007's final netlist | 304d7da |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | west column and accumulator 1.094 to 1.192 ns; east column 1.245 to 1.271 ns, missed | scripts/check_clocks.tcl on run 007's final layout | 304d7da |
-| port registers within 300 ps of the mean arrival | up to +0.419 ns at the slow corner (34 of 330, output stream), missed; fast corner +0.278 ns | scripts/check_clocks.tcl, run 007 | 304d7da |
-| slack after the tree and repair, both corners | setup +0.072 ns, hold +0.050 ns, placement parasitics | runs/007 | 304d7da |
-| global route with no overflow (R7) | 595 wire overflow (CUGR); 6 in FastRoute's map by channel, all in one west channel | runs/007, make congestion | 304d7da |
-| slack on global-route parasitics | setup -1.509 ns, hold -0.088 ns | runs/007 | 304d7da |
-| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate | VDD 19.83 mV; VSS 25.98 mV, missed, pending | scripts/grid_estimate.py on run 007's placement | 304d7da |
-| current density under 70% of the LEF limits, estimate | TopMetal1 5.86 of 10.5 mA/um, Metal5 0.83 of 1.4, Metal1 0.46 of 0.7, vias under a third of their limits | scripts/grid_estimate.py on run 007's placement | 304d7da |
-| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py on run 007's sign-off files | 304d7da |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.008 to 1.155 ns, all 15 SRAMs | scripts/check_clocks.tcl on run 008's final layout | 5f90ff0 |
+| port registers within 300 ps of the mean arrival | +0.231 ns at the slow corner, +0.162 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 008 | 5f90ff0 |
+| slack after the tree and repair, both corners | setup +0.050 ns, hold +0.050 ns (shift +0.054 ns), placement parasitics scaled by corner | runs/008 | 91e524e |
+| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/008 | 91e524e |
+| slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage | runs/008 | 91e524e |
+| static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
+| current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
+| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py and doc/ir_em.rst on run 007's sign-off files | 304d7da |
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 007's GDS | 304d7da |
-| detailed route with no violation, antenna repair | 0 router violations, 0 antenna violations after the ECO stage | runs/007 | 304d7da |
-| slack after extraction, both corners | flow: setup -1.349 ns, hold -0.085 ns (fast corner); sign-off: setup -2.278 ns, hold -0.074 ns | runs/007 | 304d7da |
+| detailed route with no violation, antenna repair | 0 router violations; 1 antenna net left after the ECO rounds (sign-off antenna fails on it) | runs/008 | 5f90ff0 |
+| slack and limits after the first ECO round, sign-off's parasitics | setup -0.187 ns, hold -0.005 ns, 1 slew and 5 capacitance misses (run 007 after its ECO stage: -2.278 ns, 193 and 170) | runs/008 | 5f90ff0 |
+| slack after extraction, both modes and corners | sign-off: func setup -0.099 ns, recovery -1.635 ns; shift recovery -2.075 ns; hold +0.040 ns at the fast corner; the flow's figures within 1 ps | runs/008 | 5f90ff0 |
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
+| sign-off subset on run 008's final layout | 13 checks pass; slack, electrical and clocks open, antenna fails; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
+| hand-off views and the four-copies test | every view written; models within 0.228 ps of the layout (slow); rebuilt PASS; 40 of 40 taps joined, TM2.bR 6.000 um | make views, make four-copies, run 008 | 5f90ff0 |
 
 ## RTL freeze
 
@@ -79,41 +93,30 @@ a report, a review or a failing test, written in its commit.
 Closed: the trial netlist, the cases of the second design review
 (doc/design_review.rst, section 3), scan stitching and its shift simulation,
 the clock trees with the early SRAM branch, coverage in CI, the four-state
-reset simulation, RTL freeze, and the first full pass: `make signoff` from a
-clean checkout to a routed GDS with no router, antenna or DRC violation, the
-full sign-off run in both modes at every corner and every own layout check on
-it, with each miss recorded below and in signoff/pending (run 007).
+reset simulation, RTL freeze, the first full pass (run 007), and the scripts
+of the hand-off: `make views` with its model check, the integration notes and
+their generated tables, the IR and EM report, the four-copies test under a
+chip TopMetal2 grid, and planted faults for the project's own layout checks
+(signoff/burst_rx.toml, tests/faults/). The floorplan-stage grid estimate
+passes since it reads the kit's resistances and the workload's power (R5,
+runs/grid_estimate_007.rst), and the own clock check passes on run 008.
 
 Open:
 
-- Timing after extraction (run 007 sign-off): setup -2.278 ns at the slow
-  corner (95 endpoints; the crossbar's bank 0 transport register to the
-  scheduler's start cache), hold -0.074 ns at the fast corner (64 endpoints;
-  the input stream's beat data into the detector's work register), recovery
-  -0.039 ns in func (core reset tree) and -1.407 ns in shift (rst_n to the
-  crossbar). The ECO stage's repair saw no wire on the nets it created; a
-  second round on a fresh extraction is next.
-- Electrical (run 007): 193 slew and 170 capacitance pins over at the slow
-  corner (worst 6.99 ns against 2.51 ns, 471 fF against 300 fF), and SRAM
-  read-data pins over their 64 fF limit at the fast corner (46 pins); same
-  cause and next step.
-- Clocks (run 007): clock slew 214 ps against 150 ps at the typical corner on
-  7 of 9,882 clock pins (sign-off). The own clock check: the ECO stage delays
-  the whole SRAM branch by one cell, which brought the west column and the
-  accumulator to 1.094 to 1.192 ns but leaves the east column 1.245 to
-  1.271 ns ahead of the registers (R6, 1.0 to 1.2 ns); a trim per column is
-  next. Output-stream port registers see the clock up to 0.419 ns after the
-  mean at the slow corner (0.300 ns), because the mouth buffers that split
-  nets across a macro column also split an upper clock net after the tree was
-  balanced; sizing them up recovered 0.10 ns. Sign-off's own port skew check
-  passes.
-- Global route still overflows (R7): 595 wire overflow in CUGR and 6 in
-  FastRoute's map by channel, all in west channel 2 (run 007).
-- The floorplan-stage grid estimate misses on VSS: 25.98 mV against 24 mV at
-  1.25 times an assumed 110 mW peak (run 007's placement), in the central
-  logic next to the west column. The routed layout's own IR check, from the
-  sign-off run's workload currents at 1.25 times, reads 9.53 mV. The item
-  stands in signoff/pending, and make check reports that step as OPEN.
+- Slack and electrical (run 008): the second ECO round's fanout buffers on
+  the core reset tree were sized on no wire, which gives the recovery misses
+  and most electrical misses (runs/008, section 3.3); two combiner setup
+  endpoints at -0.099 ns. The fix (estimated parasitics for new nets in the
+  ECO stage, antenna diodes out of the fanout that it splits) is next.
+- Clocks (run 008): clock slew 204 ps against 150 ps at the typical corner on
+  9 clock pins of the input stream's registers.
+- Antenna (run 008): one net at ratio 334 against 200 after the last pass.
+- Run 008 is incremental and was judged by a subset of the sign-off checks.
+  Closure needs `make signoff` from a clean checkout at one thread count with
+  the full sign-off run, including DRC, LVS, power, IR and the faults check.
+  The faults of the IR checks read the sign-off run's own IR files, so their
+  order inside that run is still to be seen.
+- Release 1.0 is not made: it needs a signed-off release build.
 - The sign-off command does not check density (its note on run 007).
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
@@ -133,6 +136,11 @@ Open:
 - Icarus 13 rejects one enum conditional in copy_combiner.sv, so the reset
   simulation compiles a copy of that file with an explicit cast of the same
   value; the RTL is unchanged for it.
+- The shift constraints time rst_n from a port delay that counts from the
+  mean register arrival (2.87 ns at the slow corner) against a
+  `set_max_delay -ignore_clock_latency` bound, so that arrival is not offset
+  on the capture side (runs/correlation_007.rst). The bound is kept; the tree
+  is built to meet it.
 
 ## Hand-off
 

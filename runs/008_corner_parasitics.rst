@@ -245,10 +245,12 @@ power).
 4 Next
 ======
 
-* ECO stage: the placement estimate as the parasitics source before the
-  extraction is read, so that nets made by repair are estimated, and antenna
-  diodes left out of the fanout that repair_design splits (sign-off does not
-  count them).
+* ECO stage (0561c1a, not yet run through a whole round): the diodes of the
+  round before are removed ahead of repair and placed again by the antenna
+  passes, and the placement estimate is set before the extraction is read,
+  so that nets made by repair are estimated. On this run's first-round
+  database the stage's repair_design then inserts 2 buffers in 6 nets
+  instead of 49 in 34, with no fanout miss.
 * Clock slew at the typical corner on the input stream's registers, which
   moved up one level of the tree in the first round.
 * The remaining antenna net, and the combiner's two setup endpoints.

@@ -47,7 +47,8 @@ clocks on clock slew at the typical corner (204 ps against 150 ps on 9 pins);
 antenna on one net. The flow's own final figures agree with sign-off's within
 1 ps on every binding figure. Bench, coverage, mutants, gate-level simulation,
 RTL match, crossings, power, IR, DRC, LVS and faults were not run on this
-layout; their figures are run 007's.
+layout; their figures are run 007's. runs/signoff.csv holds run 008's
+figures for the checks that ran and run 007's for the rest.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -106,8 +107,10 @@ Open:
 - Slack and electrical (run 008): the second ECO round's fanout buffers on
   the core reset tree were sized on no wire, which gives the recovery misses
   and most electrical misses (runs/008, section 3.3); two combiner setup
-  endpoints at -0.099 ns. The fix (estimated parasitics for new nets in the
-  ECO stage, antenna diodes out of the fanout that it splits) is next.
+  endpoints at -0.099 ns. The fix (antenna diodes removed ahead of the ECO
+  stage's repair, a Steiner estimate for the nets that repair makes) is in
+  flow/eco.tcl and has been tried only on the repair step of run 008's
+  first-round database; the next run judges it.
 - Clocks (run 008): clock slew 204 ps against 150 ps at the typical corner on
   9 clock pins of the input stream's registers.
 - Antenna (run 008): one net at ratio 334 against 200 after the last pass.

@@ -38,13 +38,14 @@ sets its final figures. The project's own clock check passes on it.
 
 The sign-off checks that were run on run 008's final layout (runs/008,
 section 3.4): lock, design, size, placement, structure, equivalence, grid,
-macros, parasitics, corners, exceptions, constrained and sdc pass, and so do
-hold at every corner in both modes and port skew. Slack fails on recovery of
+macros, parasitics, corners, exceptions, constrained, sdc and routing pass,
+and so do hold at every corner in both modes and port skew. Slack fails on recovery of
 the core reset tree (-1.635 ns in func, -2.075 ns in shift), on 8 antenna
 pins of that tree in shift (-1.743 ns) and on two combiner endpoints
 (-0.099 ns); electrical on 8 slew and 2 capacitance pins of the same tree;
 clocks on clock slew at the typical corner (204 ps against 150 ps on 9 pins);
-antenna on one net. The flow's own final figures agree with sign-off's within
+antenna on one net; goals could not judge the two bench goals, whose figures
+that subset did not measure. The flow's own final figures agree with sign-off's within
 1 ps on every binding figure. Bench, coverage, mutants, gate-level simulation,
 RTL match, crossings, power, IR, DRC, LVS and faults were not run on this
 layout; their figures are run 007's. runs/signoff.csv holds run 008's
@@ -61,8 +62,8 @@ figures for the checks that ran and run 007's for the rest.
 | no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh, run 007 | 304d7da |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
-| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 59.99% final | scripts/check_utilization.tcl, run 007 | 304d7da |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 007's final netlist | 304d7da |
+| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.25% final | scripts/check_utilization.tcl, run 008 | 5f90ff0 |
+| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 008's final netlist | 5f90ff0 |
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.008 to 1.155 ns, all 15 SRAMs | scripts/check_clocks.tcl on run 008's final layout | 5f90ff0 |
 | port registers within 300 ps of the mean arrival | +0.231 ns at the slow corner, +0.162 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 008 | 5f90ff0 |
 | slack after the tree and repair, both corners | setup +0.050 ns, hold +0.050 ns (shift +0.054 ns), placement parasitics scaled by corner | runs/008 | 91e524e |
@@ -71,13 +72,13 @@ figures for the checks that ran and run 007's for the rest.
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py and doc/ir_em.rst on run 007's sign-off files | 304d7da |
-| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 007's GDS | 304d7da |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 008's GDS | 5f90ff0 |
 | detailed route with no violation, antenna repair | 0 router violations; 1 antenna net left after the ECO rounds (sign-off antenna fails on it) | runs/008 | 5f90ff0 |
 | slack and limits after the first ECO round, sign-off's parasitics | setup -0.187 ns, hold -0.005 ns, 1 slew and 5 capacitance misses (run 007 after its ECO stage: -2.278 ns, 193 and 170) | runs/008 | 5f90ff0 |
 | slack after extraction, both modes and corners | sign-off: func setup -0.099 ns, recovery -1.635 ns; shift recovery -2.075 ns; hold +0.040 ns at the fast corner; the flow's figures within 1 ps | runs/008 | 5f90ff0 |
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
-| sign-off subset on run 008's final layout | 13 checks pass; slack, electrical and clocks open, antenna fails; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
+| sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
 | hand-off views and the four-copies test | every view written; models within 0.228 ps of the layout (slow); rebuilt PASS; 40 of 40 taps joined, TM2.bR 6.000 um | make views, make four-copies, run 008 | 5f90ff0 |
 
 ## RTL freeze

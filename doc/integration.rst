@@ -474,9 +474,9 @@ run's parasitics and supply files and the chip grid of section 8.3. The
 script stops without writing on a missing input, a value that it cannot read,
 a supply shape that fits no element of the grid, a scan chain that does not
 reach its output, sign-off files of another database, or a chip grid that
-does not fit the taps, the kit's rules or the current density limits. Its output names the run. The tables
-in this issue are those of run 007 and will be written again on the release
-build.
+does not fit the taps, the kit's rules or the current density limits. Its
+output names the run. The tables in this edition of the notes are those of run
+007 and will be written again on the release build.
 
 11 Open items
 =============

@@ -8,8 +8,8 @@ set views $build/views
 
 # The mode's SDC is read with both corners and their parasitics loaded, as
 # the flow reads it, and written back. The copy then needs no port budget
-# helper, since the reference register that the helper picks for each clock
-# is written out by name.
+# procedures, since the reference register that they pick for each clock is
+# written out by name.
 load_design $build/6_final.odb
 read_spef -corner slow $views/burst_rx_slow.spef
 read_spef -corner fast $views/burst_rx_fast.spef

@@ -122,7 +122,7 @@ writes it), and on a missing model.
 
 Each mode's SDC is read with both corners and their parasitics loaded, as the
 flow reads it, and written back by `write_sdc`. The copy needs neither the port
-budget helper that the source SDC sources nor the layout, since the reference
-register that the helper picks for each clock is written out by name, and it
+budget procedures that the source SDC sources nor the layout, since the
+reference register that they pick for each clock is written out by name, and it
 names only ports and leaf pins of the final netlist. The source files in
 `constraints/` stay the reference for any change.

@@ -244,12 +244,14 @@ if {$changed > 0} {
 # Antennas
 # ------------------------------------------------------------------------------
 
-# Diodes and another pass of the router, two rounds at most. A round that
-# cannot place its diodes stops the stage.
+# Diodes and another pass of the router, three rounds at most. A round that
+# cannot place its diodes stops the stage. One diode was not enough for a
+# column mouth buffer's input in run 008 (Metal2 ratio 334 against 200 after
+# two rounds of one): each round now adds diodes over three iterations.
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
-for {set pass 1} {$pass <= 2 && $antennas > 0} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
   set markers [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

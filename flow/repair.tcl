@@ -272,12 +272,22 @@ proc port_register_clock_pins {} {
 # A port register that the routed tree reaches more than limit ns after the
 # mean moves up one level: its clock pin joins the net that feeds its leaf
 # buffer. The mouth buffers on upper clock nets leave some branches late,
-# which the tree builder could not see. Returns the registers moved.
-proc advance_port_registers {limit} {
+# which the tree builder could not see. Where that net's slew at the leaf
+# buffers exceeds slew_limit ns at the slow corner, the moved registers get a
+# copy of its driver beside them, fed from the driver's own input, so that
+# the long wire feeds a buffer and not their clock pins: in run 008 the
+# input-stream registers at the west edge joined nets driven 860 and 907 um
+# away (0.75 and 0.41 ns at the leaf buffers), and their clock slew at the
+# typical corner reached 204 ps against 150. The output-stream registers
+# behind the column mouth buffers (0.19 to 0.25 ns there) passed as they
+# were. Returns the registers moved.
+proc advance_port_registers {limit {slew_limit 0.3}} {
   lassign [::clock_arrival::measure clk] name latencies means
   set mean [dict get $means slow]
   set ports [port_register_clock_pins]
   set moved {}
+  set groups [dict create]
+  set slews [dict create]
   dict for {pin corners} $latencies {
     set full [get_full_name $pin]
     if {$full ni $ports || ![dict exists $corners slow]} {
@@ -301,10 +311,55 @@ proc advance_port_registers {limit} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       continue
     }
-    $iterm disconnect
-    $iterm connect [$input getNet]
+    set net_name [[$input getNet] getName]
+    dict lappend groups $net_name $iterm
+    set slew [get_property [sta::find_pin "[[$driver getInst] getName]/A"] slew_max]
+    if {![dict exists $slews $net_name] || $slew > [dict get $slews $net_name]} {
+      dict set slews $net_name $slew
+    }
     puts [format "%s %.3f ns after the mean joins %s" $full $skew [[$input getNet] getName]]
     lappend moved $full
+  }
+  set block [ord::get_db_block]
+  set copies 0
+  dict for {net_name iterms} $groups {
+    set net [$block findNet $net_name]
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [um [expr {$sx / [llength $iterms]}]]
+    set cy [um [expr {$sy / [llength $iterms]}]]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    set far [expr {$driver ne "" && [dict get $slews $net_name] > $slew_limit}]
+    set feed "NULL"
+    if {$far} {
+      set dinst [$driver getInst]
+      set feed [$dinst findITerm A]
+      if {$feed ne "NULL"} {
+        set feed [$feed getNet]
+      }
+    }
+    if {$far && $feed ne "NULL" && [[$driver getInst] findITerm X] ne "NULL"} {
+      set name "[$dinst getName]_port_$copies"
+      insert_driver $name [[$dinst getMaster] getName] $feed $iterms $cx $cy
+      puts [format "%d registers get %s beside them, fed from %s (slew %.3f ns on %s)" \
+        [llength $iterms] $name [$feed getName] [dict get $slews $net_name] $net_name]
+      incr copies
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
   }
   return $moved
 }

@@ -20,13 +20,16 @@ source scripts/steps.sh
 # Flow and sign-off
 # ------------------------------------------------------------------------------
 
+# The congestion map reads the clock tree stage only, and is drawn beside the
+# later stages
 flow_to_gds() {
-  make gds congestion BUILD="$BUILD" THREADS="$THREADS"
+  make -j2 gds congestion BUILD="$BUILD" THREADS="$THREADS"
 }
 
 # Netlists, abstract, parasitics, timing models and constraints for the top
+# (the three timing models and two mode SDCs in sessions side by side)
 views() {
-  make views BUILD="$BUILD" THREADS="$THREADS"
+  make -j5 views BUILD="$BUILD" THREADS="$THREADS"
 }
 
 # Each timing model against the layout's own port timing at its corner
@@ -35,9 +38,9 @@ check_views() {
 }
 
 # Every check in both modes at both corners. A miss listed in signoff/pending
-# leaves the verdict OPEN, which exits 0.
+# leaves the verdict OPEN, which exits 0. RELEASE=1 makes it a release run.
 signoff_run() {
-  signoff run signoff/burst_rx.toml -j "$THREADS" --out "$report" ${RECORD:+--record}
+  signoff run signoff/burst_rx.toml -j "$THREADS" --out "$report" ${RECORD:+--record} ${RELEASE:+--release}
 }
 
 # ------------------------------------------------------------------------------
@@ -105,21 +108,53 @@ views_faults() {
 # Steps
 # ------------------------------------------------------------------------------
 
+# Checks that read no sign-off output run beside the sign-off run, whose
+# layout decks take most of its time. Their verdicts and counts come back
+# through files; a group that leaves none counts as failed.
+background_checks() {
+  passed=0
+  failed=0
+  open=0
+  summary=()
+  step check_views check_views
+  step reset_xcheck reset_xcheck
+  step scan_shift scan_shift
+  step clocks clocks
+  step utilization utilization
+  step no_topmetal2 no_topmetal2
+  step four_copies four_copies
+  step clock_faults clock_faults
+  step scan_shift_faults scan_shift_faults
+  step views_faults views_faults
+  printf '%s\n' "${summary[@]}" > "$out/background.summary"
+  echo "$passed $failed $open" > "$out/background.counts"
+}
+
+join_background() {
+  wait "$1"
+  if [ -f "$out/background.counts" ] && read -r p f o < "$out/background.counts"; then
+    passed=$((passed + p))
+    failed=$((failed + f))
+    open=$((open + o))
+    mapfile -t lines < "$out/background.summary"
+    summary+=("${lines[@]}")
+  else
+    failed=$((failed + 1))
+    summary+=("$(printf '%-24s FAIL %6s    left no verdict' background_checks '')")
+  fi
+}
+
 step flow_to_gds flow_to_gds
 step views views
-step check_views check_views
+rm -f "$out/background.counts" "$out/background.summary"
+background_checks > "$out/background.log" 2>&1 &
+background=$!
 step signoff_run signoff_run
-step reset_xcheck reset_xcheck
-step scan_shift scan_shift
-step clocks clocks
-step utilization utilization
 step ir_em ir_em
 step ir_em_report ir_em_report
-step no_topmetal2 no_topmetal2
-step four_copies four_copies
-step clock_faults clock_faults
-step scan_shift_faults scan_shift_faults
-step views_faults views_faults
 step integration_notes integration_notes
+echo "=== background checks (log in $out/background.log)"
+join_background "$background"
+cat "$out/background.log"
 
 finish

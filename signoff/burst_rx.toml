@@ -159,6 +159,14 @@ command = "bash tests/faults/sram_clock_offsets.sh"
 says = "SRAM CLOCK OFFSETS FAIL"
 needs = ["build/flow/4_1_cts.odb"]
 
+# An output-stream register clocked two delay cells behind its leaf net
+[[fault]]
+name = "port_register_late"
+build = "openroad -no_init -exit -threads 4 tests/faults/port_register_late.tcl"
+command = "bash tests/faults/port_skew.sh"
+says = "PORT SKEW FAIL"
+needs = ["build/flow/6_final.odb", "build/flow/6_final_slow.spef", "build/flow/6_final_fast.spef"]
+
 # Scan input of one flip-flop left open
 [[fault]]
 name = "scan_chain_open"

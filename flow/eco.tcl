@@ -118,22 +118,33 @@ proc size_clock_mouth_buffers {} {
 # Figures of the routed database
 # ------------------------------------------------------------------------------
 
-# The antenna diodes of the round before go, since repair_design counts them
-# as fanout where sign-off does not (28 nets split for nothing in run 008).
-# The antenna passes below place them again.
-set diode_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set diode_nets [[$iterm getNet] getName] 1
+# The antenna diodes of the round before stay, but repair_design counts them
+# as fanout where sign-off does not: in run 008 it split 28 nets that were
+# over Liberty's limit of 8 only through their diodes, with buf_1 fanout
+# buffers on the core reset tree. Such nets are held from repair_design.
+proc diode_fanout_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set sinks 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+    if {$sinks > $limit && $sinks - $diodes <= $limit} {
+      lappend nets $net
     }
   }
-  odb::dbInst_destroy $inst
+  return $nets
 }
-puts $report [format "%-36s %10d" "nets that lost their diodes" [dict size $diode_nets]]
 
 extracted_figures "before"
 
@@ -185,7 +196,15 @@ if {$round == 1} {
 # edits above, which it would not follow (EST-0104).
 estimate_parasitics -placement
 read_corner_spef $build/$input
+set held [diode_fanout_nets 8]
+puts $report [format "%-36s %10d" "nets over fanout 8 by diodes only" [llength $held]]
+foreach net $held {
+  $net setDoNotTouch 1
+}
 repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
 puts $report [format "%-36s %10d" "overloaded nets buffered" [buffer_overloaded_nets]]
 hold_test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
@@ -220,16 +239,6 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -allow_congestion
 lassign [destroy_changed_wires $before] changed destroyed
-foreach name [dict keys $diode_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-if {[dict size $diode_nets] > 0} {
-  incr changed
-}
 puts $report [format "%-36s %10d" "cells added, moved or resized" $changed]
 puts $report [format "%-36s %10d" "nets routed again" $destroyed]
 
@@ -245,13 +254,13 @@ if {$changed > 0} {
 # ------------------------------------------------------------------------------
 
 # Diodes and another pass of the router, three rounds at most. A round that
-# cannot place its diodes stops the stage. One diode was not enough for a
-# column mouth buffer's input in run 008 (Metal2 ratio 334 against 200 after
-# two rounds of one): each round now adds diodes over three iterations.
+# cannot place its diodes stops the stage. In run 008 a column mouth buffer's
+# input (Metal2 ratio 334 against 200) was left after two rounds: a third
+# round adds diodes over three iterations.
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
 for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations [expr {$pass < 3 ? 1 : 3}] -ratio_margin 10
   detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
   set markers [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

@@ -102,7 +102,9 @@ estimate_parasitics -placement
 repair_design
 hold_test_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+free_test_ports
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+hold_test_ports
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement

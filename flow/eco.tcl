@@ -208,7 +208,7 @@ foreach net $held {
 puts $report [format "%-36s %10d" "overloaded nets buffered" [buffer_overloaded_nets]]
 hold_test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_hold_func -hold_margin 0.05 -max_buffer_percent 5
 
 # Shift mode last, over the functional constraints
 read_shift_constraints

@@ -173,6 +173,23 @@ proc hold_test_ports {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# Hold repair in the functional mode, with the test ports held low as above.
+# With them held, repair_timing -hold stopped with RSZ-3009 (a hold buffer
+# for a capture register's scan output with no load to drive) in the clock
+# tree repair of run 009, at 12 and 14 threads alike: the clock tree and
+# route repairs therefore repair hold with the test ports free, as they did
+# before the ports were held, which times every path that sign-off's
+# functional mode times and more. The ECO stage, whose hold repair ran with
+# them held in run 008, goes on with them free if the repair stops.
+proc repair_hold_func {args} {
+  if {[catch {repair_timing -hold {*}$args} message]} {
+    puts "Hold repair with the test ports held stopped ($message): it goes on with them free."
+    free_test_ports
+    repair_timing -hold {*}$args
+    hold_test_ports
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Overloaded nets
 # ------------------------------------------------------------------------------

@@ -60,7 +60,9 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
+free_test_ports
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+hold_test_ports
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}

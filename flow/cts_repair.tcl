@@ -102,9 +102,7 @@ estimate_parasitics -placement
 repair_design
 hold_test_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
-free_test_ports
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
-hold_test_ports
+repair_hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
@@ -120,7 +118,7 @@ read_shift_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_hold -hold_margin 0.05 -max_buffer_percent 5
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
 

@@ -208,14 +208,14 @@ foreach net $held {
 puts $report [format "%-36s %10d" "overloaded nets buffered" [buffer_overloaded_nets]]
 hold_test_ports
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-repair_hold_func -hold_margin 0.05 -max_buffer_percent 5
+repair_hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Shift mode last, over the functional constraints
 read_shift_constraints
 puts $report [format "%-36s %10.3f" "shift setup slack before (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "shift hold slack before (ns)" [sta::worst_slack -min -scene fast]]
 repair_timing -setup -setup_margin 0.0 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_hold -hold_margin 0.05 -max_buffer_percent 5
 puts $report [format "%-36s %10.3f" "shift setup slack estimate (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "shift hold slack estimate (ns)" [sta::worst_slack -min -scene fast]]
 # Resized cells were locked with the rest, and may now overlap their

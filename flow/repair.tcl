@@ -173,21 +173,39 @@ proc hold_test_ports {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Hold repair in the functional mode, with the test ports held low as above.
-# With them held, repair_timing -hold stopped with RSZ-3009 (a hold buffer
-# for a capture register's scan output with no load to drive) in the clock
-# tree repair of run 009, at 12 and 14 threads alike: the clock tree and
-# route repairs therefore repair hold with the test ports free, as they did
-# before the ports were held, which times every path that sign-off's
-# functional mode times and more. The ECO stage, whose hold repair ran with
-# them held in run 008, goes on with them free if the repair stops.
-proc repair_hold_func {args} {
-  if {[catch {repair_timing -hold {*}$args} message]} {
-    puts "Hold repair with the test ports held stopped ($message): it goes on with them free."
-    free_test_ports
-    repair_timing -hold {*}$args
-    hold_test_ports
+# Hold repair. In run 009's clock tree repair, repair_timing -hold stopped
+# with RSZ-3009 on the driver of the reset synchroniser's first stage's scan
+# input (a capture register's output): it asked for a buffer ahead of no
+# load, with the test ports held low and free alike, at 12 and 14 threads.
+# When it stops so, the loads of that driver that miss hold get a delay
+# cell of their own, as the repair would have given them, and the repair
+# starts again.
+proc repair_hold {args} {
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {repair_timing -hold {*}$args} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+      return
+    }
+    if {![regexp {insert_buffer failed on drvr_pin '([^']+)'} $log -> driver]} {
+      error $message
+    }
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+      set slack [get_property $load slack_min]
+      if {$slack ne "" && $slack < 0.05} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0} {
+      flow_error "hold repair stopped on $driver, which has no load that misses hold"
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads
+    puts "Hold repair stopped on $driver: a delay cell goes ahead of [llength $loads] of its loads."
   }
+  flow_error "hold repair stopped 20 times"
 }
 
 # ------------------------------------------------------------------------------

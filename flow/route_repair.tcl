@@ -60,9 +60,7 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10
-free_test_ports
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-hold_test_ports
+repair_hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}
@@ -79,7 +77,7 @@ estimate_parasitics -global_routing
 puts $report [format "%-36s %10.3f" "shift setup slack before repair (ns)" [sta::worst_slack -max -scene slow]]
 puts $report [format "%-36s %10.3f" "shift hold slack before repair (ns)" [sta::worst_slack -min -scene fast]]
 repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
 adopt_channel_cells
 detailed_placement -max_displacement {2000 400}

@@ -9,7 +9,10 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export BUILD=${BUILD:-build/flow}
-export THREADS=${THREADS:-8}
+# One thread count for the whole run, so that a rebuild repeats it exactly.
+# Synthesis to the clock tree gave byte-identical databases at 8 and 14 threads
+# (runs 007 and 009).
+export THREADS=12
 out=${SIGNOFF_OUT:-build/signoff_checks}
 report=build/signoff/burst_rx
 mkdir -p "$out"

@@ -174,19 +174,29 @@ proc hold_test_ports {} {
 }
 
 # Hold repair. In run 009's clock tree repair, repair_timing -hold stopped
-# with RSZ-3009 on the driver of the reset synchroniser's first stage's scan
-# input (a capture register's output): it asked for a buffer ahead of no
-# load, with the test ports held low and free alike, at 12 and 14 threads.
-# When it stops so, the loads of that driver that miss hold get a delay
-# cell of their own, as the repair would have given them, and the repair
-# starts again.
+# with RSZ-3009 on a capture register whose scan output reaches the reset
+# synchroniser through a column mouth buffer: the mouth buffers are
+# dont-touch, so the repair found no load to put its buffer ahead of. They
+# are released for the hold repair, which only adds buffers, and held again
+# after it. Should it still stop so, the loads of that driver that miss hold
+# get a delay cell of their own, and the repair starts again.
 proc repair_hold {args} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match colbuf_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
   for {set attempt 1} {$attempt <= 20} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {repair_timing -hold {*}$args} message]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} {
+      foreach inst $released {
+        $inst setDoNotTouch 1
+      }
       return
     }
     if {![regexp {insert_buffer failed on drvr_pin '([^']+)'} $log -> driver]} {

@@ -285,6 +285,78 @@ proc buffer_overloaded_nets {} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock pins far from their leaf buffer
+# ------------------------------------------------------------------------------
+
+# Sign-off limits the clock slew at flip-flops to 150 ps at the typical
+# corner, which the flow does not time. A flip-flop clock pin whose slew at
+# the slow corner is over slew_limit ns, and which lies over reach um from the
+# buffer that drives it, gets a copy of that buffer beside it, fed from the
+# buffer's own input; the pins of one net share one copy. In run 009 the leaf
+# net clknet_3_4_0_u_bridge.hold_clk reached three APB bridge registers
+# 900 um from its buffer at 0.145 ns (slow, detailed route), and after the
+# first ECO round, with nine antenna diodes on it, at 159.7 ps (typical).
+# Returns the copies made.
+proc copy_far_clock_drivers {slew_limit reach} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend groups [$net getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set copies {}
+  dict for {net_name iterms} $groups {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set dinst [$driver getInst]
+    set feed [$dinst findITerm A]
+    if {$feed eq "NULL" || [$feed getNet] eq "NULL" || [$dinst findITerm X] eq "NULL"} {
+      continue
+    }
+    lassign [$dinst getLocation] dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] > $reach} {
+        lappend far $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set name "[$dinst getName]_near_[llength $copies]"
+    insert_driver $name [[$dinst getMaster] getName] [$feed getNet] $far \
+      [um [expr {$sx / [llength $far]}]] [um [expr {$sy / [llength $far]}]]
+    puts [format "%d clock pins of %s get %s beside them" [llength $far] $net_name $name]
+    lappend copies $name
+  }
+  return $copies
+}
+
+# ------------------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------------------
 

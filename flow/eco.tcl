@@ -255,13 +255,30 @@ if {$changed > 0} {
 # ------------------------------------------------------------------------------
 
 # Diodes and another pass of the router, three rounds at most. A round that
-# cannot place its diodes stops the stage. In run 008 a column mouth buffer's
-# input (Metal2 ratio 334 against 200) was left after two rounds: a third
-# round adds diodes over three iterations.
+# cannot place its diodes stops the stage. In runs 008 and 009 one net kept
+# its Metal2 ratio (334, then 329 against 200) through every round, a third
+# one of three iterations too, since its diodes joined it away from the
+# violating island: before the third round, the nets still over the ratio
+# lose their wires, so that the router lays them anew.
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts $report [format "%-36s %10d" "antenna violations after repair" $antennas]
 for {set pass 1} {$pass <= 3 && $antennas > 0} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations [expr {$pass < 3 ? 1 : 3}] -ratio_margin 10
+  if {$pass == 3} {
+    set stream [open $reports/eco_antennas.rpt]
+    set rerouted 0
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+    }
+    close $stream
+    puts $report [format "%-36s %10d" "antenna nets routed anew" $rerouted]
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
   set markers [detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

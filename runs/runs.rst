@@ -24,6 +24,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    006  fb98401  GDS [9]_             -4.764  -821.389  -0.302   613 [10]_    0       3070.72 x 2047.18 um, 55.8%
    007  304d7da  sign-off [11]_       -1.349  -12.439   -0.085   595 [12]_    [13]_   3070.72 x 2047.18 um, 55.8%
    008  5f90ff0  sign-off [14]_       -1.635  -255.295  +0.040   0 [15]_      -       3070.72 x 2047.18 um, 55.8%
+   009  1bde50c  ECO round 1 [16]_    +0.092  0.000     -0.019   0            -       3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -76,3 +77,9 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 
 .. [15] FastRoute, which the detailed router follows here; CUGR is no longer
    used.
+
+.. [16] Clean build from a fresh clone at 12 threads (runs/009); synthesis to
+   the clock tree are byte-identical with run 007's. Slacks are sign-off's on
+   the first ECO round's layout (slack, electrical, clocks and antenna
+   checks), setup at the slow corner and hold at the fast corner; the second
+   round was still running when the session ended.

@@ -16,40 +16,35 @@ logic between and around them.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (below). The last full
-sign-off run is that of run 007, the first run of `make signoff` from a clean
-checkout (runs/007): 24 checks passed there, and slack, electrical and clocks
-failed.
+The block is not signed off, and release 1.0 is not made. The RTL is frozen
+(below). The last full sign-off run is that of run 007, the first run of
+`make signoff` from a clean checkout (runs/007): 24 checks passed there, and
+slack, electrical and clocks failed.
+
+Run 009 (runs/009) is the first build since run 007 from a fresh clone with an
+empty build folder, at one thread count (12), with the fixes that run 008
+called for. Its first three attempts stopped in the clock tree repair, where
+hold repair could not buffer a path through a dont-touch column mouth buffer
+(RSZ-3009); the mouth buffers are now released while hold repair runs. The
+global route has no overflow and the detailed route no violation. After the
+first ECO round, sign-off's slack, electrical, clocks and antenna checks on
+that layout read: setup and recovery pass in both modes at every corner (the
+recovery misses of run 008 are gone); hold misses by 0.019 ns at the fast
+corner on 5 scan inputs; 8 SRAM write-data pins are over the SRAM's 0.595 ns
+slew limit (worst 0.614 ns) and one net over 300 fF (302.5 fF); clock slew at
+the typical corner is 159.7 ps against 150 ps on 3 clock pins of the APB
+bridge, whose leaf net reaches registers 900 um apart; one antenna net is
+left (Metal2, ratio 329 against 200). The second ECO round, which repairs on
+the first round's extraction, was still running when the session ended, so
+run 009 has no final layout and no full sign-off run.
 
 Run 008 (runs/008) reworked the flow at the causes that a correlation study
-of run 007 found (runs/correlation_007.rst). The flow's estimates now use a
-wire model fitted to the extraction and scaled by corner as sign-off scales
-it, the detailed-route, ECO and final stages extract as sign-off extracts, and
-every repair stage times the shift mode too. FastRoute replaced CUGR, whose
-guides had taken hundreds of nets round the west column and back; the global
-route has no overflow. The ECO stage now runs two rounds, trims the SRAM clock
-pins and the late port registers, and buffers nets that stay over their
-limits. Run 008 restarted from run 007's clock tree database, and its final
-layout was judged by a subset of the sign-off checks (below). After the
-detailed route and the first ECO round it read setup -0.187 ns, hold
--0.005 ns, one slew and five capacitance misses on sign-off's parasitics; the
-second round then made the reset tree late (runs/008, section 3.3), which
-sets its final figures. The project's own clock check passes on it.
-
-The sign-off checks that were run on run 008's final layout (runs/008,
-section 3.4): lock, design, size, placement, structure, equivalence, grid,
-macros, parasitics, corners, exceptions, constrained, sdc and routing pass,
-and so do hold at every corner in both modes and port skew. Slack fails on recovery of
-the core reset tree (-1.635 ns in func, -2.075 ns in shift), on 8 antenna
-pins of that tree in shift (-1.743 ns) and on two combiner endpoints
-(-0.099 ns); electrical on 8 slew and 2 capacitance pins of the same tree;
-clocks on clock slew at the typical corner (204 ps against 150 ps on 9 pins);
-antenna on one net; goals could not judge the two bench goals, whose figures
-that subset did not measure. The flow's own final figures agree with sign-off's within
-1 ps on every binding figure. Bench, coverage, mutants, gate-level simulation,
-RTL match, crossings, power, IR, DRC, LVS and faults were not run on this
-layout; their figures are run 007's. runs/signoff.csv holds run 008's
-figures for the checks that ran and run 007's for the rest.
+of run 007 found (runs/correlation_007.rst): a wire model fitted to the
+extraction and scaled by corner as sign-off scales it, extraction as
+sign-off extracts, shift-mode repair in every repair stage, FastRoute in place
+of CUGR, and an ECO stage in two rounds. Its final figures agreed with
+sign-off's within 1 ps; they are the last figures of a final layout, and the
+table below gives them where run 009 has none.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -66,19 +61,20 @@ figures for the checks that ran and run 007's for the rest.
 | 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 008's final netlist | 5f90ff0 |
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.008 to 1.155 ns, all 15 SRAMs | scripts/check_clocks.tcl on run 008's final layout | 5f90ff0 |
 | port registers within 300 ps of the mean arrival | +0.231 ns at the slow corner, +0.162 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 008 | 5f90ff0 |
-| slack after the tree and repair, both corners | setup +0.050 ns, hold +0.050 ns (shift +0.054 ns), placement parasitics scaled by corner | runs/008 | 91e524e |
-| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/008 | 91e524e |
+| slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns (shift +0.062 ns), placement parasitics scaled by corner | runs/009 | 1bde50c |
+| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/009 (and runs/008) | 1bde50c |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage | runs/008 | 91e524e |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py and doc/ir_em.rst on run 007's sign-off files | 304d7da |
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 008's GDS | 5f90ff0 |
-| detailed route with no violation, antenna repair | 0 router violations; 1 antenna net left after the ECO rounds (sign-off antenna fails on it) | runs/008 | 5f90ff0 |
+| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, 1 left after the first ECO round's three antenna passes (sign-off antenna fails on it) | runs/009 | 1bde50c |
 | slack and limits after the first ECO round, sign-off's parasitics | setup -0.187 ns, hold -0.005 ns, 1 slew and 5 capacitance misses (run 007 after its ECO stage: -2.278 ns, 193 and 170) | runs/008 | 5f90ff0 |
 | slack after extraction, both modes and corners | sign-off: func setup -0.099 ns, recovery -1.635 ns; shift recovery -2.075 ns; hold +0.040 ns at the fast corner; the flow's figures within 1 ps | runs/008 | 5f90ff0 |
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
 | sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
+| sign-off slack, electrical, clocks and antenna on run 009's first ECO round | setup and recovery pass in both modes at every corner (worst +0.092 ns); hold -0.019 ns at the fast corner (5 endpoints); 8 SRAM write-data slew pins (0.614 ns against 0.595 ns) and 1 capacitance pin (302.5 fF); clock slew 159.7 ps at the typical corner on 3 pins; 1 antenna net | signoff run --only, runs/009 | 1bde50c |
 | hand-off views and the four-copies test | every view written; models within 0.228 ps of the layout (slow); rebuilt PASS; 40 of 40 taps joined, TM2.bR 6.000 um | make views, make four-copies, run 008 | 5f90ff0 |
 
 ## RTL freeze
@@ -99,28 +95,47 @@ reset simulation, RTL freeze, the first full pass (run 007), and the scripts
 of the hand-off: `make views` with its model check, the integration notes and
 their generated tables, the IR and EM report, the four-copies test under a
 chip TopMetal2 grid, and planted faults for the project's own layout checks
-(signoff/burst_rx.toml, tests/faults/). The floorplan-stage grid estimate
+(signoff/burst_rx.toml, tests/faults/; port skew's, port_register_late, was
+seen to fail the check on run 008's final layout with two delay cells planted
+and to pass without them). The floorplan-stage grid estimate
 passes since it reads the kit's resistances and the workload's power (R5,
 runs/grid_estimate_007.rst), and the own clock check passes on run 008.
 
 Open:
 
-- Slack and electrical (run 008): the second ECO round's fanout buffers on
-  the core reset tree were sized on no wire, which gives the recovery misses
-  and most electrical misses (runs/008, section 3.3); two combiner setup
-  endpoints at -0.099 ns. The fix (antenna diodes removed ahead of the ECO
-  stage's repair, a Steiner estimate for the nets that repair makes) is in
-  flow/eco.tcl and has been tried only on the repair step of run 008's
-  first-round database; the next run judges it.
-- Clocks (run 008): clock slew 204 ps against 150 ps at the typical corner on
-  9 clock pins of the input stream's registers.
-- Antenna (run 008): one net at ratio 334 against 200 after the last pass.
-- Run 008 is incremental and was judged by a subset of the sign-off checks.
-  Closure needs `make signoff` from a clean checkout at one thread count with
-  the full sign-off run, including DRC, LVS, power, IR and the faults check.
-  The faults of the IR checks read the sign-off run's own IR files, so their
-  order inside that run is still to be seen.
-- Release 1.0 is not made: it needs a signed-off release build.
+- Slack (run 009, first ECO round's layout): hold -0.019 ns at the fast
+  corner on 5 scan inputs and -0.004 ns at the typical corner on one; setup
+  and recovery pass. The second round, which repairs hold on that extraction,
+  is to be judged. Run 008's recovery misses came from the second round's
+  fanout buffers on no wire; run 009 holds the nets that are over the fanout
+  limit only through antenna diodes, and the first round's layout shows no
+  recovery miss.
+- Electrical (run 009, first round): 8 SRAM write-data pins over the SRAM's
+  0.595 ns slew limit (worst 0.614 ns) and one net at 302.5 fF against 300 fF;
+  the second round repairs them on the first round's extraction.
+- Clocks (run 009, first round): clock slew 159.7 ps against 150 ps at the
+  typical corner on 3 clock pins of the APB bridge (u_bridge.req_wdata[12],
+  [15], req_write), whose leaf net (clknet_3_4_0_u_bridge.hold_clk) reaches
+  registers 900 um apart and gained 9 antenna diodes. The input stream's
+  registers of run 008 (204 ps) now pass, behind a copy of their upper clock
+  buffer. Fix committed (b7656ac), not yet run in a whole round: the first
+  ECO round gives flip-flop clock pins over 0.12 ns of slow-corner slew and
+  over 200 um from their buffer a copy of it beside them (on run 009's
+  detailed route, 8 copies; the bridge pins then read 0.028 ns).
+- Antenna (runs 008 and 009): one net left over the ratio after every
+  antenna pass (run 009: u_crossbar.g_bank[4].capture_q[3] on Metal2,
+  ratio 329 against 200, after a third pass of three iterations): its diodes
+  join it away from the violating island. Fix committed (2472268), not yet
+  run: before the third pass such nets lose their wires and are routed anew.
+- Closure needs `make signoff` from a clean checkout, at the pinned 12
+  threads, to end in SIGNOFF PASS with the full sign-off run, including DRC,
+  LVS, power, IR and the faults check (not yet run on any layout after run
+  007). Run 009 had no time for its second ECO round and sign-off run.
+- Release 1.0 is not made: it needs a signed-off release build whose views
+  equal the committed ones. Since a rebuild repeats the layout exactly
+  (synthesis to the clock tree gave byte-identical databases at 8 and 14
+  threads), the committed views have to come from a clean build of the
+  release's flow files, before the release build itself.
 - The sign-off command does not check density (its note on run 007).
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
@@ -213,17 +228,19 @@ about 40 minutes on 15 cores. A step whose name is a key in signoff/pending
 still runs and prints its misses, and is reported as OPEN instead of failing
 the checks. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds from a clean checkout to GDS, writes the hand-off
-views and checks the timing models against the layout, runs the full
-`signoff run signoff/burst_rx.toml --record` (on THREADS cores; it writes
-runs/signoff.csv, which is that command's output) and the project's own
-layout checks: reset X check, scan shift of the final netlist, clock offset
-and port skew, utilization, IR and current density at 1.25 times peak power
-and the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
+`make signoff` rebuilds from a clean checkout to GDS, at 12 threads (pinned in
+scripts/signoff.sh, so that a rebuild repeats the layout), writes the
+hand-off views, runs the full `signoff run signoff/burst_rx.toml --record`
+(it writes runs/signoff.csv, which is that command's output; RELEASE=1 adds
+--release) and the project's own layout checks: the timing models against
+the layout, reset X check, scan shift of the final netlist, clock offset and
+port skew, utilization, IR and current density at 1.25 times peak power and
+the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
 planted faults of the clock, scan and view checks, and the layout tables of
-the integration notes. In run 007 (RECORD=1) synthesis to the detailed route
-took about 80 minutes at eight threads, the ECO stage to the GDS and
-congestion map 51 minutes at 14, and the sign-off run 92 minutes.
+the integration notes. The own checks that read no sign-off output run beside
+the sign-off run. In run 009, synthesis to the detailed route took about 95
+minutes and the first ECO round 86; in run 007 the sign-off run took
+92 minutes, most of it in the layout decks.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,

@@ -132,8 +132,14 @@ electrical, clocks and antenna checks while the second round ran:
    OPEN  electrical   15 of 19 items passed
          slew/slow        8 SRAM write-data pins, worst bank 3 A_DIN[34] 0.614 ns (0.595)
          capacitance/slow _253007_/Y 302.5 fF (300)
+   OPEN  clocks       14 of 16 items passed
+         slew/typ         159.72 ps (150) at u_bridge.req_wdata[15]/CLK; 3 of 9882 pins
+         (shift the same); port skew passes, worst 0.248 ns (0.5) at the slow corner
    OPEN  antenna      u_crossbar.g_bank[4].capture_q[3] on Metal2 at
                       bank 4 transport_q[3]/D, ratio 329.04 (200)
+
+   SIGNOFF PARTIAL burst_rx (not signed off): 0 passed; open: antenna, slack,
+   clocks, electrical; not run: (every other check)
 
 3.3 Second round
 ----------------

@@ -202,7 +202,10 @@ puts $report [format "%-36s %10d" "nets over fanout 8 by diodes only" [llength $
 foreach net $held {
   $net setDoNotTouch 1
 }
-repair_design
+# A margin of 5% on slew and capacitance: run 009's final layout, repaired
+# to the limits on the extraction before its last reroute, read one SRAM
+# write-data pin at 0.5964 ns against 0.5952 ns and one net at 300.4 fF
+repair_design -slew_margin 5 -cap_margin 5
 foreach net $held {
   $net setDoNotTouch 0
 }

@@ -102,13 +102,13 @@ the writer's FIFO and the input stream), shift setup +0.398 ns.
    SRAM clock pins trimmed                               6            -
    late port registers moved up                         64            -
    clock buffer clones                                  23            -
-   nets over fanout 8 by diodes only                     0    (running)
-   overloaded nets buffered                             31    (running)
-   shift setup slack before (ns)                     0.397    (running)
-   cells added, moved or resized                       194    (running)
-   antenna violations                  410 -> 20 -> 1 -> 1    (running)
-   router violations                                     0    (running)
-   run time                                     86 minutes    (running)
+   nets over fanout 8 by diodes only                     0           19
+   overloaded nets buffered                             31            0
+   shift setup slack before (ns)                     0.397        0.492
+   cells added, moved or resized                       194           77
+   antenna violations                  410 -> 20 -> 1 -> 1  1 -> 1 -> 0
+   router violations                                     0            0
+   run time                                     86 minutes   55 minutes
 
 The setup figures before each round time the functional mode with scan_en and
 test_mode free, and their worst paths start at scan_en, which sign-off holds

@@ -141,22 +141,90 @@ electrical, clocks and antenna checks while the second round ran:
    SIGNOFF PARTIAL burst_rx (not signed off): 0 passed; open: antenna, slack,
    clocks, electrical; not run: (every other check)
 
-3.3 Second round
-----------------
+3.3 Second round and final layout
+---------------------------------
 
-The second round repaired on the first round's extraction (repair_design
-3 buffers in 5 nets, 23 hold buffers) and routed
-with no router violation; its antenna rounds met the same single net again.
-It was still running when the session ended, so the run has no final layout,
-no views and no full sign-off run.
+The second round repaired on the first round's extraction: 19 nets over the
+fanout limit only through their diodes were held, repair_design inserted 3
+buffers in 5 nets and hold repair 23 buffers, and the router left no
+violation. The antenna rounds met one net again and cleared it in the
+second pass. The final stage's own figures, on the extraction scaled by
+corner:
+
+.. code-block:: text
+
+   func   slow setup  +0.056 ns   slow hold  +0.167 ns   fast setup  +2.456 ns   fast hold  +0.046 ns
+   shift  slow setup  +0.491 ns   slow hold  +0.167 ns   fast setup  +6.266 ns   fast hold  +0.046 ns
+
+The views were written in sessions side by side (3 minutes), and the
+congestion map beside the flow.
+
+3.4 Sign-off on the final layout
+--------------------------------
+
+Every sign-off check but DRC, LVS, power, IR, gate-level simulation, RTL
+match, bench, coverage, mutants, crossings, levels, goals and faults, at 12
+jobs, with --record:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, equiv, grid, macros,
+         parasitics, corners, exceptions, constrained, sdc
+   FAIL  slack        39 of 40 items passed: every setup, recovery, hold and
+                      removal item passes in both modes at every corner; the
+                      failed item is the pending row, which nothing fails under
+   FAIL  antenna      1 of 2 items passed: no net over the ratio; the failed
+                      item is the pending row, which nothing fails under
+   OPEN  electrical   15 of 19 items passed
+         slew/slow        u_detector.u_accumulator.u_macro/A_DIN[34] 0.5964 ns (0.5952); 1 pin
+         capacitance/slow place29703/X 300.4 fF (300); 1 pin
+         (shift the same)
+   OPEN  clocks       14 of 16 items passed
+         slew/typ         159.72 ps (150) at u_bridge.req_wdata[15]/CLK; 3 of 9882 pins
+         (shift the same); port skew passes
+   FAIL  rebuilt      the committed views are run 008's
+
+The rows of signoff/pending for slack and antenna were removed after this
+run. The second sign-off run (bench, coverage, mutants, gate-level
+simulation, RTL match, crossings, power, IR, LVS, levels, goals, faults) and
+DRC did not finish in the session.
+
+3.5 Own checks
+--------------
+
+Beside the sign-off run: the timing models against the layout pass at every
+corner (757 arcs each, largest difference 0.229 ps slow, 0.147 ps typical,
+0.096 ps fast, tolerance 1 ps); the reset X check, the scan shift of the
+final netlist (16 chains, 717-bit pattern), the starting utilization
+(55.83%; 60.18% final), the TopMetal2 check and the four-copies test (40 of
+40 taps, 6 bad inputs caught) pass. The clock check fails on the SRAM clock
+offset of the west column:
+
+.. code-block:: text
+
+   u_crossbar.g_bank[0..5] A_CLK    0.959 to 0.982 (fast 0.476 to 0.504)   1.0 to 1.2   MISS
+   banks 6 and 7, accumulator,
+   stores, tables                   1.035 to 1.152                         1.0 to 1.2   pass
+   port registers                   +0.2498 slow, +0.1596 fast             0.300        pass
+
+The first round put a sg13g2_dlygate4sd1_1 ahead of the SRAM branch for an
+estimated 1.121 ns; routed and extracted, the west branch came out about
+0.14 ns later than that estimate.
 
 4 Diagnosis and next
 ====================
 
-* Setup and recovery: met after the first round. The held diode nets and the
-  placement estimate ahead of the extraction ended run 008's late reset tree.
-* Hold: the first round left 5 scan inputs at -0.019 ns (fast corner) on its
-  own reroute; the second round repairs them.
+* Setup, recovery and hold: met in sign-off at every corner in both modes.
+  The held diode nets and the placement estimate ahead of the extraction
+  ended run 008's late reset tree; the second round cleared the first
+  round's hold misses (-0.019 ns).
+* Antenna: met. The second round's second pass cleared the one net that
+  every pass of the first round had left. The third pass now routes such
+  nets anew (2472268), which has not run yet.
+* Electrical: one SRAM write-data pin 1.2 ps over its slew limit and one net
+  0.4 fF over 300 fF, both repaired to the limit on the extraction before
+  the last reroute. The ECO rounds' repair_design now keeps a 5% margin on
+  slew and capacitance (b2dad56).
 * Clock slew at the typical corner: the APB bridge's leaf net
   clknet_3_4_0_u_bridge.hold_clk reaches three registers 900 um from its
   buffer (0.145 ns at the slow corner on the detailed route), and the first
@@ -165,11 +233,14 @@ no views and no full sign-off run.
   over 200 um from their buffer a copy of that buffer beside them. On this
   run's detailed-route database it makes 8 copies and the bridge pins read
   0.028 ns on the placement estimate.
-* Antenna: one net per round keeps its Metal2 ratio through every diode
-  round, since its diodes join it away from the violating island. Fix
-  committed (2472268): before the third antenna round the nets still over
-  the ratio lose their wires and are routed anew.
-* The ECO rounds are long (the first took 86 minutes, three antenna rounds of
-  about ten minutes each), so a clean `make signoff` takes about five and a
-  half hours. The next run is a clean build of the flow files above; if it
-  passes, its views are committed and the release build repeats it.
+* SRAM clock offset: the branch's delay cell is chosen in the first round on
+  estimated wires. Next: choose it again in the second round on the
+  extraction, where a change of master changes no wire, and trim per SRAM
+  from there.
+* Run time: synthesis to the detailed route about 95 minutes, the ECO rounds
+  86 and 55 minutes, final, GDS and views 8 minutes; with the sign-off run
+  (92 minutes in run 007) a clean `make signoff` takes about five and a
+  half hours.
+* Next: a clean build of the flow files above (run 010). If it passes, its
+  views are committed, and the release build, which repeats it at the same
+  thread count, compares equal.

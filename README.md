@@ -7,9 +7,9 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 008](runs/layout_008.png)
+![Routed burst_rx, run 009](runs/layout_009.png)
 
-The picture shows the routed layout of run 008 (power nets hidden): the
+The picture shows the routed layout of run 009 (power nets hidden): the
 spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
@@ -26,25 +26,25 @@ empty build folder, at one thread count (12), with the fixes that run 008
 called for. Its first three attempts stopped in the clock tree repair, where
 hold repair could not buffer a path through a dont-touch column mouth buffer
 (RSZ-3009); the mouth buffers are now released while hold repair runs. The
-global route has no overflow and the detailed route no violation. After the
-first ECO round, sign-off's slack, electrical, clocks and antenna checks on
-that layout read: setup and recovery pass in both modes at every corner (the
-recovery misses of run 008 are gone); hold misses by 0.019 ns at the fast
-corner on 5 scan inputs; 8 SRAM write-data pins are over the SRAM's 0.595 ns
-slew limit (worst 0.614 ns) and one net over 300 fF (302.5 fF); clock slew at
-the typical corner is 159.7 ps against 150 ps on 3 clock pins of the APB
-bridge, whose leaf net reaches registers 900 um apart; one antenna net is
-left (Metal2, ratio 329 against 200). The second ECO round, which repairs on
-the first round's extraction, was still running when the session ended, so
-run 009 has no final layout and no full sign-off run.
+global route has no overflow, the detailed route no violation, and the two
+ECO rounds left no antenna violation. On the final layout, sign-off's slack
+check passes every setup, recovery, hold and removal item in both modes at
+every corner, and antenna, equivalence, structure, placement, grid, macros,
+parasitics, corners, exceptions, constraints and SDC pass. Two checks stay
+open, each narrowly: electrical (one SRAM write-data pin at 0.5964 ns
+against 0.5952 ns, one net at 300.4 fF against 300 fF) and clocks (clock
+slew 159.7 ps against 150 ps at the typical corner on 3 APB bridge registers
+900 um from their leaf buffer). Fixes for both are committed and not yet run
+in a whole flow (b7656ac, b2dad56). DRC, LVS, power, IR, gate-level
+simulation, bench, coverage, mutants and faults did not finish on this layout
+in the session; their last figures are run 007's.
 
 Run 008 (runs/008) reworked the flow at the causes that a correlation study
 of run 007 found (runs/correlation_007.rst): a wire model fitted to the
 extraction and scaled by corner as sign-off scales it, extraction as
 sign-off extracts, shift-mode repair in every repair stage, FastRoute in place
 of CUGR, and an ECO stage in two rounds. Its final figures agreed with
-sign-off's within 1 ps; they are the last figures of a final layout, and the
-table below gives them where run 009 has none.
+sign-off's within 1 ps.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -57,25 +57,25 @@ table below gives them where run 009 has none.
 | no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh, run 007 | 304d7da |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
-| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.25% final | scripts/check_utilization.tcl, run 008 | 5f90ff0 |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 008's final netlist | 5f90ff0 |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | 1.008 to 1.155 ns, all 15 SRAMs | scripts/check_clocks.tcl on run 008's final layout | 5f90ff0 |
-| port registers within 300 ps of the mean arrival | +0.231 ns at the slow corner, +0.162 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 008 | 5f90ff0 |
+| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.18% final | scripts/check_utilization.tcl, run 009 | 1bde50c |
+| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 009's final netlist | 1bde50c |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | MISS on run 009: west column (banks 0 to 5) 0.959 to 0.982 ns, the other 9 SRAMs 1.035 to 1.152 ns (run 008: 1.008 to 1.155 ns, pass) | scripts/check_clocks.tcl on run 009's final layout | 1bde50c |
+| port registers within 300 ps of the mean arrival | +0.250 ns at the slow corner, +0.160 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 009 | 1bde50c |
 | slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns (shift +0.062 ns), placement parasitics scaled by corner | runs/009 | 1bde50c |
 | global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/009 (and runs/008) | 1bde50c |
-| slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage | runs/008 | 91e524e |
+| slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py and doc/ir_em.rst on run 007's sign-off files | 304d7da |
-| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 008's GDS | 5f90ff0 |
-| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, 1 left after the first ECO round's three antenna passes (sign-off antenna fails on it) | runs/009 | 1bde50c |
-| slack and limits after the first ECO round, sign-off's parasitics | setup -0.187 ns, hold -0.005 ns, 1 slew and 5 capacitance misses (run 007 after its ECO stage: -2.278 ns, 193 and 170) | runs/008 | 5f90ff0 |
-| slack after extraction, both modes and corners | sign-off: func setup -0.099 ns, recovery -1.635 ns; shift recovery -2.075 ns; hold +0.040 ns at the fast corner; the flow's figures within 1 ps | runs/008 | 5f90ff0 |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 009's GDS | 1bde50c |
+| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the second ECO round (sign-off antenna: no net over the ratio) | runs/009 | 1bde50c |
+| slack and limits after the first ECO round | sign-off: setup and recovery pass at every corner (worst +0.092 ns); hold -0.019 ns (5 endpoints, fast); 8 slew and 1 capacitance pins; clock slew 159.7 ps on 3 pins (typical); 1 antenna net | signoff run --only on 5_3_eco.odb, runs/009 | 1bde50c |
+| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners; the flow's own: func setup +0.056 ns, hold +0.046 ns (fast); shift setup +0.491 ns | runs/009 | 1bde50c |
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
 | sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
-| sign-off slack, electrical, clocks and antenna on run 009's first ECO round | setup and recovery pass in both modes at every corner (worst +0.092 ns); hold -0.019 ns at the fast corner (5 endpoints); 8 SRAM write-data slew pins (0.614 ns against 0.595 ns) and 1 capacitance pin (302.5 fF); clock slew 159.7 ps at the typical corner on 3 pins; 1 antenna net | signoff run --only, runs/009 | 1bde50c |
-| hand-off views and the four-copies test | every view written; models within 0.228 ps of the layout (slow); rebuilt PASS; 40 of 40 taps joined, TM2.bR 6.000 um | make views, make four-copies, run 008 | 5f90ff0 |
+| sign-off on run 009's final layout (every check but DRC, LVS, power, IR, gate-level simulation, RTL match, bench, coverage, mutants, crossings, levels, goals, faults) | 13 checks pass, slack and antenna pass every item (they fail only on their stale pending rows, since removed); electrical: 1 slew pin (0.5964 ns against 0.5952 ns) and 1 capacitance pin (300.4 fF); clocks: slew 159.7 ps on 3 pins at the typical corner; rebuilt fails against run 008's views | signoff run --only --record, runs/009 | 1bde50c |
+| hand-off views and the four-copies test | every view written; models within 0.229 ps of the layout (slow), 0.147 ps (typical), 0.096 ps (fast); 40 of 40 taps joined; the views of run 009 are committed | make views, make check-views, make four-copies, run 009 | 1bde50c |
 
 ## RTL freeze
 
@@ -100,37 +100,46 @@ seen to fail the check on run 008's final layout with two delay cells planted
 and to pass without them). The floorplan-stage grid estimate
 passes since it reads the kit's resistances and the workload's power (R5,
 runs/grid_estimate_007.rst), and the own clock check passes on run 008.
+On run 009's final layout, sign-off's slack (setup, recovery, hold and
+removal in both modes at every corner) and antenna checks pass.
 
 Open:
 
-- Slack (run 009, first ECO round's layout): hold -0.019 ns at the fast
-  corner on 5 scan inputs and -0.004 ns at the typical corner on one; setup
-  and recovery pass. The second round, which repairs hold on that extraction,
-  is to be judged. Run 008's recovery misses came from the second round's
-  fanout buffers on no wire; run 009 holds the nets that are over the fanout
-  limit only through antenna diodes, and the first round's layout shows no
-  recovery miss.
-- Electrical (run 009, first round): 8 SRAM write-data pins over the SRAM's
-  0.595 ns slew limit (worst 0.614 ns) and one net at 302.5 fF against 300 fF;
-  the second round repairs them on the first round's extraction.
-- Clocks (run 009, first round): clock slew 159.7 ps against 150 ps at the
+- Electrical (run 009, final layout): one SRAM write-data pin
+  (u_detector.u_accumulator.u_macro/A_DIN[34]) at 0.5964 ns against the
+  SRAM's 0.5952 ns slew limit and one net (place29703/X) at 300.4 fF against
+  300 fF, both repaired to the limit on the extraction before the last
+  reroute. Fix committed (b2dad56), not yet run: the ECO rounds' repair_design
+  keeps a 5% margin on slew and capacitance.
+- Clocks (run 009, final layout): clock slew 159.7 ps against 150 ps at the
   typical corner on 3 clock pins of the APB bridge (u_bridge.req_wdata[12],
   [15], req_write), whose leaf net (clknet_3_4_0_u_bridge.hold_clk) reaches
-  registers 900 um apart and gained 9 antenna diodes. The input stream's
-  registers of run 008 (204 ps) now pass, behind a copy of their upper clock
-  buffer. Fix committed (b7656ac), not yet run in a whole round: the first
-  ECO round gives flip-flop clock pins over 0.12 ns of slow-corner slew and
-  over 200 um from their buffer a copy of it beside them (on run 009's
-  detailed route, 8 copies; the bridge pins then read 0.028 ns).
-- Antenna (runs 008 and 009): one net left over the ratio after every
-  antenna pass (run 009: u_crossbar.g_bank[4].capture_q[3] on Metal2,
-  ratio 329 against 200, after a third pass of three iterations): its diodes
-  join it away from the violating island. Fix committed (2472268), not yet
-  run: before the third pass such nets lose their wires and are routed anew.
+  registers 900 um from its buffer and gained 9 antenna diodes. The input
+  stream's registers of run 008 (204 ps) now pass, behind a copy of their
+  upper clock buffer. Fix committed (b7656ac), not yet run in a whole round:
+  the first ECO round gives flip-flop clock pins over 0.12 ns of slow-corner
+  slew and over 200 um from their buffer a copy of it beside them (on run
+  009's detailed route, 8 copies; the bridge pins then read 0.028 ns).
+- SRAM clock offset (R6; own clock check, run 009 final layout): the six
+  west-column SRAMs (banks 0 to 5) read 0.959 to 0.982 ns ahead of the mean
+  register arrival against 1.0 to 1.2 ns; the other nine pass (1.035 to
+  1.152 ns). The first ECO round chose the delay cell ahead of the SRAM
+  branch on estimated wires (1.121 ns on average); routed, the west branch
+  came out about 0.14 ns later. Next: tune that cell again in the second
+  round, on the extraction, where a change of master changes no wire.
+  Listed in signoff/pending as the own check clocks.
+- Antenna: met on run 009's final layout. In runs 008 and 009 one net per
+  round kept its Metal2 ratio through the diode passes of a round (run 009's
+  second round cleared it); the third pass now routes such nets anew
+  (2472268, not yet run).
 - Closure needs `make signoff` from a clean checkout, at the pinned 12
   threads, to end in SIGNOFF PASS with the full sign-off run, including DRC,
   LVS, power, IR and the faults check (not yet run on any layout after run
-  007). Run 009 had no time for its second ECO round and sign-off run.
+  007; on run 009 they did not finish in the session). A clean make signoff
+  takes about five and a half hours (runs/009, section 4).
+- doc/ir_em.rst and the layout tables of doc/integration.rst are still
+  written from run 007's sign-off files: run 009's power and IR checks did
+  not finish in the session.
 - Release 1.0 is not made: it needs a signed-off release build whose views
   equal the committed ones. Since a rebuild repeats the layout exactly
   (synthesis to the clock tree gave byte-identical databases at 8 and 14

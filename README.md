@@ -70,7 +70,7 @@ sign-off's within 1 ps.
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 009's GDS | 1bde50c |
 | detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the second ECO round (sign-off antenna: no net over the ratio) | runs/009 | 1bde50c |
 | slack and limits after the first ECO round | sign-off: setup and recovery pass at every corner (worst +0.092 ns); hold -0.019 ns (5 endpoints, fast); 8 slew and 1 capacitance pins; clock slew 159.7 ps on 3 pins (typical); 1 antenna net | signoff run --only on 5_3_eco.odb, runs/009 | 1bde50c |
-| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners; the flow's own: func setup +0.056 ns, hold +0.046 ns (fast); shift setup +0.491 ns | runs/009 | 1bde50c |
+| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.096 ns, worst hold +0.046 ns); the flow's own: func setup +0.056 ns, hold +0.046 ns (fast); shift setup +0.491 ns | runs/009 | 1bde50c |
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
 | sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |

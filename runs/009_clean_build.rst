@@ -169,7 +169,7 @@ jobs, with --record:
 .. code-block:: text
 
    PASS  lock, design, size, structure, placement, equiv, grid, macros,
-         parasitics, corners, exceptions, constrained, sdc
+         parasitics, corners, exceptions, constrained, sdc, routing
    FAIL  slack        39 of 40 items passed: every setup, recovery, hold and
                       removal item passes in both modes at every corner; the
                       failed item is the pending row, which nothing fails under
@@ -183,6 +183,11 @@ jobs, with --record:
          slew/typ         159.72 ps (150) at u_bridge.req_wdata[15]/CLK; 3 of 9882 pins
          (shift the same); port skew passes
    FAIL  rebuilt      the committed views are run 008's
+
+   SIGNOFF FAIL burst_rx (not signed off): 14 passed; failed: antenna, slack,
+   rebuilt; open: clocks, electrical; not applicable: record; not run: bench,
+   coverage, mutants, gatesim, rtl, crossings, frozen, power, ir, drc, lvs,
+   levels, goals, faults
 
 The rows of signoff/pending for slack and antenna were removed after this
 run. The second sign-off run (bench, coverage, mutants, gate-level

@@ -30,7 +30,7 @@ global route has no overflow, the detailed route no violation, and the two
 ECO rounds left no antenna violation. On the final layout, sign-off's slack
 check passes every setup, recovery, hold and removal item in both modes at
 every corner, and antenna, equivalence, structure, placement, grid, macros,
-parasitics, corners, exceptions, constraints and SDC pass. Two checks stay
+parasitics, corners, exceptions, constraints, SDC and routing pass. Two checks stay
 open, each narrowly: electrical (one SRAM write-data pin at 0.5964 ns
 against 0.5952 ns, one net at 300.4 fF against 300 fF) and clocks (clock
 slew 159.7 ps against 150 ps at the typical corner on 3 APB bridge registers
@@ -74,7 +74,7 @@ sign-off's within 1 ps.
 | DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
 | full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
 | sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
-| sign-off on run 009's final layout (every check but DRC, LVS, power, IR, gate-level simulation, RTL match, bench, coverage, mutants, crossings, levels, goals, faults) | 13 checks pass, slack and antenna pass every item (they fail only on their stale pending rows, since removed); electrical: 1 slew pin (0.5964 ns against 0.5952 ns) and 1 capacitance pin (300.4 fF); clocks: slew 159.7 ps on 3 pins at the typical corner; rebuilt fails against run 008's views | signoff run --only --record, runs/009 | 1bde50c |
+| sign-off on run 009's final layout (every check but DRC, LVS, power, IR, gate-level simulation, RTL match, bench, coverage, mutants, crossings, levels, goals, faults) | 14 checks pass (routing among them), slack and antenna pass every item (they fail only on their stale pending rows, since removed); electrical: 1 slew pin (0.5964 ns against 0.5952 ns) and 1 capacitance pin (300.4 fF); clocks: slew 159.7 ps on 3 pins at the typical corner; rebuilt fails against run 008's views | signoff run --only --record, runs/009 | 1bde50c |
 | hand-off views and the four-copies test | every view written; models within 0.229 ps of the layout (slow), 0.147 ps (typical), 0.096 ps (fast); 40 of 40 taps joined; the views of run 009 are committed | make views, make check-views, make four-copies, run 009 | 1bde50c |
 
 ## RTL freeze

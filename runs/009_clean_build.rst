@@ -190,9 +190,22 @@ jobs, with --record:
    levels, goals, faults
 
 The rows of signoff/pending for slack and antenna were removed after this
-run. The second sign-off run (bench, coverage, mutants, gate-level
-simulation, RTL match, crossings, power, IR, LVS, levels, goals, faults) and
-DRC did not finish in the session.
+run. A second sign-off run (bench, coverage, mutants, gate-level simulation,
+RTL match, crossings, power, IR, LVS, levels, goals, faults, at 12 jobs,
+without --record) had passed these checks when it was stopped at the
+session's end, after 20 minutes:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  coverage      3 of  3 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants       2 of  2 items passed
+   PASS  power         4 of  4 items passed
+
+RTL match, IR, LVS, levels, goals and faults had not finished, and DRC was
+not started; their last figures are run 007's.
 
 3.5 Own checks
 --------------

@@ -35,9 +35,10 @@ open, each narrowly: electrical (one SRAM write-data pin at 0.5964 ns
 against 0.5952 ns, one net at 300.4 fF against 300 fF) and clocks (clock
 slew 159.7 ps against 150 ps at the typical corner on 3 APB bridge registers
 900 um from their leaf buffer). Fixes for both are committed and not yet run
-in a whole flow (b7656ac, b2dad56). DRC, LVS, power, IR, gate-level
-simulation, bench, coverage, mutants and faults did not finish on this layout
-in the session; their last figures are run 007's.
+in a whole flow (b7656ac, b2dad56). A second sign-off run on this layout had
+passed bench, crossings, coverage, gate-level simulation, mutants and power
+when the session ended; RTL match, IR, LVS, levels, goals, faults and DRC did
+not finish, and their last figures are run 007's.
 
 Run 008 (runs/008) reworked the flow at the causes that a correlation study
 of run 007 found (runs/correlation_007.rst): a wire model fitted to the
@@ -134,7 +135,7 @@ Open:
   (2472268, not yet run).
 - Closure needs `make signoff` from a clean checkout, at the pinned 12
   threads, to end in SIGNOFF PASS with the full sign-off run, including DRC,
-  LVS, power, IR and the faults check (not yet run on any layout after run
+  LVS, power, IR and the faults check (DRC, LVS, IR and faults not yet run to the end on any layout after run
   007; on run 009 they did not finish in the session). A clean make signoff
   takes about five and a half hours (runs/009, section 4).
 - doc/ir_em.rst and the layout tables of doc/integration.rst are still

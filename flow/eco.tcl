@@ -188,6 +188,12 @@ if {$round == 1} {
   puts $report [format "%-36s %10d" "late port registers moved up" [llength [advance_port_registers 0.26]]]
   puts $report [format "%-36s %10d" "clock buffer clones" [llength [split_clock_fanout]]]
   puts $report [format "%-36s %10d" "copies beside far clock pins" [llength [copy_far_clock_drivers 0.12 200.0]]]
+} else {
+  lassign [retune_sram_branch 1.03 1.17] offset_before offset_after offset_cell
+  puts $report [format "%-36s %10.3f" "lowest SRAM clock offset before (ns)" $offset_before]
+  puts $report [format "%-36s %10.3f" "lowest SRAM clock offset after (ns)" $offset_after]
+  puts $report [format "%-36s %10s" "cell ahead of the SRAM branch" $offset_cell]
+  puts $report [format "%-36s %10d" "SRAM clock pins trimmed" [llength [trim_sram_pins 1.10 1.17]]]
 }
 
 # The placement estimate is set ahead of the extraction again, so that nets

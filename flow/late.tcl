@@ -531,6 +531,73 @@ proc trim_sram_branch {target} {
   return [list $before $after $best]
 }
 
+# The second round sees the SRAM branch again on the extraction of the first:
+# run 009's west column ended 0.959 to 0.982 ns ahead, under the floor of
+# 1.0 ns, while the tables stood at 1.152 ns. A pin trim only delays its SRAM,
+# so the branch cell is chosen again for the SRAM furthest under the floor:
+# of the candidates that leave every SRAM at least floor ns ahead, the one
+# with the fewest SRAMs over the ceiling stays (pin trims then take those);
+# if none does, the one with the highest floor. Returns the worst offsets
+# before and after and the cell.
+proc retune_sram_branch {floor ceiling} {
+  set block [ord::get_db_block]
+  set srams [macro_insts]
+  set delay [$block findInst sram_clock_delay]
+  if {$delay eq "NULL"} {
+    return [list 0 0 none]
+  }
+  lassign [sram_clock_offset $srams] offset spread register arrivals
+  set before [tcl::mathfunc::min {*}[sram_offsets $register $arrivals]]
+  set best ""
+  foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    lassign [sram_clock_offset $srams] offset spread register arrivals
+    set offsets [sram_offsets $register $arrivals]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set over 0
+    foreach value $offsets {
+      if {$value > $ceiling} {
+        incr over
+      }
+    }
+    puts [format "SRAM clock offsets %.3f to %.3f ns, %d over %.2f, with a %s ahead of the branch" \
+      $low [tcl::mathfunc::max {*}$offsets] $over $ceiling $master]
+    if {$low >= $floor} {
+      set score [list 1 [expr {-$over}] 0]
+    } else {
+      set score [list 0 0 $low]
+    }
+    if {$best eq "" || [score_better $score $best_score]} {
+      set best $master
+      set best_score $score
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best]
+  lassign [sram_clock_offset $srams] offset spread register arrivals
+  set after [tcl::mathfunc::min {*}[sram_offsets $register $arrivals]]
+  return [list $before $after $best]
+}
+
+proc sram_offsets {register arrivals} {
+  set offsets {}
+  foreach arrival $arrivals {
+    lappend offsets [expr {$register - $arrival}]
+  }
+  return $offsets
+}
+
+# Lexical comparison of two score lists, larger first
+proc score_better {a b} {
+  foreach x $a y $b {
+    if {$x > $y} {
+      return 1
+    } elseif {$x < $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # A clock buffer that drives more than eight sinks gets clones of itself on
 # the same input, each taking a share of the sinks by position, so that no
 # clock net exceeds Liberty's fanout limit of 8. Returns the clones.

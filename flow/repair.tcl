@@ -138,13 +138,17 @@ proc trim_sram_pins {target high} {
   set trimmed {}
   foreach inst [macro_insts] {
     lassign [sram_clock_offset [list $inst]] offset
-    if {$offset <= $high} {
-      continue
-    }
-    set pin [$inst findITerm A_CLK]
-    lassign [clock_pin_point $inst] x y
     set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock_trim"
-    set cell [insert_driver $name sg13g2_buf_1 [$pin getNet] [list $pin] $x $y]
+    # A trim of the round before is chosen again, whichever way it missed
+    set cell [[ord::get_db_block] findInst $name]
+    if {$cell eq "NULL"} {
+      if {$offset <= $high} {
+        continue
+      }
+      set pin [$inst findITerm A_CLK]
+      lassign [clock_pin_point $inst] x y
+      set cell [insert_driver $name sg13g2_buf_1 [$pin getNet] [list $pin] $x $y]
+    }
     set best ""
     foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
       $cell swapMaster [[ord::get_db] findMaster $master]

@@ -203,6 +203,13 @@ if {$round == 1} {
 # edits above, which it would not follow (EST-0104).
 estimate_parasitics -placement
 read_corner_spef $build/$input
+# repair_design below sees nets by their Steiner estimate; in the second
+# round a net within 5% of its capacitance limit on the extraction gets a
+# strong buffer beside its driver first
+if {$round == 2} {
+  puts $report [format "%-36s %10d" "nets near a capacitance limit buffered" \
+    [buffer_nets_of_pins [near_capacitance_violators $build/$input 5]]]
+}
 set held [diode_fanout_nets 8]
 puts $report [format "%-36s %10d" "nets over fanout 8 by diodes only" [llength $held]]
 foreach net $held {

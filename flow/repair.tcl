@@ -230,9 +230,9 @@ proc repair_hold {args} {
 # router laid much longer than that keeps its slew and capacitance misses on
 # extracted parasitics. Such a net gets a strong buffer beside its driver,
 # which then drives only that buffer. Returns the nets buffered.
-proc limit_violators {} {
+proc limit_violators {{checks {-max_capacitance -max_slew}}} {
   set pins {}
-  foreach check {-max_capacitance -max_slew} {
+  foreach check $checks {
     utl::redirectStringBegin
     report_check_types $check -violators -digits 3
     set log [utl::redirectStringEnd]
@@ -246,9 +246,30 @@ proc limit_violators {} {
 }
 
 proc buffer_overloaded_nets {} {
+  return [buffer_nets_of_pins [limit_violators]]
+}
+
+# Pins within margin percent of their capacitance limit on the extraction of
+# stem: the violators with every extracted capacitance 1 / (1 - margin) times
+# heavier. In run 010 repair_design, with a 5% margin on its Steiner
+# estimate, left net29703 (a buf_1 driving 1,170 um of wire) at 300.4 fF
+# against 300 fF on the extraction. The parasitics are read back unscaled.
+proc near_capacitance_violators {stem margin} {
+  set saved $::rc_scale
+  dict for {corner scale} $saved {
+    dict set ::rc_scale $corner [format %.4f [expr {$scale * 100.0 / (100.0 - $margin)}]]
+  }
+  read_corner_spef $stem
+  set pins [limit_violators -max_capacitance]
+  set ::rc_scale $saved
+  read_corner_spef $stem
+  return $pins
+}
+
+proc buffer_nets_of_pins {names} {
   set block [ord::get_db_block]
   set nets [dict create]
-  foreach name [limit_violators] {
+  foreach name $names {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       continue

@@ -196,6 +196,15 @@ if {$round == 1} {
   puts $report [format "%-36s %10d" "SRAM clock pins trimmed" [llength [trim_sram_pins 1.10 1.17]]]
 }
 
+# repair_design below sees nets by their Steiner estimate; in the second
+# round a net within 5% of its capacitance limit on the extraction gets a
+# strong buffer beside its driver first (an edit, so before the estimate
+# below)
+if {$round == 2} {
+  puts $report [format "%-36s %10d" "nets near a capacitance limit buffered" \
+    [buffer_nets_of_pins [near_capacitance_violators $build/$input 5]]]
+}
+
 # The placement estimate is set ahead of the extraction again, so that nets
 # which repair makes get a Steiner estimate. With the SPEF alone they had no
 # wire at all, and run 008's second round sized buf_1 fanout buffers on the
@@ -203,13 +212,6 @@ if {$round == 1} {
 # edits above, which it would not follow (EST-0104).
 estimate_parasitics -placement
 read_corner_spef $build/$input
-# repair_design below sees nets by their Steiner estimate; in the second
-# round a net within 5% of its capacitance limit on the extraction gets a
-# strong buffer beside its driver first
-if {$round == 2} {
-  puts $report [format "%-36s %10d" "nets near a capacitance limit buffered" \
-    [buffer_nets_of_pins [near_capacitance_violators $build/$input 5]]]
-}
 set held [diode_fanout_nets 8]
 puts $report [format "%-36s %10d" "nets over fanout 8 by diodes only" [llength $held]]
 foreach net $held {

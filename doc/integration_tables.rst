@@ -4,12 +4,12 @@
    ----------------------------------------------------------------------------
 
 .. Written by scripts/integration_tables.tcl from 6_final.odb of
-   run 007 and the sign-off run on it (parasitics, ir and power), with the
+   run 010 and the sign-off run on it (parasitics, ir and power), with the
    chip grid of chip_grid.toml. Do not edit; run make integration-notes.
 
 .. part outline
 
-.. table:: Outline, run 007
+.. table:: Outline, run 010
 
    ==================  =======================================
    Quantity            Value
@@ -24,48 +24,48 @@
 
 .. part taps
 
-.. table:: Supply taps and their currents, run 007
+.. table:: Supply taps and their currents, run 010
 
    ===  =====  =======  =======  =============  =========  =============  ===========
    Net  Edge   x (um)   y (um)   Size (um)      Layer      Workload (mA)  1.25 x (mA)
    ===  =====  =======  =======  =============  =========  =============  ===========
-   VDD  north  307.07   2038.18  12.00 x 16.00  TopMetal1  13.48          16.85
-   VSS  south  307.07   9.00     12.00 x 16.00  TopMetal1  10.22          12.77
-   VSS  north  921.22   2038.18  12.00 x 16.00  TopMetal1  24.40          30.50
-   VDD  south  921.22   9.00     12.00 x 16.00  TopMetal1  20.68          25.85
-   VDD  north  1535.36  2038.18  12.00 x 16.00  TopMetal1  19.86          24.82
-   VSS  south  1535.36  9.00     12.00 x 16.00  TopMetal1  18.69          23.36
-   VSS  north  2149.50  2038.18  12.00 x 16.00  TopMetal1  15.83          19.79
-   VDD  south  2149.50  9.00     12.00 x 16.00  TopMetal1  16.08          20.10
-   VDD  north  2763.65  2038.18  12.00 x 16.00  TopMetal1  4.79           5.99
-   VSS  south  2763.65  9.00     12.00 x 16.00  TopMetal1  5.76           7.20
-   VDD  all                                                74.89          93.61
-   VSS  all                                                74.89          93.61
+   VDD  north  307.07   2038.18  12.00 x 16.00  TopMetal1  13.41          16.76
+   VSS  south  307.07   9.00     12.00 x 16.00  TopMetal1  10.14          12.67
+   VSS  north  921.22   2038.18  12.00 x 16.00  TopMetal1  24.22          30.27
+   VDD  south  921.22   9.00     12.00 x 16.00  TopMetal1  20.44          25.55
+   VDD  north  1535.36  2038.18  12.00 x 16.00  TopMetal1  19.69          24.62
+   VSS  south  1535.36  9.00     12.00 x 16.00  TopMetal1  18.46          23.07
+   VSS  north  2149.50  2038.18  12.00 x 16.00  TopMetal1  15.76          19.70
+   VDD  south  2149.50  9.00     12.00 x 16.00  TopMetal1  16.02          20.02
+   VDD  north  2763.65  2038.18  12.00 x 16.00  TopMetal1  4.82           6.02
+   VSS  south  2763.65  9.00     12.00 x 16.00  TopMetal1  5.81           7.27
+   VDD  all                                                74.38          92.98
+   VSS  all                                                74.39          92.98
    ===  =====  =======  =======  =============  =========  =============  ===========
 
 .. end taps
 
 .. part drop
 
-.. table:: Static drop, run 007
+.. table:: Static drop, run 010
 
    ===============================  =================
    Quantity                         Value
    ===============================  =================
-   workload power                   89.9 mW
+   workload power                   89.3 mW
    supply                           1.20 V
-   VDD drop in the block, workload  7.04 mV
-   VSS drop in the block, workload  7.63 mV
-   VDD drop in the block, 1.25 x    8.80 mV
-   VSS drop in the block, 1.25 x    9.53 mV
-   left to the chip, 1.25 x         14.47 mV of 24 mV
+   VDD drop in the block, workload  7.76 mV
+   VSS drop in the block, workload  8.27 mV
+   VDD drop in the block, 1.25 x    9.70 mV
+   VSS drop in the block, 1.25 x    10.33 mV
+   left to the chip, 1.25 x         13.67 mV of 24 mV
    ===============================  =================
 
 .. end drop
 
 .. part orientations
 
-.. table:: Tap nets and x (um) by orientation, run 007
+.. table:: Tap nets and x (um) by orientation, run 010
 
    ===========  =============================================================  =============================================================
    Orientation  North edge, west to east                                       South edge, west to east
@@ -80,7 +80,7 @@
 
 .. part grid
 
-.. table:: Supply grid of the block, run 007
+.. table:: Supply grid of the block, run 010
 
    ========================  ===  =========  ===  ==========  ==========  ====================  ====================  =====
    Element                   Net  Layer      Dir  Width (um)  Pitch (um)  Position (um)         Extent (um)           Count
@@ -107,7 +107,7 @@
 
 .. part vias
 
-.. table:: Via arrays of the grid, run 007
+.. table:: Via arrays of the grid, run 010
 
    =======  =============  ========  ==========  ============================================  ====  ====
    Cut      Cuts (x by y)  Cut (um)  Space (um)  Joins                                         VDD   VSS
@@ -131,7 +131,7 @@
 
 .. part chip_grid
 
-.. table:: Chip grid over four copies, checked against the taps of run 007
+.. table:: Chip grid over four copies, checked against the taps of run 010
 
    ================================  =========================================================
    Item                              Value
@@ -149,8 +149,8 @@
    lines past the outermost copies   20.00 um
    TopVia2 array in each tap         6 x 2 cuts of 0.90 um at 1.96 um pitch, 0.50 um enclosure
    TopVia2 cuts in a tap, fewest     12, at least 12 required
-   worst tap, 1.25 x                 30.5 mA, 2.54 mA a cut of 7.00 mA allowed
-   busiest line, 1.25 x              100.6 mA from 2 copies, 224.0 mA allowed
+   worst tap, 1.25 x                 30.3 mA, 2.52 mA a cut of 7.00 mA allowed
+   busiest line, 1.25 x              100.0 mA from 2 copies, 224.0 mA allowed
    TopVia2 array, estimate           0.018 ohm, 0.56 mV at the worst tap
    TopMetal2 line, estimate          0.725 ohm per mm
    ================================  =========================================================
@@ -159,7 +159,7 @@
 
 .. part pins_west
 
-.. table:: Pins on the west edge, centres, run 007
+.. table:: Pins on the west edge, centres, run 010
 
    ================  =========  ======  ======  ========  ===========
    Pin               Direction  Layer   x (um)  y (um)    Size (um)
@@ -242,7 +242,7 @@
 
 .. part pins_east
 
-.. table:: Pins on the east edge, centres, run 007
+.. table:: Pins on the east edge, centres, run 010
 
    ================  =========  ======  ========  =======  ===========
    Pin               Direction  Layer   x (um)    y (um)   Size (um)
@@ -404,7 +404,7 @@
 
 .. part pins_south
 
-.. table:: Pins on the south edge, centres, run 007
+.. table:: Pins on the south edge, centres, run 010
 
    ============  =========  ======  ========  ======  ===========
    Pin           Direction  Layer   x (um)    y (um)  Size (um)
@@ -457,27 +457,27 @@ No signal pin lies on the north edge.
 
 .. part clocks
 
-.. table:: Clock insertion delay from the pin, run 007
+.. table:: Clock insertion delay from the pin, run 010
 
    =====  ==========  ===============  =====  ========  =========  ========
    Clock  Sinks       Corner           Count  Min (ns)  Mean (ns)  Max (ns)
    =====  ==========  ===============  =====  ========  =========  ========
-   clk    flip-flops  slow_1p08V_125C  9793   2.355     2.732      3.319
-   clk    flip-flops  typ_1p20V_25C    9793   1.555     1.775      2.198
-   clk    flip-flops  fast_1p32V_m40C  9793   1.094     1.248      1.558
-   clk    SRAMs       slow_1p08V_125C  15     1.464     1.550      1.655
-   clk    SRAMs       typ_1p20V_25C    15     0.951     0.999      1.059
-   clk    SRAMs       fast_1p32V_m40C  15     0.654     0.680      0.718
-   pclk   flip-flops  slow_1p08V_125C  89     1.259     1.378      1.486
-   pclk   flip-flops  typ_1p20V_25C    89     0.818     0.882      0.945
-   pclk   flip-flops  fast_1p32V_m40C  89     0.567     0.609      0.653
+   clk    flip-flops  slow_1p08V_125C  9793   2.256     2.633      3.229
+   clk    flip-flops  typ_1p20V_25C    9793   1.476     1.698      2.160
+   clk    flip-flops  fast_1p32V_m40C  9793   1.029     1.184      1.561
+   clk    SRAMs       slow_1p08V_125C  15     1.521     1.545      1.566
+   clk    SRAMs       typ_1p20V_25C    15     0.953     0.984      1.006
+   clk    SRAMs       fast_1p32V_m40C  15     0.624     0.659      0.680
+   pclk   flip-flops  slow_1p08V_125C  89     1.195     1.332      1.456
+   pclk   flip-flops  typ_1p20V_25C    89     0.776     0.850      0.925
+   pclk   flip-flops  fast_1p32V_m40C  89     0.534     0.583      0.636
    =====  ==========  ===============  =====  ========  =========  ========
 
 .. end clocks
 
 .. part scan
 
-.. table:: Scan chains, traced in run 007
+.. table:: Scan chains, traced in run 010
 
    =====  =====  ===========  ============  ==========
    Chain  Clock  Input        Output        Flip-flops

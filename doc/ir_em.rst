@@ -8,9 +8,9 @@ burst_rx supply drop and current density
 ========================================
 
 This report was written by scripts/ir_em_report.py from the final layout of run
-007 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+010 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
 it again after each sign-off run, so it must not be edited by hand. Every
-figure below is of run 007.
+figure below is of run 010.
 
 1 Grid and analysis
 ===================
@@ -26,7 +26,7 @@ every resistor of the grid.
 The grid is linear, so every drop and every current grows in proportion to the
 load. The workload's power is taken as peak power, and the figures at 1.25
 times peak power are the solved ones multiplied by 1.25. The solved layout has
-the SHA-256 digest a4418c296d9980da, which the sign-off run recorded for it.
+the SHA-256 digest c26f8d478501ee2d, which the sign-off run recorded for it.
 
 2 Workload and power
 ====================
@@ -50,17 +50,17 @@ times.
    ===============================================  =========  ==========  ======
    Drawn by                                         1.0 x, mW  1.25 x, mW  Share
    ===============================================  =========  ==========  ======
-   SRAM macros                                      21.03      26.28       23.4%
-   clock network (buffers, inverters, clock gates)  32.15      40.19       35.8%
-   registers (flip-flops with their clock pins)     26.04      32.55       29.0%
-   combinational logic                              10.64      13.30       11.8%
-   total                                            89.86      112.32      100.0%
+   SRAM macros                                      20.97      26.22       23.5%
+   clock network (buffers, inverters, clock gates)  32.29      40.36       36.2%
+   registers (flip-flops with their clock pins)     25.74      32.18       28.8%
+   combinational logic                              10.26      12.83       11.5%
+   total                                            89.27      111.58      100.0%
    ===============================================  =========  ==========  ======
 
-Internal power is 70.17 mW, switching power 19.66 mW and leakage 0.028 mW. The
-SRAMs are 13 RM_IHPSG13_1P_512x64_c2_bm_bist drawing 20.91 mW and 2
+Internal power is 70.24 mW, switching power 19.00 mW and leakage 0.028 mW. The
+SRAMs are 13 RM_IHPSG13_1P_512x64_c2_bm_bist drawing 20.86 mW and 2
 RM_IHPSG13_1P_64x64_c2_bm_bist drawing 0.12 mW. At 1.25 times each rail carries
-93.6 mA. Glitches are not counted, because the activity comes from a simulation
+93.0 mA. Glitches are not counted, because the activity comes from a simulation
 without cell delays.
 
 3 Static drop
@@ -72,12 +72,12 @@ times peak power. Every pin lies within its supply.
 
 .. table:: Worst static drop
 
-   ====  =======  =========  ==========  =========  ===============  ======================  ======
-   Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)        Pin                     Result
-   ====  =======  =========  ==========  =========  ===============  ======================  ======
-   VDD   307,742  7.04       8.80        24         871.52, 1475.30  FILLER_384_1770/VDD     pass
-   VSS   307,727  7.63       9.53        24         875.60, 542.03   clkbuf_leaf_31_clk/VSS  pass
-   ====  =======  =========  ==========  =========  ===============  ======================  ======
+   ====  =======  =========  ==========  =========  ==============  ===================  ======
+   Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)       Pin                  Result
+   ====  =======  =========  ==========  =========  ==============  ===================  ======
+   VDD   308,740  7.76       9.70        24         871.52, 983.90  FILLER_255_1770/VDD  pass
+   VSS   308,725  8.27       10.33       24         871.52, 980.12  FILLER_253_1770/VSS  pass
+   ====  =======  =========  ==========  =========  ==============  ===================  ======
 
 4 Current density
 =================
@@ -95,24 +95,24 @@ them. The place is the middle of the segment or via group.
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
    Layer      LEF limit   Allowed (70%)  1.25 x  Of limit  Rail  x, y (um)         Current                  Result
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
-   Metal1     1 mA/um     0.7            0.2946  29.5%     VSS   998.87, 980.12    0.130 mA over 0.44 um    pass
-   Via1       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.05, 980.12    0.144 mA over 4 cuts     pass
+   Metal1     1 mA/um     0.7            0.3582  35.8%     VSS   998.87, 980.12    0.158 mA over 0.44 um    pass
+   Via1       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.05, 980.12    0.175 mA over 4 cuts     pass
    Metal2     2 mA/um     1.4            none                                                               n/a
-   Via2       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.10, 980.12    0.144 mA over 4 cuts     pass
+   Via2       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.10, 980.12    0.175 mA over 4 cuts     pass
    Metal3     2 mA/um     1.4            none                                                               n/a
-   Via3       0.4 mA/cut  0.28           0.0360  9.0%      VSS   999.10, 980.12    0.144 mA over 4 cuts     pass
-   Metal4     2 mA/um     1.4            0.1452  7.3%      VSS   840.75, 1943.12   0.408 mA over 2.81 um    pass
-   Via4       0.4 mA/cut  0.28           0.0360  9.0%      VSS   998.47, 980.12    0.144 mA over 4 cuts     pass
-   Metal5     2 mA/um     1.4            0.2635  13.2%     VSS   833.34, 1943.96   1.318 mA over 5.00 um    pass
-   TopVia1    1.4 mA/cut  0.98           0.0510  3.6%      VDD   1585.95, 2035.87  0.306 mA over 6 cuts     pass
-   TopMetal1  15 mA/um    10.5           2.5417  16.9%     VSS   921.22, 2032.68   30.500 mA over 12.00 um  pass
+   Via3       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.10, 980.12    0.175 mA over 4 cuts     pass
+   Metal4     2 mA/um     1.4            0.1445  7.2%      VSS   840.75, 1943.12   0.406 mA over 2.81 um    pass
+   Via4       0.4 mA/cut  0.28           0.0437  10.9%     VSS   998.47, 980.12    0.175 mA over 4 cuts     pass
+   Metal5     2 mA/um     1.4            0.2622  13.1%     VSS   833.34, 1943.96   1.311 mA over 5.00 um    pass
+   TopVia1    1.4 mA/cut  0.98           0.0506  3.6%      VDD   1585.95, 2035.87  0.304 mA over 6 cuts     pass
+   TopMetal1  15 mA/um    10.5           2.5229  16.8%     VSS   921.22, 2032.68   30.275 mA over 12.00 um  pass
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
 
 Metal2 and Metal3 hold only the pads of the rail via stacks, so no current runs
 along them in the solved network. The current that passes through them is
 judged on the vias above and below.
 
-Segments inside the supply pins of cells and SRAMs (59,817 on Metal1 and 8,555
+Segments inside the supply pins of cells and SRAMs (61,211 on Metal1 and 8,555
 on Metal4) are not judged here, since those pins are their libraries' own.
 
 5 Share of the chip's drop budget
@@ -128,11 +128,11 @@ block's tap pins.
    ====  =========  ============  ====================
    Rail  Block, mV  Of the limit  Left to the chip, mV
    ====  =========  ============  ====================
-   VDD   8.80       37%           15.20
-   VSS   9.53       40%           14.47
+   VDD   9.70       40%           14.30
+   VSS   10.33      43%           13.67
    ====  =========  ============  ====================
 
-The chip's grid must therefore drop at most 14.47 mV on VSS to any tap pin
+The chip's grid must therefore drop at most 13.67 mV on VSS to any tap pin
 while every slice draws 1.25 times its peak power. Had peak power been the
-specification's estimate of 110 mW instead of the workload's 89.86 mW, the
-block would take 11.67 mV on VSS and leave 12.33 mV.
+specification's estimate of 110 mW instead of the workload's 89.27 mW, the
+block would take 12.73 mV on VSS and leave 11.27 mV.

@@ -25,6 +25,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    007  304d7da  sign-off [11]_       -1.349  -12.439   -0.085   595 [12]_    [13]_   3070.72 x 2047.18 um, 55.8%
    008  5f90ff0  sign-off [14]_       -1.635  -255.295  +0.040   0 [15]_      -       3070.72 x 2047.18 um, 55.8%
    009  1bde50c  ECO round 1 [16]_    +0.092  0.000     -0.019   0            -       3070.72 x 2047.18 um, 55.8%
+   010  7545666  sign-off [17]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -83,3 +84,11 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    the first ECO round's layout (slack, electrical, clocks and antenna
    checks), setup at the slow corner and hold at the fast corner; the second
    round was still running when the session ended.
+
+.. [17] `make signoff` from a fresh clone with an empty build folder, in one
+   run at 12 threads (runs/010). Slacks are sign-off's on the final layout
+   (setup at the slow corner, hold at the fast corner, both modes); DRC is
+   sign-off's. Its verdict: 27 checks pass; electrical open on one net
+   (300.4 fF against 300 fF); clocks failed only on its stale pending row,
+   rebuilt on the committed views of run 009, and faults on three planted
+   faults whose copies lacked the run's own supply files.

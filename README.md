@@ -7,9 +7,9 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 009](runs/layout_009.png)
+![Routed burst_rx, run 010](runs/layout_010.png)
 
-The picture shows the routed layout of run 009 (power nets hidden): the
+The picture shows the routed layout of run 010 (power nets hidden): the
 spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
@@ -17,66 +17,61 @@ logic between and around them.
 ## Status
 
 The block is not signed off, and release 1.0 is not made. The RTL is frozen
-(below). The last full sign-off run is that of run 007, the first run of
-`make signoff` from a clean checkout (runs/007): 24 checks passed there, and
-slack, electrical and clocks failed.
+(below).
 
-Run 009 (runs/009) is the first build since run 007 from a fresh clone with an
-empty build folder, at one thread count (12), with the fixes that run 008
-called for. Its first three attempts stopped in the clock tree repair, where
-hold repair could not buffer a path through a dont-touch column mouth buffer
-(RSZ-3009); the mouth buffers are now released while hold repair runs. The
-global route has no overflow, the detailed route no violation, and the two
-ECO rounds left no antenna violation. On the final layout, sign-off's slack
-check passes every setup, recovery, hold and removal item in both modes at
-every corner, and antenna, equivalence, structure, placement, grid, macros,
-parasitics, corners, exceptions, constraints, SDC and routing pass. Two checks stay
-open, each narrowly: electrical (one SRAM write-data pin at 0.5964 ns
-against 0.5952 ns, one net at 300.4 fF against 300 fF) and clocks (clock
-slew 159.7 ps against 150 ps at the typical corner on 3 APB bridge registers
-900 um from their leaf buffer). Fixes for both are committed and not yet run
-in a whole flow (b7656ac, b2dad56). A second sign-off run on this layout had
-passed bench, crossings, coverage, gate-level simulation, mutants and power
-when the session ended; RTL match, IR, LVS, levels, goals, faults and DRC did
-not finish, and their last figures are run 007's.
+Run 010 (runs/010) is the first `make signoff` from a clean checkout since
+run 007, in one uninterrupted run at the pinned 12 threads (commit 7545666,
+4 h 57 min): the flow, the views, the full sign-off run with --record and
+every own check. Sign-off passes 27 checks, among them slack (every setup,
+recovery, hold and removal item in both modes at the slow, typical and fast
+corners; worst setup +0.139 ns, worst hold +0.046 ns), antenna, routing,
+DRC, LVS, equivalence, power, IR, gate-level simulation, bench, coverage and
+mutants. Its verdict is SIGNOFF FAIL, on four items:
 
-Run 008 (runs/008) reworked the flow at the causes that a correlation study
-of run 007 found (runs/correlation_007.rst): a wire model fitted to the
-extraction and scaled by corner as sign-off scales it, extraction as
-sign-off extracts, shift-mode repair in every repair stage, FastRoute in place
-of CUGR, and an ECO stage in two rounds. Its final figures agreed with
-sign-off's within 1 ps.
+- electrical is open on one net, place29703/X at 300.4 fF against 300 fF at
+  the slow corner (fix committed, not yet run in a whole flow);
+- clocks passes every item (clock slew 89.4 ps against 150 ps at the
+  typical corner) and failed only on its pending row, since removed;
+- rebuilt compared run 009's committed views; run 010's are now committed;
+- faults errs on three planted faults whose copies lacked the sign-off
+  files that the same run was writing; they now read a supply run that
+  make signoff makes ahead of the full one (not yet run).
+
+Every own layout check passes on run 010: the SRAM clock offset (R6, every
+SRAM 1.067 to 1.112 ns ahead), port register skew, starting utilization, IR
+and current density at 1.25 times peak power, nothing on TopMetal2, scan
+shift of the final netlist, the four-state reset check, the timing models
+against the layout and the four-copies test. Since run 010 the ECO stage has
+changed (the capacitance fix), so the release build must first show that a
+clean build of the current flow files passes.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items, runs 28.4 s of CPU | signoff --only bench | dbc5eab |
-| coverage, 90% of lines and branches | lines 98.8%, branches 95.1% | signoff --only coverage | 6960731 |
-| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 007 sign-off | 304d7da |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 007 sign-off | 304d7da |
+| bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items | run 010 sign-off | 7545666 |
+| coverage, 90% of lines and branches | lines 98.8% (2,398 of 2,427), branches 95.1% (797 of 838) | run 010 sign-off | 7545666 |
+| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 010 sign-off (runs/signoff.csv) | 7545666 |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 010 sign-off | 7545666 |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
-| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 007 sign-off | 304d7da |
-| no control output unknown after reset (R8) | 0 of 52,745 edges a control output | scripts/reset_xcheck.sh, run 007 | 304d7da |
+| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 010 sign-off | 7545666 |
+| no control output unknown after reset (R8) | 0 unknown on any control output over 52,745 edges; RESET XCHECK PASS | scripts/reset_xcheck.sh, run 010 | 7545666 |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
-| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.18% final | scripts/check_utilization.tcl, run 009 | 1bde50c |
-| 16 scan chains, clk chains within one flip-flop | 652 to 653 flip-flops, chain 15 89; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 009's final netlist | 1bde50c |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | MISS on run 009: west column (banks 0 to 5) 0.959 to 0.982 ns, the other 9 SRAMs 1.035 to 1.152 ns (run 008: 1.008 to 1.155 ns, pass) | scripts/check_clocks.tcl on run 009's final layout | 1bde50c |
-| port registers within 300 ps of the mean arrival | +0.250 ns at the slow corner, +0.160 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 009 | 1bde50c |
-| slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns (shift +0.062 ns), placement parasitics scaled by corner | runs/009 | 1bde50c |
-| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/009 (and runs/008) | 1bde50c |
+| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 010 | 7545666 |
+| 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 010's final netlist | 7545666 |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | every SRAM 1.067 to 1.112 ns at the slow corner (fast 0.503 to 0.560 ns), both modes | scripts/check_clocks.tcl on run 010's final layout | 7545666 |
+| port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 010 | 7545666 |
+| slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010 (as runs/009) | 7545666 |
+| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/010 (and runs/008, runs/009) | 7545666 |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
-| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 8.80 mV, VSS 9.53 mV (24 mV); every layer and via under 70% of its limit; sign-off ir PASS | scripts/ir_em_check.py and doc/ir_em.rst on run 007's sign-off files | 304d7da |
-| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 009's GDS | 1bde50c |
-| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the second ECO round (sign-off antenna: no net over the ratio) | runs/009 | 1bde50c |
-| slack and limits after the first ECO round | sign-off: setup and recovery pass at every corner (worst +0.092 ns); hold -0.019 ns (5 endpoints, fast); 8 slew and 1 capacitance pins; clock slew 159.7 ps on 3 pins (typical); 1 antenna net | signoff run --only on 5_3_eco.odb, runs/009 | 1bde50c |
-| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.096 ns, worst hold +0.046 ns); the flow's own: func setup +0.056 ns, hold +0.046 ns (fast); shift setup +0.491 ns | runs/009 | 1bde50c |
-| DRC | no violation in any part of the deck (density not checked) | run 007 sign-off | 304d7da |
-| full sign-off, both modes, three corners | 24 checks pass; slack, electrical and clocks fail (pending); antenna and DRC failed only on stale pending rows | signoff run, runs/007 | 304d7da |
-| sign-off subset on run 008's final layout | SIGNOFF FAIL: 14 checks pass; slack, electrical and clocks open; antenna fails; goals error on the bench figures that the subset did not measure; the rest not run | signoff run --only, runs/008 | 5f90ff0 |
-| sign-off on run 009's final layout (every check but DRC, LVS, power, IR, gate-level simulation, RTL match, bench, coverage, mutants, crossings, levels, goals, faults) | 14 checks pass (routing among them), slack and antenna pass every item (they fail only on their stale pending rows, since removed); electrical: 1 slew pin (0.5964 ns against 0.5952 ns) and 1 capacitance pin (300.4 fF); clocks: slew 159.7 ps on 3 pins at the typical corner; rebuilt fails against run 008's views | signoff run --only --record, runs/009 | 1bde50c |
-| hand-off views and the four-copies test | every view written; models within 0.229 ps of the layout (slow), 0.147 ps (typical), 0.096 ps (fast); 40 of 40 taps joined; the views of run 009 are committed | make views, make check-views, make four-copies, run 009 | 1bde50c |
+| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its limit, every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 010's sign-off files | 7545666 |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 010's GDS | 7545666 |
+| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the first ECO round's second pass (sign-off antenna and routing PASS) | runs/010 | 7545666 |
+| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that sign-off times from its port budgets | runs/010, runs/signoff.csv | 7545666 |
+| DRC | no violation, 862 rules (density not checked) | run 010 sign-off | 7545666 |
+| full sign-off, both modes, three corners | SIGNOFF FAIL: 27 checks pass (slack, antenna, routing, DRC, LVS, equivalence, power, IR among them); electrical open on one net (place29703/X 300.4 fF against 300 fF); clocks failed only on its stale pending row; rebuilt on run 009's views; faults errs on three planted faults (section Closed and open) | signoff run --record, runs/010 | 7545666 |
+| hand-off views and the four-copies test | every view written; models within 0.225 ps of the layout (slow), 0.148 ps (typical), 0.096 ps (fast); four copies pass, 6 bad inputs caught; the views of run 010 are committed | make views, make check-views, make four-copies, run 010 | 7545666 |
 
 ## RTL freeze
 
@@ -96,56 +91,35 @@ reset simulation, RTL freeze, the first full pass (run 007), and the scripts
 of the hand-off: `make views` with its model check, the integration notes and
 their generated tables, the IR and EM report, the four-copies test under a
 chip TopMetal2 grid, and planted faults for the project's own layout checks
-(signoff/burst_rx.toml, tests/faults/; port skew's, port_register_late, was
-seen to fail the check on run 008's final layout with two delay cells planted
-and to pass without them). The floorplan-stage grid estimate
+(signoff/burst_rx.toml, tests/faults/). The floorplan-stage grid estimate
 passes since it reads the kit's resistances and the workload's power (R5,
-runs/grid_estimate_007.rst), and the own clock check passes on run 008.
-On run 009's final layout, sign-off's slack (setup, recovery, hold and
-removal in both modes at every corner) and antenna checks pass.
+runs/grid_estimate_007.rst). On run 010's final layout, from a clean
+`make signoff`: sign-off's slack (setup, recovery, hold and removal in both
+modes at every corner), antenna, routing, DRC, LVS and clocks (every item)
+pass, and so does every own layout check, the SRAM clock offset (R6) and the
+global route without overflow (R7) among them.
 
 Open:
 
-- Electrical (run 009, final layout): one SRAM write-data pin
-  (u_detector.u_accumulator.u_macro/A_DIN[34]) at 0.5964 ns against the
-  SRAM's 0.5952 ns slew limit and one net (place29703/X) at 300.4 fF against
-  300 fF, both repaired to the limit on the extraction before the last
-  reroute. Fix committed (b2dad56), not yet run: the ECO rounds' repair_design
-  keeps a 5% margin on slew and capacitance.
-- Clocks (run 009, final layout): clock slew 159.7 ps against 150 ps at the
-  typical corner on 3 clock pins of the APB bridge (u_bridge.req_wdata[12],
-  [15], req_write), whose leaf net (clknet_3_4_0_u_bridge.hold_clk) reaches
-  registers 900 um from its buffer and gained 9 antenna diodes. The input
-  stream's registers of run 008 (204 ps) now pass, behind a copy of their
-  upper clock buffer. Fix committed (b7656ac), not yet run in a whole round:
-  the first ECO round gives flip-flop clock pins over 0.12 ns of slow-corner
-  slew and over 200 um from their buffer a copy of it beside them (on run
-  009's detailed route, 8 copies; the bridge pins then read 0.028 ns).
-- SRAM clock offset (R6; own clock check, run 009 final layout): the six
-  west-column SRAMs (banks 0 to 5) read 0.959 to 0.982 ns ahead of the mean
-  register arrival against 1.0 to 1.2 ns; the other nine pass (1.035 to
-  1.152 ns). The first ECO round chose the delay cell ahead of the SRAM
-  branch on estimated wires (1.121 ns on average); routed, the west branch
-  came out about 0.14 ns later. Next: tune that cell again in the second
-  round, on the extraction, where a change of master changes no wire.
-  Listed in signoff/pending as the own check clocks.
-- Antenna: met on run 009's final layout. In runs 008 and 009 one net per
-  round kept its Metal2 ratio through the diode passes of a round (run 009's
-  second round cleared it); the third pass now routes such nets anew
-  (2472268, not yet run).
-- Closure needs `make signoff` from a clean checkout, at the pinned 12
-  threads, to end in SIGNOFF PASS with the full sign-off run, including DRC,
-  LVS, power, IR and the faults check (DRC, LVS, IR and faults not yet run to the end on any layout after run
-  007; on run 009 they did not finish in the session). A clean make signoff
-  takes about five and a half hours (runs/009, section 4).
-- doc/ir_em.rst and the layout tables of doc/integration.rst are still
-  written from run 007's sign-off files: run 009's power and IR checks did
-  not finish in the session.
-- Release 1.0 is not made: it needs a signed-off release build whose views
-  equal the committed ones. Since a rebuild repeats the layout exactly
-  (synthesis to the clock tree gave byte-identical databases at 8 and 14
-  threads), the committed views have to come from a clean build of the
-  release's flow files, before the release build itself.
+- Electrical (run 010, final layout): one net, place29703/X (a buf_1 that
+  placement's buffering left on 1,170 um of wire), at 300.4 fF against
+  300 fF at the slow corner, in both modes. Attempts: run 009 repaired to the
+  limit (300.4 fF); run 010's 5% repair_design margin missed it, since
+  repair_design judges the net by its Steiner estimate. Fix committed
+  (069eee2, 5a93205), not yet run in a whole flow: in the second ECO round a
+  net within 5% of its capacitance limit on the extraction gets a strong
+  buffer beside its driver (6 nets on run 010's first-round database).
+- Faults: in run 010 three planted faults (ir_load_tripled, weak_vss_grid,
+  chip_grid_wide_pitch) erred, since their copies lacked the sign-off files
+  of the full run, which was writing them. make signoff now writes them ahead
+  of the full run by a run of parasitics, power and IR into
+  build/signoff/supply, and the three entries read that folder (not yet run
+  in make signoff).
+- Closure and release need a clean `make signoff` of the current flow files
+  that ends in SIGNOFF PASS; its views must equal the committed ones (run
+  010's). The first ECO round is unchanged since run 010, so a rebuild repeats
+  it; whether the second round's new buffers change a view is open until
+  that build. A clean make signoff takes about five hours (runs/010).
 - The sign-off command does not check density (its note on run 007).
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
@@ -242,15 +216,17 @@ the checks. `.ci/run` installs what it needs and calls it.
 scripts/signoff.sh, so that a rebuild repeats the layout), writes the
 hand-off views, runs the full `signoff run signoff/burst_rx.toml --record`
 (it writes runs/signoff.csv, which is that command's output; RELEASE=1 adds
---release) and the project's own layout checks: the timing models against
+--release), ahead of it a run of sign-off's parasitics, power and IR checks
+into build/signoff/supply, whose files the planted faults of the IR report
+and the integration tables read, and the project's own layout checks: the timing models against
 the layout, reset X check, scan shift of the final netlist, clock offset and
 port skew, utilization, IR and current density at 1.25 times peak power and
 the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
 planted faults of the clock, scan and view checks, and the layout tables of
 the integration notes. The own checks that read no sign-off output run beside
-the sign-off run. In run 009, synthesis to the detailed route took about 95
-minutes and the first ECO round 86; in run 007 the sign-off run took
-92 minutes, most of it in the layout decks.
+the sign-off run. In run 010 the flow to GDS took 179 minutes (the ECO
+rounds 61 and 27 of them) and the sign-off run 108 minutes, most of it in
+the DRC deck; make signoff took 4 h 57 min in all.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,

@@ -7,8 +7,10 @@ the GDS. The abstract and the three timing models are committed in this folder
 as well, and the sign-off run compares them with the ones just built.
 
 The committed copies were written by `make views` (`flow/views.tcl` and
-`flow/timing_model.tcl`) from the final database of run 009. They are to be
-written again from the release build.
+`flow/timing_model.tcl`) from the final database of run 010 (commit 7545666),
+the first clean `make signoff` whose own checks all pass. The ECO stage has
+changed since (5a93205), so they are to be written again from the release
+build.
 
 ## 1. Files
 

@@ -40,6 +40,15 @@ check_views() {
   make check-views BUILD="$BUILD" THREADS="$THREADS"
 }
 
+# Extraction, power and supply of the final layout in a sign-off run of their
+# own, ahead of the full one: the planted faults of the IR check, the IR and
+# EM report and the integration tables read these files, and the full run's
+# faults check copies the project without the files that the full run itself
+# is writing (run 010: "report.json does not exist" in the copy).
+signoff_supply() {
+  signoff run signoff/burst_rx.toml --only parasitics,power,ir -j "$THREADS" --out build/signoff/supply
+}
+
 # Every check in both modes at both corners. A miss listed in signoff/pending
 # leaves the verdict OPEN, which exits 0. RELEASE=1 makes it a release run.
 signoff_run() {
@@ -152,6 +161,7 @@ step views views
 rm -f "$out/background.counts" "$out/background.summary"
 background_checks > "$out/background.log" 2>&1 &
 background=$!
+step signoff_supply signoff_supply
 step signoff_run signoff_run
 step ir_em ir_em
 step ir_em_report ir_em_report

@@ -204,15 +204,24 @@ doc/ir_em.rst and the layout tables of doc/integration.rst
   the router laid it. Fix (069eee2, 5a93205): in the second ECO round, a net
   within 5% of its capacitance limit on the extraction gets a strong buffer
   beside its driver before repair_design. On this run's first-round database
-  it finds 6 nets, net29703 among them; the second round then runs through
-  on that database (the first version made its edits after the placement
-  estimate was set, and repair_design stopped with EST-0104).
+  it finds 6 nets, net29703 among them (the first version made its edits
+  after the placement estimate was set, and repair_design stopped with
+  EST-0104). The second round of 5a93205, run on this run's first-round
+  database (8 threads, outside make signoff), left 0 router and 0 antenna
+  violations, and on its extraction no pin over a slew or capacitance limit
+  (worst capacitance u_tracker.table_b_rdata[38] at 280 fF against 300 fF;
+  net29703 10 fF), setup +0.015 ns and hold +0.046 ns as before. Sign-off has
+  not judged that layout.
 * Faults: the fault entries of the IR check, the IR report and the
-  integration tables read sign-off files from build/signoff/burst_rx, the
-  full run's own folder, which its faults check does not copy while the run
-  writes it. make signoff now writes build/signoff/supply by a run of
-  parasitics, power and IR ahead of the full run, and the three entries read
-  that folder.
+  integration tables read sign-off files from build/signoff/burst_rx. The
+  faults check copies a sign-off output folder (one marked by a .signoff
+  file) with its report.json alone, whatever needs lists, as a probe of the
+  copy showed. make signoff now runs parasitics, power and IR ahead of the
+  full run and copies the files that these entries read to build/supply, a
+  plain folder, which the three entries read. On run 010's layout, with
+  build/supply copied in that way from a run of parasitics, power and IR
+  (784 s), `signoff run --only faults` passes 10 of 10 planted faults
+  (503 s).
 * Rebuilt: the views of this run are committed. A release build repeats
   the first ECO round exactly; whether the second round's new buffers change
   a view is for the next clean build to show.

@@ -41,12 +41,18 @@ check_views() {
 }
 
 # Extraction, power and supply of the final layout in a sign-off run of their
-# own, ahead of the full one: the planted faults of the IR check, the IR and
-# EM report and the integration tables read these files, and the full run's
-# faults check copies the project without the files that the full run itself
-# is writing (run 010: "report.json does not exist" in the copy).
+# own, ahead of the full one, and the files of it that the planted faults of
+# the IR check, the IR and EM report and the integration tables read, copied
+# to build/supply. The faults check copies a sign-off output folder with its
+# report.json alone, so in run 010 these faults found no supply files.
 signoff_supply() {
-  signoff run signoff/burst_rx.toml --only parasitics,power,ir -j "$THREADS" --out build/signoff/supply
+  local from=build/signoff/supply to=build/supply
+  signoff run signoff/burst_rx.toml --only parasitics,power,ir -j "$THREADS" --out "$from" &&
+    rm -rf "$to" && mkdir -p "$to/activity" "$to/power" "$to/parasitics" &&
+    cp -a "$from/report.json" "$from/ir" "$to/" &&
+    cp -a "$from/activity/run.log" "$from/activity/run.log.cmd" "$to/activity/" &&
+    cp -a "$from/power/instances.tsv" "$to/power/" &&
+    cp -a "$from"/parasitics/*.spef "$to/parasitics/"
 }
 
 # Every check in both modes at both corners. A miss listed in signoff/pending

@@ -137,20 +137,20 @@ sources.VSS = [
 ]
 
 # Planted faults of the own layout checks. Those that read sign-off's
-# parasitic, power and supply files read them from build/signoff/supply, which
-# make signoff writes by a run of parasitics, power and IR ahead of the full
-# run (scripts/signoff.sh).
+# parasitic, power and supply files read them from build/supply, where
+# make signoff copies them from a run of parasitics, power and IR ahead of the
+# full run (scripts/signoff.sh).
 
 # Supply load three times heavier
 [[fault]]
 name = "ir_load_tripled"
-build = "python3 tests/faults/ir_load_tripled.py build/signoff/supply/ir"
-command = "python3 scripts/ir_em_check.py build/signoff/supply/ir --odb build/flow/6_final.odb --work build/owncheck/ir_em"
+build = "python3 tests/faults/ir_load_tripled.py build/supply/ir"
+command = "python3 scripts/ir_em_check.py build/supply/ir --odb build/flow/6_final.odb --work build/owncheck/ir_em"
 says = "IR AND CURRENT DENSITY CHECK FAIL"
 needs = [
   "build/flow/6_final.odb",
-  "build/signoff/supply/ir/VDD.current.csv", "build/signoff/supply/ir/VDD.voltage.csv",
-  "build/signoff/supply/ir/VSS.current.csv", "build/signoff/supply/ir/VSS.voltage.csv",
+  "build/supply/ir/VDD.current.csv", "build/supply/ir/VDD.voltage.csv",
+  "build/supply/ir/VSS.current.csv", "build/supply/ir/VSS.voltage.csv",
 ]
 
 # SRAM bank 0 on a register leaf. The test judges the offset table alone,
@@ -208,15 +208,15 @@ says = "RESET XCHECK FAIL"
 # 1.25 x peak power over 24 mV
 [[fault]]
 name = "weak_vss_grid"
-build = "python3 tests/cases/ir_em_report_faults.py --plant build/signoff/supply"
-command = "python3 scripts/ir_em_report.py build/signoff/supply --output build/owncheck/ir_em_fault.rst"
+build = "python3 tests/cases/ir_em_report_faults.py --plant build/supply"
+command = "python3 scripts/ir_em_report.py build/supply --output build/owncheck/ir_em_fault.rst"
 says = "OVER: worst drop on VSS"
 needs = [
   "build/flow/6_final.odb",
-  "build/signoff/supply/ir/VDD.current.csv", "build/signoff/supply/ir/VSS.current.csv",
-  "build/signoff/supply/ir/VDD.voltage.csv", "build/signoff/supply/ir/VSS.voltage.csv",
-  "build/signoff/supply/power/instances.tsv", "build/signoff/supply/report.json",
-  "build/signoff/supply/activity/run.log",
+  "build/supply/ir/VDD.current.csv", "build/supply/ir/VSS.current.csv",
+  "build/supply/ir/VDD.voltage.csv", "build/supply/ir/VSS.voltage.csv",
+  "build/supply/power/instances.tsv", "build/supply/report.json",
+  "build/supply/activity/run.log",
 ]
 
 # Planted faults of the project's own tests
@@ -233,12 +233,12 @@ says = "FOUR COPIES FAIL"
 [[fault]]
 name = "chip_grid_wide_pitch"
 build = "sed -i 's/^pitch *= *26\\.0 /pitch    = 30.0 /' doc/chip_grid.toml"
-command = "make integration-notes THREADS=4 RUN_NAME=fault SIGNOFF_REPORT=build/signoff/supply"
+command = "make integration-notes THREADS=4 RUN_NAME=fault SIGNOFF_REPORT=build/supply"
 says = "INTEGRATION TABLES FAIL"
 needs = [
-  "build/flow/6_final.odb", "build/signoff/supply/report.json",
-  "build/signoff/supply/ir/VDD.current.csv", "build/signoff/supply/ir/VDD.voltage.csv", "build/signoff/supply/ir/VDD.log",
-  "build/signoff/supply/ir/VSS.current.csv", "build/signoff/supply/ir/VSS.voltage.csv", "build/signoff/supply/ir/VSS.log",
-  "build/signoff/supply/parasitics/slow_1p08V_125C.spef", "build/signoff/supply/parasitics/typ_1p20V_25C.spef",
-  "build/signoff/supply/parasitics/fast_1p32V_m40C.spef",
+  "build/flow/6_final.odb", "build/supply/report.json",
+  "build/supply/ir/VDD.current.csv", "build/supply/ir/VDD.voltage.csv", "build/supply/ir/VDD.log",
+  "build/supply/ir/VSS.current.csv", "build/supply/ir/VSS.voltage.csv", "build/supply/ir/VSS.log",
+  "build/supply/parasitics/slow_1p08V_125C.spef", "build/supply/parasitics/typ_1p20V_25C.spef",
+  "build/supply/parasitics/fast_1p32V_m40C.spef",
 ]

@@ -34,8 +34,9 @@ mutants. Its verdict is SIGNOFF FAIL, on four items:
   typical corner) and failed only on its pending row, since removed;
 - rebuilt compared run 009's committed views; run 010's are now committed;
 - faults errs on three planted faults whose copies lacked the sign-off
-  files that the same run was writing; they now read a supply run that
-  make signoff makes ahead of the full one (not yet run).
+  supply files; they now read copies of them from a supply run that make
+  signoff makes ahead of the full one, and on run 010's layout the faults
+  check then passes 10 of 10.
 
 Every own layout check passes on run 010: the SRAM clock offset (R6, every
 SRAM 1.067 to 1.112 ns ahead), port register skew, starting utilization, IR
@@ -108,13 +109,18 @@ Open:
   repair_design judges the net by its Steiner estimate. Fix committed
   (069eee2, 5a93205), not yet run in a whole flow: in the second ECO round a
   net within 5% of its capacitance limit on the extraction gets a strong
-  buffer beside its driver (6 nets on run 010's first-round database).
+  buffer beside its driver. Run on run 010's first-round database, that
+  round buffered 6 nets and left no pin over a slew or capacitance limit on
+  its extraction (worst 280 fF against 300 fF), with setup and hold as
+  before; sign-off has not judged it.
 - Faults: in run 010 three planted faults (ir_load_tripled, weak_vss_grid,
   chip_grid_wide_pitch) erred, since their copies lacked the sign-off files
-  of the full run, which was writing them. make signoff now writes them ahead
-  of the full run by a run of parasitics, power and IR into
-  build/signoff/supply, and the three entries read that folder (not yet run
-  in make signoff).
+  of the full run: the faults check copies a sign-off output folder with its
+  report.json alone. make signoff now runs parasitics, power and IR ahead of
+  the full run and copies the files these entries read to build/supply,
+  which they read. On run 010's layout, with build/supply made that way,
+  sign-off's faults check passes 10 of 10 (not yet run inside make
+  signoff).
 - Closure and release need a clean `make signoff` of the current flow files
   that ends in SIGNOFF PASS; its views must equal the committed ones (run
   010's). The first ECO round is unchanged since run 010, so a rebuild repeats
@@ -217,8 +223,9 @@ scripts/signoff.sh, so that a rebuild repeats the layout), writes the
 hand-off views, runs the full `signoff run signoff/burst_rx.toml --record`
 (it writes runs/signoff.csv, which is that command's output; RELEASE=1 adds
 --release), ahead of it a run of sign-off's parasitics, power and IR checks
-into build/signoff/supply, whose files the planted faults of the IR report
-and the integration tables read, and the project's own layout checks: the timing models against
+whose files the planted faults of the IR check, the IR report and the
+integration tables read (copied to build/supply), and the project's own
+layout checks: the timing models against
 the layout, reset X check, scan shift of the final netlist, clock offset and
 port skew, utilization, IR and current density at 1.25 times peak power and
 the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the

@@ -123,10 +123,13 @@ $(STAMPS)/ir_estimate.md5: $(BUILD)/3_2_detail_place.odb FORCE
 
 synth: $(SYNTH)/results/1_synth.odb
 
+# One job: the stock flow names its two synthesis outputs as separate targets
+# of one recipe, so under make -j2 (make signoff) two Yosys runs went side by
+# side on the same files and one read the other's half-written memory list
 $(SYNTH)/results/1_synth.odb: $(STAMPS)/synth.md5
 	@mkdir -p $(LOGS)
-	$(ORFS) clean_synth
-	/usr/bin/time -f 'synth: %e s, %M KB' $(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	$(ORFS) -j1 clean_synth
+	/usr/bin/time -f 'synth: %e s, %M KB' $(ORFS) -j1 synth 2>&1 | tee $(LOGS)/1_synth.log
 
 # ------------------------------------------------------------------------------
 # Floorplan to placement

@@ -6,11 +6,16 @@ The views describe the routed burst_rx block to the top level that places it.
 the GDS. The abstract and the three timing models are committed in this folder
 as well, and the sign-off run compares them with the ones just built.
 
-The committed copies were written by `make views` (`flow/views.tcl` and
-`flow/timing_model.tcl`) from the final database of run 010 (commit 7545666),
-the first clean `make signoff` whose own checks all pass. The ECO stage has
-changed since (5a93205), so they are to be written again from the release
-build.
+The committed abstract was written by `make views` (`flow/views.tcl`) from
+the final database of run 010 (commit 7545666). The committed timing models
+were written by `flow/timing_model.tcl` from the final database that the
+current ECO stage (5a93205) makes of run 010's first-round database: its
+second ECO round, the final stage and the views were run on that database at
+the 12 threads that `make signoff` pins. The first ECO round is unchanged
+since run 010 and a clean build repeats it, so a clean build writes the same
+database; the same round at 6 threads wrote a byte-identical database. The
+abstract of that database equals run 010's. The release build's sign-off run
+compares both with the ones it builds.
 
 ## 1. Files
 

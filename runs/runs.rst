@@ -26,6 +26,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    008  5f90ff0  sign-off [14]_       -1.635  -255.295  +0.040   0 [15]_      -       3070.72 x 2047.18 um, 55.8%
    009  1bde50c  ECO round 1 [16]_    +0.092  0.000     -0.019   0            -       3070.72 x 2047.18 um, 55.8%
    010  7545666  sign-off [17]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
+   011  e7211f4  views [18]_          +0.015  0.000     +0.046   0            -       3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -92,3 +93,13 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    (300.4 fF against 300 fF); clocks failed only on its stale pending row,
    rebuilt on the committed views of run 009, and faults on three planted
    faults whose copies lacked the run's own supply files.
+
+.. [18] Release build: `make signoff` with RELEASE=1 from a fresh clone with
+   an empty build folder at 12 threads (runs/011). The flow, the views and
+   the own checks that read no sign-off output passed; the sign-off step was
+   refused (a release run may not write the record), so DRC and sign-off's
+   slacks are not of record. Slacks are the final stage's own report (setup
+   at the slow corner, hold at the fast corner); its setup figure counts
+   input budgets from an arrival without wire parasitics (runs/011, section
+   3.3). The final database is byte-identical to the predicted one that
+   passed `signoff run --release` outside the build.

@@ -17,6 +17,14 @@ out=${SIGNOFF_OUT:-build/signoff_checks}
 report=build/signoff/burst_rx
 mkdir -p "$out"
 
+# A release run compares the figures with runs/signoff.csv and may not write
+# it: the sign-off command refuses --release with --record (SIGNOFF ERROR,
+# seen in run 011 after four hours of flow). Refused here before the flow.
+if [ -n "${RELEASE:-}" ] && [ -n "${RECORD:-}" ]; then
+  echo "ERROR: RELEASE=1 with RECORD=1: a release run compares figures with runs/signoff.csv; write the record in a run of its own (RECORD=1 without RELEASE)" >&2
+  exit 2
+fi
+
 source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
@@ -56,7 +64,9 @@ signoff_supply() {
 }
 
 # Every check in both modes at both corners. A miss listed in signoff/pending
-# leaves the verdict OPEN, which exits 0. RELEASE=1 makes it a release run.
+# leaves the verdict OPEN, which exits 0. RELEASE=1 makes it a release run,
+# which compares the figures with runs/signoff.csv; RECORD=1 (not with
+# RELEASE) writes that file.
 signoff_run() {
   signoff run signoff/burst_rx.toml -j "$THREADS" --out "$report" ${RECORD:+--record} ${RELEASE:+--release}
 }

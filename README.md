@@ -19,6 +19,27 @@ logic between and around them.
 The block is not signed off, and release 1.0 is not made. The RTL is frozen
 (below).
 
+Run 011 (runs/011) was the release build: `make signoff` with RELEASE=1
+from a fresh clone of e7211f4 with an empty build folder, at the pinned 12
+threads. Its flow, views and supply run passed and its final database is
+byte-identical to the one predicted from run 010's first-round database, but
+its sign-off step was refused at once (SIGNOFF ERROR: a release run compares
+its figures with runs/signoff.csv and may not write it, and make signoff
+passed --record with --release). It therefore has no sign-off verdict of
+record. The same layout, predicted ahead of it, passed `signoff run
+--release` in a scratch build folder (not of record): every check, electrical
+(worst 283.1 fF against 300 fF), rebuilt (the committed views) and the ten
+planted faults among them. scripts/signoff.sh now passes --release alone and
+refuses RELEASE=1 with RECORD=1 before the flow. The release needs one more
+`RELEASE=1 make signoff` from a fresh clone; no flow file has changed since
+run 011.
+Every own layout check of run 011 that reads no sign-off output passed
+(SRAM clock offsets 1.067 to 1.112 ns, port registers +0.259 ns, scan shift,
+reset X check, utilization, nothing on TopMetal2, four copies, timing models
+within 0.234 ps), and its views are byte-equal to the committed ones.
+
+The sign-off of record is still run 010's, summarised below.
+
 Run 010 (runs/010) is the first `make signoff` from a clean checkout since
 run 007, in one uninterrupted run at the pinned 12 threads (commit 7545666,
 4 h 57 min): the flow, the views, the full sign-off run with --record and
@@ -42,9 +63,7 @@ Every own layout check passes on run 010: the SRAM clock offset (R6, every
 SRAM 1.067 to 1.112 ns ahead), port register skew, starting utilization, IR
 and current density at 1.25 times peak power, nothing on TopMetal2, scan
 shift of the final netlist, the four-state reset check, the timing models
-against the layout and the four-copies test. Since run 010 the ECO stage has
-changed (the capacitance fix), so the release build must first show that a
-clean build of the current flow files passes.
+against the layout and the four-copies test.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -72,7 +91,7 @@ clean build of the current flow files passes.
 | slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that sign-off times from its port budgets | runs/010, runs/signoff.csv | 7545666 |
 | DRC | no violation, 862 rules (density not checked) | run 010 sign-off | 7545666 |
 | full sign-off, both modes, three corners | SIGNOFF FAIL: 27 checks pass (slack, antenna, routing, DRC, LVS, equivalence, power, IR among them); electrical open on one net (place29703/X 300.4 fF against 300 fF); clocks failed only on its stale pending row; rebuilt on run 009's views; faults errs on three planted faults (section Closed and open) | signoff run --record, runs/010 | 7545666 |
-| hand-off views and the four-copies test | every view written; models within 0.225 ps of the layout (slow), 0.148 ps (typical), 0.096 ps (fast); four copies pass, 6 bad inputs caught; the views of run 010 are committed | make views, make check-views, make four-copies, run 010 | 7545666 |
+| hand-off views and the four-copies test | every view written; models within 0.234 ps of the layout (slow), 0.153 ps (typical), 0.096 ps (fast); four copies pass, 6 bad inputs caught; the committed LEF and models are byte-equal to the ones run 011 wrote | make views, make check-views, make four-copies, run 011 (runs/011) | e7211f4 |
 
 ## RTL freeze
 
@@ -102,31 +121,25 @@ global route without overflow (R7) among them.
 
 Open:
 
-- Electrical (run 010, final layout): one net, place29703/X (a buf_1 that
-  placement's buffering left on 1,170 um of wire), at 300.4 fF against
-  300 fF at the slow corner, in both modes. Attempts: run 009 repaired to the
-  limit (300.4 fF); run 010's 5% repair_design margin missed it, since
-  repair_design judges the net by its Steiner estimate. Fix committed
-  (069eee2, 5a93205), not yet run in a whole flow: in the second ECO round a
-  net within 5% of its capacitance limit on the extraction gets a strong
-  buffer beside its driver. Run on run 010's first-round database, that
-  round buffered 6 nets and left no pin over a slew or capacitance limit on
-  its extraction (worst 280 fF against 300 fF), with setup and hold as
-  before; sign-off has not judged it.
-- Faults: in run 010 three planted faults (ir_load_tripled, weak_vss_grid,
-  chip_grid_wide_pitch) erred, since their copies lacked the sign-off files
-  of the full run: the faults check copies a sign-off output folder with its
-  report.json alone. make signoff now runs parasitics, power and IR ahead of
-  the full run and copies the files these entries read to build/supply,
-  which they read. On run 010's layout, with build/supply made that way,
-  sign-off's faults check passes 10 of 10 (not yet run inside make
-  signoff).
-- Closure and release need a clean `make signoff` of the current flow files
-  that ends in SIGNOFF PASS; its views must equal the committed ones (run
-  010's). The first ECO round is unchanged since run 010, so a rebuild repeats
-  it; whether the second round's new buffers change a view is open until
-  that build. A clean make signoff takes about five hours (runs/010).
+- Closure and release 1.0 need a `RELEASE=1 make signoff` from a fresh
+  clone that ends in SIGNOFF PASS. Run 011 built the layout but its sign-off
+  step was refused (above). Of record is run 010's sign-off, whose only
+  failing items were one net at 300.4 fF against 300 fF, a stale pending
+  row, run 009's views and three planted faults without supply files. Each
+  has a fix that run 011's layout carries: the second ECO round buffers
+  nets within 5% of their capacitance limit (069eee2, 5a93205), the pending
+  list is empty, the committed models are the ones that this layout gives
+  (e7211f4), and the planted faults read build/supply (224a84a). On the
+  predicted layout, byte-identical to run 011's, each of these passed
+  `signoff run --release`, which is not of record. A clean make signoff
+  takes about 4 h 45 min without other work beside it (runs/011).
 - The sign-off command does not check density (its note on run 007).
+- The final stage's own timing report reads the functional SDC before its
+  extraction, so its input port budgets count from an arrival without wire
+  parasitics: on run 011's layout it reports func setup +0.015 ns on an
+  input port path, where the same session with the SDC read after
+  extraction, and sign-off on the same layout, read +0.139 ns (runs/011,
+  section 3.3). The order changes the report only.
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
   (runs/001, runs/003).
@@ -220,9 +233,11 @@ the checks. `.ci/run` installs what it needs and calls it.
 
 `make signoff` rebuilds from a clean checkout to GDS, at 12 threads (pinned in
 scripts/signoff.sh, so that a rebuild repeats the layout), writes the
-hand-off views, runs the full `signoff run signoff/burst_rx.toml --record`
-(it writes runs/signoff.csv, which is that command's output; RELEASE=1 adds
---release), ahead of it a run of sign-off's parasitics, power and IR checks
+hand-off views, runs the full `signoff run signoff/burst_rx.toml`, with
+--record under RECORD=1 (it writes runs/signoff.csv, which is that command's
+output; RELEASE=1 runs it with --release instead, which compares the
+figures with the committed runs/signoff.csv, and the script refuses the two
+together), ahead of it a run of sign-off's parasitics, power and IR checks
 whose files the planted faults of the IR check, the IR report and the
 integration tables read (copied to build/supply), and the project's own
 layout checks: the timing models against

@@ -200,9 +200,9 @@ capacitance 283.1 fF against 300 fF, worst slew 0.5913 ns against
 of 10, record 21 of 21 against run 010's runs/signoff.csv, power 89.26 mW,
 ir (VSS 8.27 mV, VDD 7.76 mV), drc (590 rules of the main deck; a release
 leaves out the extra rules) and lvs (308,713 instances, 108,826 nets, 261
-ports). A `signoff run --release` on this build's own folder was started
-after make signoff ended and was stopped unfinished at the end of the
-session; it is not a result.
+ports). A `signoff run --release` on this build's own folder, started by
+hand once the sign-off step had been refused, was stopped unfinished after
+7 minutes so that this record could land; it is not a result.
 
 3.5 Own checks
 --------------

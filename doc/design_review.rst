@@ -41,12 +41,12 @@ The findings of the first review are listed below.
    R5    Tap currents and logic power were            medium    Peak power re-estimated at 110 mW; every strap   floorplan grid estimate, run 007
          underestimated.                                        fed from both ends; widths set by analysis.      (runs/grid_estimate_007.rst); IR and
                                                                                                                  current-density report at 1.25 x peak on
-                                                                                                                 the final layout, run 010 (doc/ir_em.rst)
+                                                                                                                 the final layout, run 012 (doc/ir_em.rst)
    R6    SRAM input hold fails at the slow corner     medium    SRAM clock pins fed 1.1 ns (1.0 to 1.2) ahead    SRAM clock offset script after clock tree
          with derates at a 1.0 ns clock offset.                 of the mean register arrival; hold cells         synthesis and on the final layout; hold
-                                                                budgeted at SRAM inputs.                         slack at SRAM pins, run 010 (runs/010)
+                                                                budgeted at SRAM inputs.                         slack at SRAM pins, run 012 (runs/012)
    R7    Crossbar words cannot climb over the banks,  medium    Channels sized from wire counts (100 um for      global route congestion map and overflow per
-         so a 64 um channel is 76% full at its                  spectrogram pairs), no straps inside them.       channel, run 010 (runs/010; runs/008)
+         so a 64 um channel is 76% full at its                  spectrogram pairs), no straps inside them.       channel, run 012 (runs/012; runs/008)
          mouth.
    R8    Frame 0 reads a never-written frame, so      medium    Written mask; unwritten frames read as zero;     four-state reset simulation; every bench run
          four-state simulation turns sums and                   searches never read a frame older than reset.    starts from reset with unwritten memories

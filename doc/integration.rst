@@ -23,10 +23,12 @@ Metal5, the supply grid uses Metal1, Metal5 and TopMetal1, and nothing is
 drawn on TopMetal2, which is left to the chip. Supply enters through ten
 TopMetal1 taps on the north and south edges.
 
-Every figure that comes from the layout is taken from run 007, the first run
-of make signoff from a clean checkout, and is written into these notes by
-scripts/integration_tables.tcl (section 10). The block is not yet signed off.
-The open items that matter to the chip are listed in section 11.
+Every figure that comes from the layout is taken from run 012, the release
+build of release 1.0 (make signoff from a clean checkout of commit 486ecd4),
+and is written into these notes by scripts/integration_tables.tcl
+(section 10). The block is signed off: the release build ends in SIGNOFF
+PASS of the sign-off run with its release bars, and every own layout check
+passes on its layout. Section 11 lists what is open.
 
 2 Outline and orientation
 =========================
@@ -141,7 +143,7 @@ sign-off run's extracted parasitics of each corner and the functional
 constraints, and each sink's delay is taken midway between its early and late
 arrival with the derates, as the port budgets count it. The shift mode has
 the same tree, and the sign-off run's clock arrivals are the same in both
-modes (run 007).
+modes (run 012).
 
 .. include:: integration_tables.rst
    :start-after: .. part clocks
@@ -386,10 +388,10 @@ abstract as read, and the chip draws only on TopMetal2 and TopVia2. The test
 measures TM2.a, TM2.b, TM2.bR and Slt.c on the drawn TopMetal2, and TV2.a to
 TV2.d on the cuts, with the rule values read from the kit.
 
-On the abstract of run 007's final database the test gives the results
+On the abstract of run 012's final database the test gives the results
 below.
 
-.. table:: Four copies, run 007
+.. table:: Four copies, run 012
 
    ==========================================  ===============  ===========
    Item                                        Measured         Limit
@@ -425,7 +427,7 @@ each one with the line that names it.
 
 The items below are not covered by the block and must be met at chip level.
 
-* TopMetal2. The block draws nothing on it (run 007), and every TopMetal2
+* TopMetal2. The block draws nothing on it (run 012), and every TopMetal2
   shape over a copy is the chip's, including the line pairs of section 8.3.
 * Static drop. The chip's drop from its supply pads to the taps of every copy
   must stay within 24 mV less the block's own worst drop, both at 1.25 times
@@ -437,7 +439,7 @@ The items below are not covered by the block and must be met at chip level.
   the kit LEF's DC limits as the block, TopMetal2 may carry 11.2 mA/um and a
   TopVia2 cut 7 mA.
 * Metal density and fill. The block's GDS holds no metal or active fill, and
-  the sign-off DRC of run 007 did not check density. The kit's global density
+  the sign-off DRC of run 012 did not check density. The kit's global density
   rules (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) must be
   met by the chip's fill run, which must cover the copies as well. The block's
   own densities have not been measured.
@@ -476,21 +478,23 @@ a supply shape that fits no element of the grid, a scan chain that does not
 reach its output, sign-off files of another database, or a chip grid that
 does not fit the taps, the kit's rules or the current density limits. Its
 output names the run. The tables in this edition of the notes are those of run
-007 and will be written again on the release build.
+012, the release build.
 
 11 Open items
 =============
 
-The block is not signed off. Run 007 leaves the items below open. They can
-change the timing views and the insertion delays, but not the outline, the
-pins or the taps, which the floorplan scripts fix.
+Release 1.0 leaves no timing, electrical, clock, supply or layout item of
+the block open. The items below matter to the chip.
 
-* Setup misses by 2.278 ns at the slow corner and hold by 0.074 ns at the
-  fast corner after extraction. Recovery misses by 0.039 ns in func mode and
-  by 1.407 ns in shift mode, from rst_n to the crossbar.
-* 193 slew and 170 capacitance pins exceed their limits at the slow corner.
-* The clock slew reaches 214 ps against 150 ps at the typical corner on 7
-  clock pins.
-* The SRAMs of the east column see the clock 1.245 to 1.271 ns ahead of the
-  flip-flops at the slow corner, against 1.0 to 1.2 ns, and output-stream port
-  registers sit up to 0.419 ns from the mean arrival against 0.300 ns.
+* Metal density. The sign-off run did not check density, and the block
+  holds no fill (section 9).
+* Margins. The narrowest are the slew at bank 3's SRAM write-data pin
+  A_DIN[48] (0.5913 ns against 0.5952 ns at the slow corner), the worst
+  hold slack (+0.046 ns at the fast corner, at a flip-flop's scan data
+  pin) and the worst setup slack (+0.139 ns at the slow corner). These are
+  the block's own paths; the chip's port paths are held by the budgets of
+  section 5.
+* Function. The specification's known limitations (specification,
+  section 16): the tracker follows the winning drift without correcting its
+  bin path, and a burst at bin 511 can make the candidate counters depend on
+  timing.

@@ -4,12 +4,12 @@
    ----------------------------------------------------------------------------
 
 .. Written by scripts/integration_tables.tcl from 6_final.odb of
-   run 010 and the sign-off run on it (parasitics, ir and power), with the
+   run 012 and the sign-off run on it (parasitics, ir and power), with the
    chip grid of chip_grid.toml. Do not edit; run make integration-notes.
 
 .. part outline
 
-.. table:: Outline, run 010
+.. table:: Outline, run 012
 
    ==================  =======================================
    Quantity            Value
@@ -24,7 +24,7 @@
 
 .. part taps
 
-.. table:: Supply taps and their currents, run 010
+.. table:: Supply taps and their currents, run 012
 
    ===  =====  =======  =======  =============  =========  =============  ===========
    Net  Edge   x (um)   y (um)   Size (um)      Layer      Workload (mA)  1.25 x (mA)
@@ -40,14 +40,14 @@
    VDD  north  2763.65  2038.18  12.00 x 16.00  TopMetal1  4.82           6.02
    VSS  south  2763.65  9.00     12.00 x 16.00  TopMetal1  5.81           7.27
    VDD  all                                                74.38          92.98
-   VSS  all                                                74.39          92.98
+   VSS  all                                                74.38          92.98
    ===  =====  =======  =======  =============  =========  =============  ===========
 
 .. end taps
 
 .. part drop
 
-.. table:: Static drop, run 010
+.. table:: Static drop, run 012
 
    ===============================  =================
    Quantity                         Value
@@ -65,7 +65,7 @@
 
 .. part orientations
 
-.. table:: Tap nets and x (um) by orientation, run 010
+.. table:: Tap nets and x (um) by orientation, run 012
 
    ===========  =============================================================  =============================================================
    Orientation  North edge, west to east                                       South edge, west to east
@@ -80,7 +80,7 @@
 
 .. part grid
 
-.. table:: Supply grid of the block, run 010
+.. table:: Supply grid of the block, run 012
 
    ========================  ===  =========  ===  ==========  ==========  ====================  ====================  =====
    Element                   Net  Layer      Dir  Width (um)  Pitch (um)  Position (um)         Extent (um)           Count
@@ -107,7 +107,7 @@
 
 .. part vias
 
-.. table:: Via arrays of the grid, run 010
+.. table:: Via arrays of the grid, run 012
 
    =======  =============  ========  ==========  ============================================  ====  ====
    Cut      Cuts (x by y)  Cut (um)  Space (um)  Joins                                         VDD   VSS
@@ -131,7 +131,7 @@
 
 .. part chip_grid
 
-.. table:: Chip grid over four copies, checked against the taps of run 010
+.. table:: Chip grid over four copies, checked against the taps of run 012
 
    ================================  =========================================================
    Item                              Value
@@ -159,7 +159,7 @@
 
 .. part pins_west
 
-.. table:: Pins on the west edge, centres, run 010
+.. table:: Pins on the west edge, centres, run 012
 
    ================  =========  ======  ======  ========  ===========
    Pin               Direction  Layer   x (um)  y (um)    Size (um)
@@ -242,7 +242,7 @@
 
 .. part pins_east
 
-.. table:: Pins on the east edge, centres, run 010
+.. table:: Pins on the east edge, centres, run 012
 
    ================  =========  ======  ========  =======  ===========
    Pin               Direction  Layer   x (um)    y (um)   Size (um)
@@ -404,7 +404,7 @@
 
 .. part pins_south
 
-.. table:: Pins on the south edge, centres, run 010
+.. table:: Pins on the south edge, centres, run 012
 
    ============  =========  ======  ========  ======  ===========
    Pin           Direction  Layer   x (um)    y (um)  Size (um)
@@ -457,7 +457,7 @@ No signal pin lies on the north edge.
 
 .. part clocks
 
-.. table:: Clock insertion delay from the pin, run 010
+.. table:: Clock insertion delay from the pin, run 012
 
    =====  ==========  ===============  =====  ========  =========  ========
    Clock  Sinks       Corner           Count  Min (ns)  Mean (ns)  Max (ns)
@@ -468,8 +468,8 @@ No signal pin lies on the north edge.
    clk    SRAMs       slow_1p08V_125C  15     1.521     1.545      1.566
    clk    SRAMs       typ_1p20V_25C    15     0.953     0.984      1.006
    clk    SRAMs       fast_1p32V_m40C  15     0.624     0.659      0.680
-   pclk   flip-flops  slow_1p08V_125C  89     1.195     1.332      1.456
-   pclk   flip-flops  typ_1p20V_25C    89     0.776     0.850      0.925
+   pclk   flip-flops  slow_1p08V_125C  89     1.195     1.332      1.455
+   pclk   flip-flops  typ_1p20V_25C    89     0.776     0.850      0.924
    pclk   flip-flops  fast_1p32V_m40C  89     0.534     0.583      0.636
    =====  ==========  ===============  =====  ========  =========  ========
 
@@ -477,7 +477,7 @@ No signal pin lies on the north edge.
 
 .. part scan
 
-.. table:: Scan chains, traced in run 010
+.. table:: Scan chains, traced in run 012
 
    =====  =====  ===========  ============  ==========
    Chain  Clock  Input        Output        Flip-flops

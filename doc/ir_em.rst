@@ -8,9 +8,9 @@ burst_rx supply drop and current density
 ========================================
 
 This report was written by scripts/ir_em_report.py from the final layout of run
-010 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+012 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
 it again after each sign-off run, so it must not be edited by hand. Every
-figure below is of run 010.
+figure below is of run 012.
 
 1 Grid and analysis
 ===================
@@ -26,7 +26,7 @@ every resistor of the grid.
 The grid is linear, so every drop and every current grows in proportion to the
 load. The workload's power is taken as peak power, and the figures at 1.25
 times peak power are the solved ones multiplied by 1.25. The solved layout has
-the SHA-256 digest c26f8d478501ee2d, which the sign-off run recorded for it.
+the SHA-256 digest 64b0387a697f4bf8, which the sign-off run recorded for it.
 
 2 Workload and power
 ====================
@@ -52,9 +52,9 @@ times.
    ===============================================  =========  ==========  ======
    SRAM macros                                      20.97      26.22       23.5%
    clock network (buffers, inverters, clock gates)  32.29      40.36       36.2%
-   registers (flip-flops with their clock pins)     25.74      32.18       28.8%
+   registers (flip-flops with their clock pins)     25.74      32.17       28.8%
    combinational logic                              10.26      12.83       11.5%
-   total                                            89.27      111.58      100.0%
+   total                                            89.26      111.58      100.0%
    ===============================================  =========  ==========  ======
 
 Internal power is 70.24 mW, switching power 19.00 mW and leakage 0.028 mW. The
@@ -75,8 +75,8 @@ times peak power. Every pin lies within its supply.
    ====  =======  =========  ==========  =========  ==============  ===================  ======
    Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)       Pin                  Result
    ====  =======  =========  ==========  =========  ==============  ===================  ======
-   VDD   308,740  7.76       9.70        24         871.52, 983.90  FILLER_255_1770/VDD  pass
-   VSS   308,725  8.27       10.33       24         871.52, 980.12  FILLER_253_1770/VSS  pass
+   VDD   308,728  7.76       9.70        24         871.52, 983.90  FILLER_255_1770/VDD  pass
+   VSS   308,713  8.27       10.33       24         871.52, 980.12  FILLER_253_1770/VSS  pass
    ====  =======  =========  ==========  =========  ==============  ===================  ======
 
 4 Current density
@@ -112,7 +112,7 @@ Metal2 and Metal3 hold only the pads of the rail via stacks, so no current runs
 along them in the solved network. The current that passes through them is
 judged on the vias above and below.
 
-Segments inside the supply pins of cells and SRAMs (61,211 on Metal1 and 8,555
+Segments inside the supply pins of cells and SRAMs (61,214 on Metal1 and 8,555
 on Metal4) are not judged here, since those pins are their libraries' own.
 
 5 Share of the chip's drop budget
@@ -134,5 +134,5 @@ block's tap pins.
 
 The chip's grid must therefore drop at most 13.67 mV on VSS to any tap pin
 while every slice draws 1.25 times its peak power. Had peak power been the
-specification's estimate of 110 mW instead of the workload's 89.27 mW, the
+specification's estimate of 110 mW instead of the workload's 89.26 mW, the
 block would take 12.73 mV on VSS and leave 11.27 mV.

@@ -27,6 +27,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    009  1bde50c  ECO round 1 [16]_    +0.092  0.000     -0.019   0            -       3070.72 x 2047.18 um, 55.8%
    010  7545666  sign-off [17]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    011  e7211f4  views [18]_          +0.015  0.000     +0.046   0            -       3070.72 x 2047.18 um, 55.8%
+   012  486ecd4  sign-off [19]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -103,3 +104,11 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    input budgets from an arrival without wire parasitics (runs/011, section
    3.3). The final database is byte-identical to the predicted one that
    passed `signoff run --release` outside the build.
+
+.. [19] Release build of release 1.0: `RELEASE=1 RUN=012 make signoff` from a
+   fresh clone with an empty build folder at 12 threads (runs/012). Its
+   `signoff run --release` ends in SIGNOFF PASS (32 passed; frozen and
+   levels not applicable), and every own layout check passes. Slacks are
+   sign-off's (setup at the slow corner, hold at the fast corner, both
+   modes); DRC is sign-off's main deck (590 rules). Every database is
+   byte-identical to run 011's.

@@ -7,91 +7,98 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 010](runs/layout_010.png)
+![Routed burst_rx, run 012, release 1.0](runs/layout_012.png)
 
-The picture shows the routed layout of run 010 (power nets hidden): the
-spectrogram banks 0 to 5 and the detector's accumulator in the west column,
+The picture shows the routed layout of run 012, the release build of release
+1.0 (power nets hidden): the spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not made. The RTL is frozen
-(below).
+Release 1.0 is signed off. Its release build, run 012 (runs/012), is
+`RELEASE=1 RUN=012 make signoff` from a fresh clone of commit 486ecd4 with an
+empty build folder, in one uninterrupted run at the pinned 12 threads
+(4 h 57 min, 06:32 to 11:29). It wrote every hand-off view, and its sign-off step,
+`signoff run signoff/burst_rx.toml --release`, ends in
 
-Run 011 (runs/011) was the release build: `make signoff` with RELEASE=1
-from a fresh clone of e7211f4 with an empty build folder, at the pinned 12
-threads. Its flow, views and supply run passed and its final database is
-byte-identical to the one predicted from run 010's first-round database, but
-its sign-off step was refused at once (SIGNOFF ERROR: a release run compares
-its figures with runs/signoff.csv and may not write it, and make signoff
-passed --record with --release). It therefore has no sign-off verdict of
-record. The same layout, predicted ahead of it, passed `signoff run
---release` in a scratch build folder (not of record): every check, electrical
-(worst 283.1 fF against 300 fF), rebuilt (the committed views) and the ten
-planted faults among them. scripts/signoff.sh now passes --release alone and
-refuses RELEASE=1 with RECORD=1 before the flow. The release needs one more
-`RELEASE=1 make signoff` from a fresh clone; no flow file has changed since
-run 011.
-Every own layout check of run 011 that reads no sign-off output passed
-(SRAM clock offsets 1.067 to 1.112 ns, port registers +0.259 ns, scan shift,
-reset X check, utilization, nothing on TopMetal2, four copies, timing models
-within 0.234 ps), and its views are byte-equal to the committed ones.
+    SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels
 
-The sign-off of record is still run 010's, summarised below.
+Every check passes: slack (every setup, recovery, hold and removal item in
+both modes at the slow, typical and fast corners; worst setup +0.139 ns,
+worst hold +0.046 ns), electrical (worst capacitance 283.1 fF against
+300 fF, worst slew 0.5913 ns against 0.5952 ns at an SRAM write-data pin),
+clocks (clock slew 89.4 ps against 150 ps), antenna, routing, DRC, LVS,
+equivalence, power (89.26 mW), IR, gate-level simulation, bench,
+coverage, mutants, rebuilt (the committed views equal the ones this build
+wrote), record (the figures against runs/signoff.csv) and the planted faults
+of the project's own checks. Every own layout check passes on the same
+layout: the SRAM clock offset (R6), port register skew, starting
+utilization, IR and current density at 1.25 times peak power, nothing on
+TopMetal2, scan shift of the final netlist, the four-state reset check, the
+timing models against the layout and the four-copies test. signoff/pending
+holds no row. The RTL is frozen (below).
 
-Run 010 (runs/010) is the first `make signoff` from a clean checkout since
-run 007, in one uninterrupted run at the pinned 12 threads (commit 7545666,
-4 h 57 min): the flow, the views, the full sign-off run with --record and
-every own check. Sign-off passes 27 checks, among them slack (every setup,
-recovery, hold and removal item in both modes at the slow, typical and fast
-corners; worst setup +0.139 ns, worst hold +0.046 ns), antenna, routing,
-DRC, LVS, equivalence, power, IR, gate-level simulation, bench, coverage and
-mutants. Its verdict is SIGNOFF FAIL, on four items:
+## Release 1.0
 
-- electrical is open on one net, place29703/X at 300.4 fF against 300 fF at
-  the slow corner (fix committed, not yet run in a whole flow);
-- clocks passes every item (clock slew 89.4 ps against 150 ps at the
-  typical corner) and failed only on its pending row, since removed;
-- rebuilt compared run 009's committed views; run 010's are now committed;
-- faults errs on three planted faults whose copies lacked the sign-off
-  supply files; they now read copies of them from a supply run that make
-  signoff makes ahead of the full one, and on run 010's layout the faults
-  check then passes 10 of 10.
+Release 1.0 is commit 486ecd4. Its release build is run 012 (runs/012):
+`RELEASE=1 RUN=012 make signoff` from a fresh clone of that commit with an
+empty build folder, in one uninterrupted run at 12 threads. The verdict of
+its `signoff run signoff/burst_rx.toml --release` is
 
-Every own layout check passes on run 010: the SRAM clock offset (R6, every
-SRAM 1.067 to 1.112 ns ahead), port register skew, starting utilization, IR
-and current density at 1.25 times peak power, nothing on TopMetal2, scan
-shift of the final netlist, the four-state reset check, the timing models
-against the layout and the four-copies test.
+    SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels
+
+and every own layout check of make signoff passes on its layout (runs/012,
+section 3.5). The sign-off command does not accept --record together with
+--release (a release compares its figures with the record and may not
+write it), so the build's release run compared its figures with the
+committed runs/signoff.csv, and its record check passed 21 of 21 figures (for example setup +0.13886 ns against the recorded +0.13896 ns, power 89.262 mW against 89.265 mW). runs/signoff.csv is therefore the record written by run 010's `--record` run (runs/010); a record written from the release layout needs a full `signoff run --record` of its own, which this release did not run (section Closed and open). The commits after
+486ecd4 hold this build's record, its layout picture, doc/ir_em.rst and the
+layout tables of the integration notes as that build wrote them, and
+documents; they change no file that the build reads.
+
+The hand-off files of release 1.0 are those that `make views` writes into
+build/flow/views/ (section Hand-off): the GDS, the netlist with and without
+supply connections, the LEF abstract, Liberty models at the slow, typical
+and fast corners, SPEF at the three corners and the SDC of each mode. The
+LEF and the three models are committed in views/, and the release build's
+sign-off run found them equal to the ones it built. Every other view is
+rebuilt from the commit by the same command; GDS, netlists and SPEF are not
+committed.
+
+What release 1.0 leaves open is listed under Closed and open: none of it is
+a failed or pending sign-off item.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
-| bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items | run 010 sign-off | 7545666 |
-| coverage, 90% of lines and branches | lines 98.8% (2,398 of 2,427), branches 95.1% (797 of 838) | run 010 sign-off | 7545666 |
-| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 010 sign-off (runs/signoff.csv) | 7545666 |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 010 sign-off | 7545666 |
+| bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items | run 012 sign-off | 486ecd4 |
+| coverage, 90% of lines and branches | lines 98.8% (2,398 of 2,427), branches 95.1% (797 of 838) | run 012 sign-off | 486ecd4 |
+| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 012 sign-off (runs/signoff.csv) | 486ecd4 |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 012 sign-off | 486ecd4 |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
-| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 010 sign-off | 7545666 |
-| no control output unknown after reset (R8) | 0 unknown on any control output over 52,745 edges; RESET XCHECK PASS | scripts/reset_xcheck.sh, run 010 | 7545666 |
+| mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 012 sign-off | 486ecd4 |
+| no control output unknown after reset (R8) | 0 unknown on any control output over 52,745 edges; RESET XCHECK PASS | scripts/reset_xcheck.sh, run 012 | 486ecd4 |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
-| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 010 | 7545666 |
-| 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 010's final netlist | 7545666 |
-| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | every SRAM 1.067 to 1.112 ns at the slow corner (fast 0.503 to 0.560 ns), both modes | scripts/check_clocks.tcl on run 010's final layout | 7545666 |
-| port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 010 | 7545666 |
-| slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010 (as runs/009) | 7545666 |
-| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/010 (and runs/008, runs/009) | 7545666 |
+| starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 012 | 486ecd4 |
+| 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 012's final netlist | 486ecd4 |
+| SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | every SRAM 1.067 to 1.112 ns at the slow corner (fast 0.503 to 0.560 ns), both modes | scripts/check_clocks.tcl on run 012's final layout | 486ecd4 |
+| port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 012 | 486ecd4 |
+| slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010; run 012's clock tree database is byte-identical (runs/012) | 486ecd4 |
+| global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/012 (and runs/008 to runs/011) | 486ecd4 |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
-| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its limit, every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 010's sign-off files | 7545666 |
-| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 010's GDS | 7545666 |
-| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the first ECO round's second pass (sign-off antenna and routing PASS) | runs/010 | 7545666 |
-| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that sign-off times from its port budgets | runs/010, runs/signoff.csv | 7545666 |
-| DRC | no violation, 862 rules (density not checked) | run 010 sign-off | 7545666 |
-| full sign-off, both modes, three corners | SIGNOFF FAIL: 27 checks pass (slack, antenna, routing, DRC, LVS, equivalence, power, IR among them); electrical open on one net (place29703/X 300.4 fF against 300 fF); clocks failed only on its stale pending row; rebuilt on run 009's views; faults errs on three planted faults (section Closed and open) | signoff run --record, runs/010 | 7545666 |
-| hand-off views and the four-copies test | every view written; models within 0.234 ps of the layout (slow), 0.153 ps (typical), 0.096 ps (fast); four copies pass, 6 bad inputs caught; the committed LEF and models are byte-equal to the ones run 011 wrote | make views, make check-views, make four-copies, run 011 (runs/011) | e7211f4 |
+| static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its LEF limit (0.358 mA/um; 70% is 0.7), every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV, VDD 7.76 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 012's sign-off files | 486ecd4 |
+| nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 012's GDS | 486ecd4 |
+| detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the first ECO round's second pass (sign-off antenna and routing PASS) | runs/012 | 486ecd4 |
+| slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns, shift recovery +0.466 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that its final report times before extraction (section Closed and open) | run 012 sign-off, runs/signoff.csv | 486ecd4 |
+| electrical limits, every corner | worst capacitance 283.1 fF (300 fF), worst slew 0.5913 ns (0.5952 ns), SRAM read data within 64 fF at the fast corner; electrical 19 of 19 items | run 012 sign-off | 486ecd4 |
+| clock slew 150 ps at the typical corner | 89.4 ps; clocks 16 of 16 items (port skew 0.259 ns at the slow corner) | run 012 sign-off | 486ecd4 |
+| DRC | no violation, 590 rules of the kit's main deck (a release of over 10,000 cells leaves out the extra rules; density not checked) | run 012 sign-off | 486ecd4 |
+| LVS | 308,713 instances, 108,826 nets and 261 ports compared; no open, short or port fault | run 012 sign-off | 486ecd4 |
+| full sign-off, both modes, three corners | SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels | signoff run --release, runs/012 | 486ecd4 |
+| hand-off views and the four-copies test | every view written; models within 0.234 ps (slow), 0.153 ps (typical), 0.096 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 012 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 012 (runs/012) | 486ecd4 |
 
 ## RTL freeze
 
@@ -107,39 +114,36 @@ a report, a review or a failing test, written in its commit.
 Closed: the trial netlist, the cases of the second design review
 (doc/design_review.rst, section 3), scan stitching and its shift simulation,
 the clock trees with the early SRAM branch, coverage in CI, the four-state
-reset simulation, RTL freeze, the first full pass (run 007), and the scripts
+reset simulation, RTL freeze, the first full pass (run 007), the scripts
 of the hand-off: `make views` with its model check, the integration notes and
 their generated tables, the IR and EM report, the four-copies test under a
 chip TopMetal2 grid, and planted faults for the project's own layout checks
 (signoff/burst_rx.toml, tests/faults/). The floorplan-stage grid estimate
 passes since it reads the kit's resistances and the workload's power (R5,
-runs/grid_estimate_007.rst). On run 010's final layout, from a clean
-`make signoff`: sign-off's slack (setup, recovery, hold and removal in both
-modes at every corner), antenna, routing, DRC, LVS and clocks (every item)
-pass, and so does every own layout check, the SRAM clock offset (R6) and the
-global route without overflow (R7) among them.
+runs/grid_estimate_007.rst). Closure and release 1.0: the release build,
+run 012, ends in SIGNOFF PASS of `signoff run --release` in both modes at
+every corner, and every own layout check passes on its layout, the SRAM
+clock offset (R6), the global route without overflow (R7) and IR and
+current density at 1.25 times peak power (R5) among them.
 
-Open:
+Open (none of these is a sign-off item):
 
-- Closure and release 1.0 need a `RELEASE=1 make signoff` from a fresh
-  clone that ends in SIGNOFF PASS. Run 011 built the layout but its sign-off
-  step was refused (above). Of record is run 010's sign-off, whose only
-  failing items were one net at 300.4 fF against 300 fF, a stale pending
-  row, run 009's views and three planted faults without supply files. Each
-  has a fix that run 011's layout carries: the second ECO round buffers
-  nets within 5% of their capacitance limit (069eee2, 5a93205), the pending
-  list is empty, the committed models are the ones that this layout gives
-  (e7211f4), and the planted faults read build/supply (224a84a). On the
-  predicted layout, byte-identical to run 011's, each of these passed
-  `signoff run --release`, which is not of record. A clean make signoff
-  takes about 4 h 45 min without other work beside it (runs/011).
+- runs/signoff.csv is run 010's record. The sign-off command refuses
+  --record together with --release, and the release run compared its
+  figures with that record (21 of 21 within tolerance, runs/012). A record
+  written from the release layout needs its own full `signoff run --record`
+  on the release build's folder (run 010's took 108 minutes), which was not
+  run; until then the README's sign-off figures are run 012's and equal
+  runs/signoff.csv only to the digits shown.
 - The sign-off command does not check density (its note on run 007).
 - The final stage's own timing report reads the functional SDC before its
   extraction, so its input port budgets count from an arrival without wire
-  parasitics: on run 011's layout it reports func setup +0.015 ns on an
-  input port path, where the same session with the SDC read after
-  extraction, and sign-off on the same layout, read +0.139 ns (runs/011,
-  section 3.3). The order changes the report only.
+  parasitics: on the release layout (runs/011, section 3.3, and run 012,
+  byte-identical) it reports func setup +0.015 ns on an input port path,
+  where the same session with the SDC read after extraction, and sign-off on
+  the same layout, read +0.139 ns. The order changes the report only.
+- The narrowest sign-off margin is the slew at bank 3's SRAM write-data pin
+  A_DIN[48], 0.5913 ns against 0.5952 ns at the slow corner.
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
   (runs/001, runs/003).
@@ -246,9 +250,7 @@ port skew, utilization, IR and current density at 1.25 times peak power and
 the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
 planted faults of the clock, scan and view checks, and the layout tables of
 the integration notes. The own checks that read no sign-off output run beside
-the sign-off run. In run 010 the flow to GDS took 179 minutes (the ECO
-rounds 61 and 27 of them) and the sign-off run 108 minutes, most of it in
-the DRC deck; make signoff took 4 h 57 min in all.
+the sign-off run. In run 012, the release build, the flow to GDS took 233 minutes (the ECO rounds 67 and 55 of them), the supply run 14 minutes and the sign-off run 42 minutes; make signoff took 4 h 57 min in all.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,

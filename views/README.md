@@ -11,11 +11,11 @@ the final database of run 010 (commit 7545666). The committed timing models
 were written by `flow/timing_model.tcl` from the final database that the
 current ECO stage (5a93205) makes of run 010's first-round database: its
 second ECO round, the final stage and the views were run on that database at
-the 12 threads that `make signoff` pins. The first ECO round is unchanged
-since run 010 and a clean build repeats it, so a clean build writes the same
-database; the same round at 6 threads wrote a byte-identical database. The
-abstract of that database equals run 010's. The release build's sign-off run
-compares both with the ones it builds.
+the 12 threads that `make signoff` pins. The release build of release 1.0,
+run 012 (commit 486ecd4, a fresh clone with an empty build folder), wrote a
+byte-identical final database, and its LEF abstract and three timing models
+are byte-equal to the committed ones; its sign-off run's rebuilt check
+compared them and passed.
 
 ## 1. Files
 
@@ -112,13 +112,13 @@ largest latency over the registers' clock pins. An arc that differs by more
 than 1 ps fails the check, as do an arc that only one side has, a line of the
 model that the check does not understand, and a missing file.
 
-The results on run 007 are listed below.
+The results on run 012, the release build, are listed below.
 
 | Corner | Arcs compared | Largest difference |
 |---|---|---|
-| slow | 757 | 0.232 ps |
-| typ | 757 | 0.145 ps |
-| fast | 757 | 0.097 ps |
+| slow | 757 | 0.234 ps |
+| typ | 757 | 0.153 ps |
+| fast | 757 | 0.096 ps |
 
 `tests/cases/views_faults.sh` runs the check on damaged copies of the slow
 model. It must fail on a setup arc moved by 5 ps together with a hold arc left

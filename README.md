@@ -142,6 +142,11 @@ Open (none of these is a sign-off item):
   byte-identical) it reports func setup +0.015 ns on an input port path,
   where the same session with the SDC read after extraction, and sign-off on
   the same layout, read +0.139 ns. The order changes the report only.
+- The congestion map by channel, a FastRoute run on the clock tree repair's
+  database before route repair, reads 5 overflowing edges (4 in west
+  channel 2, 1 in west channel 0); the global route of record, after route
+  repair, has none, and detailed routing ends with no violation (runs/012,
+  section 3.2).
 - The narrowest sign-off margin is the slew at bank 3's SRAM write-data pin
   A_DIN[48], 0.5913 ns against 0.5952 ns at the slow corner.
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),

@@ -505,6 +505,63 @@ def message_beats(message, length):
 
 
 # ----------------------------------------------------------------------------
+# Tracker
+# ----------------------------------------------------------------------------
+
+
+def new_burst(entry, last, result, candidate=None):
+    """Burst table entry of a winner whose window ends in frame last."""
+    burst = Burst(
+        entry=entry,
+        last=last,
+        start_bin=result.start_bin,
+        drift=result.drift,
+        mag=result.mag,
+        acc_i=result.acc_i >> 4,
+        acc_q=result.acc_q >> 4,
+        offset=phase_offset(result.acc_i, result.acc_q),
+        shift=scale_shift(result.mag),
+        candidate=candidate,
+    )
+    burst.phase = 8 * burst.offset
+    burst.next_frame = last
+    burst.current_bin = clamp_bin(path_bin(burst.start_bin, burst.drift, WINDOW - 1))
+    return burst
+
+
+def track_frame(burst, spectrogram, number):
+    """Reads frame number for a burst: its reference, or one payload symbol."""
+    if number == burst.last:
+        bin_index = path_bin(burst.start_bin, burst.drift, WINDOW - 1)
+        burst.reference = spectrogram.sample(number, bin_index)
+    else:
+        n = number - burst.last - 1
+        w = WINDOW + n
+        bin_index = path_bin(burst.start_bin, burst.drift, w)
+        newer = spectrogram.sample(number, bin_index)
+        soft, quadrature, burst.phase = track_symbol(newer, burst.reference, burst, w)
+        burst.soft.append(soft)
+        burst.quadrature.append(quadrature)
+        if n < 32:
+            if soft < 0:
+                burst.match |= 1 << n
+            burst.signal += abs(soft)
+            burst.noise += abs(quadrature)
+        burst.reference = newer
+    burst.reads.append((number, bin_index))
+    burst.current_bin = clamp_bin(bin_index)
+    burst.next_frame = number + 1
+
+
+def track_burst(spectrogram, last, result, length):
+    """Soft bits of a burst tracked from the winner result of the window ending in last."""
+    burst = new_burst(0, last, result)
+    for number in range(last, last + length + 1):
+        track_frame(burst, spectrogram, number)
+    return burst
+
+
+# ----------------------------------------------------------------------------
 # Block simulation
 # ----------------------------------------------------------------------------
 
@@ -820,21 +877,7 @@ class Simulation:
             self.counters["burst_dropped"] += 1
             return
         entry = free[0]
-        burst = Burst(
-            entry=entry,
-            last=candidate.best_last,
-            start_bin=best.start_bin,
-            drift=best.drift,
-            mag=best.mag,
-            acc_i=best.acc_i >> 4,
-            acc_q=best.acc_q >> 4,
-            offset=phase_offset(best.acc_i, best.acc_q),
-            shift=scale_shift(best.mag),
-            candidate=candidate,
-        )
-        burst.phase = 8 * burst.offset
-        burst.next_frame = burst.last
-        burst.current_bin = clamp_bin(path_bin(burst.start_bin, burst.drift, WINDOW - 1))
+        burst = new_burst(entry, candidate.best_last, best, candidate)
         burst.allocated_time = self.now
         self.entries[entry] = burst
         self.bursts.append(burst)
@@ -856,26 +899,7 @@ class Simulation:
             return
         self.verify_frames(number, number, "tracker")
         length = self.registers.length
-        if number == burst.last:
-            bin_index = path_bin(burst.start_bin, burst.drift, WINDOW - 1)
-            burst.reference = self.spectrogram.sample(number, bin_index)
-        else:
-            n = number - burst.last - 1
-            w = WINDOW + n
-            bin_index = path_bin(burst.start_bin, burst.drift, w)
-            newer = self.spectrogram.sample(number, bin_index)
-            soft, quadrature, burst.phase = track_symbol(newer, burst.reference, burst, w)
-            burst.soft.append(soft)
-            burst.quadrature.append(quadrature)
-            if n < 32:
-                if soft < 0:
-                    burst.match |= 1 << n
-                burst.signal += abs(soft)
-                burst.noise += abs(quadrature)
-            burst.reference = newer
-        burst.reads.append((number, bin_index))
-        burst.current_bin = clamp_bin(bin_index)
-        burst.next_frame = number + 1
+        track_frame(burst, self.spectrogram, number)
 
         if len(burst.soft) == length:
             burst.active = False

@@ -36,6 +36,8 @@ from burst_rx_model import (  # noqa: E402
 )
 from signals import Burst, hard_bits, random_bits, render  # noqa: E402
 
+import path_sweep  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases")
 UNCHECKED = 0xFFFFFFFF
 STEP = 100.0 / 64
@@ -62,6 +64,7 @@ class Case:
     user_junk: bool = False
     trim: bool = True
     open_bursts: bool = False
+    every_counter: bool = False
     check: object = None
 
 
@@ -144,6 +147,8 @@ def compare(case, reference, results):
             problems.append(f"work left at the end: {result.unfinished}")
     if order_free and not case.any_order:
         problems.append("message order depends on timing")
+    if case.every_counter and unchecked:
+        problems.append(f"counters depend on timing: {', '.join(sorted(unchecked))}")
     return problems, unchecked
 
 
@@ -239,6 +244,11 @@ checked, and a case whose messages can change places is marked to be compared
 in any order. The script also fails when a transmitted payload is not decoded
 without error, or when a case no longer shows what its name states.
 
+The script also writes path_sweep.rst, the model's sweep of the decisions
+that the tracker loses against drift error and winner offset, and fails when a
+burst whose winner is one bin off its centre loses more decisions per burst
+than a centred one at the same noise level.
+
 The cases are listed below with their sizes and settings. L is the payload
 length in symbols and the window is MATCH_WINDOW in frames.
 
@@ -264,7 +274,7 @@ def settings(case):
 
 def write_readme(rows):
     titles = ("Case", "Frames", "Beats", "Expected", "Messages", "Settings", "Content")
-    table = [titles] + [tuple(str(value) for value in row) for row in rows]
+    table = [titles] + [tuple(str(value).replace("|z|", "\\|z\\|") for value in row) for row in rows]
     widths = [max(len(row[n]) for row in table) for n in range(len(titles))]
     rule = "   " + "  ".join("=" * width for width in widths)
 
@@ -938,7 +948,131 @@ def case_list():
             ),
         )
     )
+
+    # Band edge: the burst at bin 511 crosses again in its last payload frame,
+    # while the searches of two tones end on the same frame
+    edge = Burst(3, 511.0, payload_bits(1801), amplitude=100, phase=0.3)
+    last = edge.start + WINDOW + 32 - 1
+    tones = [Burst(last - 31, bin_index, (), amplitude=100, duration=2) for bin_index in (120.0, 300.0)]
+    cases.append(
+        Case(
+            "c18_edge_race",
+            f"burst at bin 511 whose line restarted at the band edge crosses again in its last payload frame {last},"
+            " where two rejected tones' last searches end, so that the tracker's completion meets the candidate",
+            [edge] + tones,
+            last + 10,
+            18,
+            timed_out(default, 5),
+            every_counter=True,
+            check=combined(
+                found_all(["bin 511", None, None]),
+                last_frame_duplicate(0),
+                searches_ending(last, 2),
+                counters_equal(winner_rejected=2),
+            ),
+        )
+    )
+
+    # Path correction: half a step of drift error and a winner one bin off
+    drifting = Burst(2, 240.0, payload_bits(1901, 64), amplitude=56, drift=hertz(7.5 * STEP), phase=0.8)
+    cases.append(
+        Case(
+            "c19_path_offset",
+            "burst at bin 240 drifting 11.72 Hz a frame, half a step faster than its winner's m 7, whose bin at the"
+            " reference frame is one bin off the burst's, 64 payload symbols at noise 8",
+            [drifting],
+            110,
+            19,
+            timed_out(Registers(payload=8), 1),
+            noise=8.0,
+            check=combined(found_all(["drifting"]), drifts([7]), winner_off_centre(0, 1), corrected_path(0)),
+        )
+    )
+
+    # Path correction beside a stronger burst 2.5 bins away
+    weak = Burst(2, 200.0, payload_bits(2001, 64), amplitude=48)
+    strong = Burst(40, 202.5, payload_bits(2002, 64), amplitude=127, phase=1.3)
+    cases.append(
+        Case(
+            "c20_strong_neighbour",
+            "burst at bin 200, |z| 48, overlapped from frame 40 by a burst 8 dB stronger at bin 202.5, 64 payload"
+            " symbols each, so that the stronger burst's energy reaches the weaker one's neighbouring bin",
+            [weak, strong],
+            145,
+            20,
+            timed_out(Registers(payload=8), 1),
+            noise=6.0,
+            check=combined(found_all(["weak", "strong"]), path_kept(0, 1)),
+        )
+    )
     return cases
+
+
+def last_frame_duplicate(index):
+    """A candidate of burst index's last payload frame lies within 2 bins of its last bin and is a duplicate."""
+
+    def check(case, result):
+        found = bursts_of(result, case.bursts[index])
+        if not found or found[0].completion is None:
+            return [f"burst {index} does not complete"]
+        last = found[0].completion
+        near = round(case.bursts[index].frequency)
+        if not any(entry[1] == last and abs(entry[2] - near) <= 2 for entry in result.duplicates):
+            return [f"no duplicate near bin {near} in frame {last}"]
+        return []
+
+    return check
+
+
+def searches_ending(frame, count):
+    """At least count searches have windows that end on frame."""
+
+    def check(case, result):
+        ending = [entry for entry in result.search_log if entry[3] == frame]
+        return [] if len(ending) >= count else [f"{len(ending)} searches end on frame {frame}"]
+
+    return check
+
+
+def winner_off_centre(index, offset):
+    """The winner's bin at the reference frame lies offset bins from the bin nearest the burst there."""
+
+    def check(case, result):
+        burst = case.bursts[index]
+        found = bursts_of(result, burst)
+        if not found:
+            return [f"burst {index} not allocated"]
+        reference = burst.frequency + burst.drift * (WINDOW - 1)
+        distance = abs(path_bin(found[0].start_bin, found[0].drift, WINDOW - 1) - math.floor(reference + 0.5))
+        return [] if distance == offset else [f"winner {distance} bins from the burst at the reference frame"]
+
+    return check
+
+
+def corrected_path(index):
+    """The path correction moves burst index's path by at least half a bin."""
+
+    def check(case, result):
+        found = bursts_of(result, case.bursts[index])
+        if not found:
+            return [f"burst {index} not allocated"]
+        correction = getattr(found[0], "correction", 0)
+        return [] if abs(correction) >= 4 else [f"correction {correction} below half a bin"]
+
+    return check
+
+
+def path_kept(index, limit):
+    """The path correction of burst index stays within limit eighths of a bin."""
+
+    def check(case, result):
+        found = bursts_of(result, case.bursts[index])
+        if not found:
+            return [f"burst {index} not allocated"]
+        correction = getattr(found[0], "correction", 0)
+        return [] if abs(correction) <= limit else [f"correction {correction}"]
+
+    return check
 
 
 MANY_BURSTS = 44
@@ -1343,6 +1477,76 @@ def build(case):
     return items, reference, results, problems, unchecked, order_free
 
 
+SWEEP_HEAD = """\
+..
+   ----------------------------------------------------------------------------
+   path_sweep.rst : tracker decision losses, written by gen_cases.py
+   ----------------------------------------------------------------------------
+
+==========================
+Tracker path sweep
+==========================
+
+This file is written by scripts/gen_cases.py from model/path_sweep.py and must
+not be edited by hand. Each burst has \\|z\\| = {amplitude:g}, L = {length} and a random
+position within bin {centre}, and drifts by a random whole step plus or minus the
+drift error. It is searched and tracked by the reference model. The winner
+offset is the distance from the winner's bin at the reference frame to the bin
+nearest the burst there. A burst with more than three quarters of its decisions
+wrong has its phase loop settled half a turn off. It is counted as inverted, and
+its decisions are not counted as lost.
+
+"""
+
+
+def sweep_lines(table):
+    lines = []
+    titles = ("Noise", "Offset", "Drift error", "Bursts", "Decisions lost", "Inverted")
+    rows = [titles]
+    for (noise, offset, error), (count, lost, inverted) in sorted(table.items()):
+        rows.append((f"{noise:g}", str(offset), f"{error:g} step", str(count), str(lost), str(inverted)))
+    widths = [max(len(row[n]) for row in rows) for n in range(len(titles))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines.append("The table gives the sweep by noise level (sigma per part), winner offset and drift error.")
+    lines += ["", ".. table:: Decisions lost", "", rule]
+    for n, row in enumerate(rows):
+        lines.append(("   " + "  ".join(f"{value:<{width}}" for value, width in zip(row, widths))).rstrip())
+        if n == 0:
+            lines.append(rule)
+    lines += [rule, ""]
+    summary = path_sweep.per_burst(table)
+    lines.append("Decisions lost per burst that is not inverted, over every drift error:")
+    lines += [""]
+    for (noise, offset), value in sorted(summary.items()):
+        lines.append(f"* noise {noise:g}, winner offset {offset}: {value:.3f}")
+    lines.append("")
+    return lines
+
+
+def sweep_problems(table):
+    """A burst one bin off its centre loses more decisions than a centred one at the same noise level."""
+    summary = path_sweep.per_burst(table)
+    problems = []
+    for noise in path_sweep.NOISE_LEVELS:
+        centred = summary.get((noise, 0), 0.0)
+        off = summary.get((noise, 1), 0.0)
+        if off > centred:
+            problems.append(f"noise {noise:g}: {off:.3f} decisions lost per burst one bin off, {centred:.3f} centred")
+    return problems
+
+
+def write_sweep(dry_run):
+    table = path_sweep.sweep()
+    lines = SWEEP_HEAD.format(amplitude=path_sweep.AMPLITUDE, length=path_sweep.LENGTH, centre=path_sweep.CENTRE)
+    text = lines + "\n".join(sweep_lines(table))
+    if not dry_run:
+        with open(os.path.join(CASES, "path_sweep.rst"), "w") as handle:
+            handle.write(text)
+    for line in sweep_lines(table)[-len(path_sweep.NOISE_LEVELS) * 2 - 1 :]:
+        print(line)
+    return sweep_problems(table)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes tests/cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
@@ -1378,6 +1582,10 @@ def main():
         )
     if not arguments.dry_run and not arguments.names:
         write_readme(rows)
+    if not arguments.names or "path_sweep" in arguments.names:
+        for problem in write_sweep(arguments.dry_run):
+            failed = True
+            print(f"path_sweep: {problem}")
     return 1 if failed else 0
 
 

@@ -11,7 +11,7 @@ burst_rx design review
 =======
 
 The plan of burst_rx was reviewed twice against the requirements before the
-RTL was written. Each finding below gives the failing case that the review
+RTL was written, and the changes of release 1.1 once before their RTL. Each finding below gives the failing case that the review
 showed, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their plusargs, and cases by
 their file names in tests/cases.
@@ -88,3 +88,41 @@ The second review worked concrete bursts through the plan. Its cases are below.
          bar without crossing the other net's inner             bar on a Metal5 link with via arrays at both      full sign-off run; IR per rail
          bar.                                                   ends, sized for current density.
    ====  ===========================================  ========  ===============================================  ==============================================
+
+4 Review of release 1.1
+=======================
+
+The changes of sections 5, 7.3 and 8.3 for release 1.1 were reviewed before
+the RTL, at the limits and mode changes of the block and against the bank
+schedule. Its findings are below.
+
+.. table:: Review of release 1.1
+
+   ====  =============================================  ========  ===============================================  ==============================================
+   No.   Failing case                                   Severity  Fix                                              Covered by
+   ====  =============================================  ========  ===============================================  ==============================================
+   T1    The vote of section 7.3 as first written       high      A step towards a neighbour needs that neighbour  model tests of the vote by hand;
+         moved the path towards a neighbour above half            to exceed the centre; otherwise the path is      tests/cases/path_sweep.rst; c19_path_offset
+         the centre's magnitude, so a burst 0.4 bin               held within a quarter bin of the centre on the   and every case bit-exact
+         from a centre dithered between two bins and              larger neighbour's side (section 7.3).
+         lost 2.2 dB.
+   T2    A burst 8 dB stronger 2.5 bins away fed the    high      Same rule as T1, so a step needs the neighbour   c20_strong_neighbour: both bursts decoded, the
+         neighbouring bin, and the first vote drew the            above the centre in successive frames. A         weaker one's correction within 1/8 bin
+         weaker burst's path onto it, 61 of 128                   stronger burst within two bins, which the queue
+         decisions lost.                                          drops as a duplicate, still draws the path
+                                                                  (section 16).
+   T3    The completed-burst rule compared t - F <= 0,  medium    A burst counts for the candidates of the frame   c18_edge_race, back to back and with stalls,
+         which wraps after 32,768 frames, and claimed             in which it completed, and for no other          every counter checked; model test of the rule
+         a decision independent of timing although the            (section 5). The current bin's dependence on
+         current bin follows the tracker.                         the tracker's progress is listed (section 16).
+   T4    The header's bin was given both as the bin at  medium    One formula, b + floor((32 m + 8 g + 32) / 64)   model test of the header bin; header checks of
+         payload symbol 0 and by a formula without the            with g after the last frame's vote (section      c02_single_offset and c04_drift_bin511
+         fraction of g, which differ by one bin.                  8.3).
+   T5    With the neighbouring word read after the      low       The second word is read right after the first    c13_workload: cycles against 50,000;
+         first returns, 64 bursts need up to 1,024                from the same bank; a lagging tracker holds the  c16_many_bursts: 44 bursts active
+         cycles a frame while the lanes search.                   writer, which changes no result (sections 7.3,
+                                                                  9).
+   T6    Section 16 still listed the two faults, with   low       Section 16 rewritten once the cases pass.        section 16 and the README
+         0.75 bin where the drift error gives 0.5 bin
+         over 64 frames.
+   ====  =============================================  ========  ===============================================  ==============================================

@@ -209,10 +209,21 @@ duplicate. It is dropped (``ev_cand_duplicate``) when
 ``|k - (k_q + floor((q_cq x d + 4) / 8))| <= 2 + floor(d / 2)``
 
 for some queued candidate, with d = t - t_q limited to 0 to 127, or when k lies
-within 2 bins of an active burst's current bin (section 7.4). The queued
-candidate's bin is projected along its line, and the allowance grows by 1/2 bin
-a frame, because a burst that crosses in its first frame can carry any line
-while it drifts by up to 3/8 bin a frame. A candidate that is not
+within 2 bins of the current bin (section 7.5) of a burst that is active or that
+completed in frame t itself. The queued candidate's bin is projected along its
+line, and the allowance grows by 1/2 bin a frame, because a burst that crosses
+in its first frame can carry any line while it drifts by up to 3/8 bin a frame.
+
+A burst completes when the tracker has read its last payload frame F, which can
+happen before or after the detector has posted the candidates of frame F. A
+completed burst therefore still counts for the candidates of its own last
+frame, and whether such a candidate is a duplicate no longer depends on which
+unit is first. This matters most at bin 0 and bin 511, where the lines that read
+a bin outside the band restart their sums (section 4.3) and cross again every
+few frames, up to the burst's last frame. The current bin itself follows the
+tracker's progress (section 16).
+
+A candidate that is not
 a duplicate is dropped (``ev_cand_dropped``) when the queue is full. Otherwise it enters the queue (``ev_cand_posted``) with its due
 frame ``D = t + DUE_DELAY``. Candidates of a malformed frame are removed when the
 frame is discarded. They were counted as posted, and duplicates that they
@@ -357,9 +368,14 @@ The scale shift is ``ks = max(0, msb(mag) - 11)``, or 0 for mag = 0.
 7.2 Symbols
 -----------
 
-The tracker first reads the sample at frame N, bin k_h(31), as the phase
-reference. Payload symbol n (0 to L - 1) is frame f = N + 1 + n, w = 32 + n, at
-bin ``k(w) = b + floor((m x w + 32) / 64)``. The tracker keeps a 10-bit phase
+The tracker follows the winner's path with a correction g in 1/8 bin, which is 0
+at allocation and moves as section 7.3 gives. Its bin at window frame w is
+
+``k(w) = b + floor((m x w + 8 g + 32) / 64)``,
+
+equal to k_h(w) while g is 0. The tracker first reads the sample at frame N,
+bin k(31), as the phase reference. Payload symbol n (0 to L - 1) is frame
+f = N + 1 + n, w = 32 + n, at bin k(w). The tracker keeps a 10-bit phase
 ``phi`` in 1/1024 turn, which starts at 8 x a0. For each symbol it aligns the
 new sample with the reference, forms the product and derotates it as in section
 6.3 with ``r = (m x (2w - 1) + ((phi + 4) >> 3)) mod 128``, giving dI and dQ.
@@ -385,7 +401,63 @@ Each active burst processes its frames in order. Bursts are processed in any
 order, but no frame is skipped, including frames that arrived while the burst
 was being searched.
 
-7.3 Completion
+7.3 Path correction
+-------------------
+
+The winner's start bin is a whole bin and its drift a whole step of 1/64 bin a
+frame, so the path can lie up to half a bin from the burst at the reference
+frame, and a drift error of half a step moves it by a further 1/128 bin a
+frame, 0.5 bin over 64 payload frames. Where the path's bin is then the second
+nearest to the burst, its sample falls towards the null of the bin's response
+and decisions are lost even at high SNR. The tracker therefore re-centres the
+path on the energy of the neighbouring bins.
+
+In every frame f that it reads for a burst (the reference frame N and each
+payload frame) with the path's bin k in 0 to 511, the tracker forms the
+detector magnitudes (section 4.1) of the three bins around the path,
+
+``l = a(z_f(k - 1))``, ``c = a(z_f(k))``, ``r = a(z_f(k + 1))``,
+
+with a bin outside 0 to 511, or a frame not written, taken as zero. The three
+samples belong to one frame and share its exponent, so the mantissas compare
+directly. The path's place within bin k is
+
+``e = (m x w + 8 g + 32) mod 64``,
+
+from 0 at the bin's lower edge through 32 at its centre to 63. The vote v is
+
+* +1 when r > c and r > l, and -1 when l > c and l > r, since the burst then lies
+  nearer the neighbour;
+* otherwise +1 when e < e_low and -1 when e >= e_high, with e_low = 32 when
+  r > l and 16 otherwise, and e_high = 32 when l > r and 48 otherwise;
+* 0 in every other case, and always when k lies outside 0 to 511,
+
+and ``g = g + v`` applies from the next frame on.
+
+The first rule moves the path onto the bin nearest the burst. The second keeps
+the path within a quarter bin of that bin's centre, on the side of the larger
+neighbour, so that the path's rounding does not step to the wrong bin as the
+drift carries it along. The path moves by 1/8 bin a frame, well above the
+1/128 bin a frame of a drift error of half a step. At a bin centre a noise vote
+moves the path by 1/8 bin and the next votes return it, since a step to the
+neighbour needs that neighbour to exceed the centre in two frames in a row.
+
+A second burst within two bins, which the queue drops as a duplicate (section
+5), can exceed the tracked burst's own bin when it is stronger, and the path
+then follows it (section 16). A burst 2.5 bins away and 8 dB stronger leaves
+the path in place.
+
+The reads stay within the bank schedule of section 9. The tracker reads the
+word that holds bin k and, when bin k - 1 or k + 1 lies in a neighbouring word
+(k mod 4 is 0 with k > 0, or 3 with k < 511), that word as well, from the same
+bank right after the first, through its own port at its priority, with no
+second port on any bank. The lanes' reads are not changed, so a bank read still
+reaches its lane accumulator in at most nine cycles (section 12). With many
+active bursts and the lanes searching, the tracker can take more than a frame's
+512 cycles, and the writer hold (section 3.3) then slows the input, which
+changes no result.
+
+7.4 Completion
 --------------
 
 After symbol L - 1 the burst is complete and passed to the combiner with its
@@ -396,7 +468,7 @@ SNR weight
 where ``L2(x) = 2 msb(x) + x[msb(x) - 1]`` for x >= 2, 1 for x = 1 and 0 for x = 0
 (twice log2, in half-octave steps).
 
-7.4 Active bursts
+7.5 Active bursts
 -----------------
 
 A burst is active from allocation to completion. Its current bin is the bin of
@@ -434,13 +506,18 @@ A message is one header beat and L / 8 soft-bit beats, with tlast on the last.
    Bits      Field
    ========  =================================================================
    31:0      match field of the head
-   40:32     head's bin at payload symbol 0, mod 512
+   40:32     head's bin at payload symbol 0 on its final path, mod 512
    47:41     head's drift m
    49:48     copy count, 1 to 3
    55:50     sum of the copies' q
    61:56     L / 8
    63:62     0
    ========  =================================================================
+
+The header's bin is ``b + floor((32 m + 8 g + 32) / 64)`` mod 512, the bin of
+payload symbol 0 on the head's final path, where g is the head's path correction
+after the vote of its last payload frame (section 7.3). While g is 0 it equals
+k_h(32).
 
 Beat j of the payload holds soft bits 8j to 8j + 7, soft bit 8j + i in bits
 8i + 7 : 8i. Messages are sent in the order in which they become ready. The
@@ -455,7 +532,9 @@ then the writer, the detector (previous frame), and the tracker (newest frames).
 A read granted in cycle t returns its word in cycle t + 3: SRAM access into the
 capture register, capture to transport register, rotation multiplexer into the
 requester's input register. A lane's datapath takes six more stages, so a bank
-read reaches its accumulator in nine cycles.
+read reaches its accumulator in nine cycles. The tracker reads one word of a
+frame for each burst, or two where its path correction needs a bin of the
+neighbouring word (section 7.3), one at a time through its own port.
 
 10 Datapath widths
 ==================
@@ -481,6 +560,7 @@ saturation to the stated range.
    drift m                     6       -24 to +23
    tracker phase phi           10      1/1024 turn
    start bin b                 11      est - 1 can lie below 0 or above 511
+   path correction g mod 8     3       1/8 bin, 0 to 7; floor(g / 8) joins the start bin
    soft bit, quadrature value  8       saturated at 127
    signal and noise sums       12      32 x 127 = 4,064
    SNR weight q                4       1 to 15

@@ -99,8 +99,8 @@ def line_shift(line, frame):
     return (slope * u) // 8 - (slope * (u - 1)) // 8
 
 
-def path_bin(start_bin, drift, w):
-    return start_bin + (drift * w + 32) // 64
+def path_bin(start_bin, drift, w, correction=0):
+    return start_bin + (drift * w + 8 * correction + 32) // 64
 
 
 def product(new, old, rotation):
@@ -436,6 +436,7 @@ class Burst:
     shift: int
     candidate: Candidate
     phase: int = 0
+    correction: int = 0
     next_frame: int = None
     current_bin: int = 0
     reference: tuple = None
@@ -478,13 +479,18 @@ def projected_bin(candidate, number):
     return candidate.bin + (LINE_SLOPES[candidate.line] * span + 4) // 8
 
 
+def duplicate_source(burst, number):
+    """An active burst, or one that completed in frame number."""
+    return burst.active or burst.completion == number
+
+
 def duplicate_allowance(number, crossing):
     return 2 + duplicate_span(number, crossing) // 2
 
 
 def message_beats(message, length):
     head = message.head
-    bin_index = path_bin(head.start_bin, head.drift, WINDOW) & 511
+    bin_index = path_bin(head.start_bin, head.drift, WINDOW, head.correction) & 511
     weights = sum(copy.weight for copy in message.copies)
     header = head.match & 0xFFFFFFFF
     header |= bin_index << 32
@@ -529,15 +535,42 @@ def new_burst(entry, last, result, candidate=None):
     return burst
 
 
+def path_vote(spectrogram, number, bin_index, position):
+    """Step of the path correction from the magnitudes around the path's bin.
+
+    position is the path's place within its bin, 0 to 63, 32 at the centre.
+    """
+    if bin_index < 0 or bin_index >= BINS:
+        return 0
+    left, centre, right = (
+        magnitude(*spectrogram.sample(number, k)[:2]) for k in (bin_index - 1, bin_index, bin_index + 1)
+    )
+    if right > centre and right > left:
+        return 1
+    if left > centre and left > right:
+        return -1
+    lowest = 32 if right > left else 16
+    highest = 32 if left > right else 48
+    if position < lowest:
+        return 1
+    if position >= highest:
+        return -1
+    return 0
+
+
+def path_position(drift, w, correction):
+    return (drift * w + 8 * correction + 32) % 64
+
+
 def track_frame(burst, spectrogram, number):
     """Reads frame number for a burst: its reference, or one payload symbol."""
     if number == burst.last:
-        bin_index = path_bin(burst.start_bin, burst.drift, WINDOW - 1)
+        bin_index = path_bin(burst.start_bin, burst.drift, WINDOW - 1, burst.correction)
         burst.reference = spectrogram.sample(number, bin_index)
     else:
         n = number - burst.last - 1
         w = WINDOW + n
-        bin_index = path_bin(burst.start_bin, burst.drift, w)
+        bin_index = path_bin(burst.start_bin, burst.drift, w, burst.correction)
         newer = spectrogram.sample(number, bin_index)
         soft, quadrature, burst.phase = track_symbol(newer, burst.reference, burst, w)
         burst.soft.append(soft)
@@ -548,6 +581,8 @@ def track_frame(burst, spectrogram, number):
             burst.signal += abs(soft)
             burst.noise += abs(quadrature)
         burst.reference = newer
+    position = path_position(burst.drift, WINDOW - 1 + number - burst.last, burst.correction)
+    burst.correction += path_vote(spectrogram, number, bin_index, position)
     burst.reads.append((number, bin_index))
     burst.current_bin = clamp_bin(bin_index)
     burst.next_frame = number + 1
@@ -803,7 +838,7 @@ class Simulation:
         for queued in self.queue:
             if abs(k - projected_bin(queued, number)) <= duplicate_allowance(number, queued.crossing):
                 return True
-        return any(abs(k - burst.current_bin) <= 2 for burst in self.bursts if burst.active)
+        return any(abs(k - burst.current_bin) <= 2 for burst in self.bursts if duplicate_source(burst, number))
 
     # ---- searches ----------------------------------------------------------
 

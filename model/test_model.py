@@ -373,6 +373,73 @@ def frame_starts(result):
     return [time - 512 for time in result.frame_times]
 
 
+def test_path_bin_with_correction():
+    assert model.path_bin(200, 0, 32, 4) == 201
+    assert model.path_bin(200, 0, 32, 3) == 200
+    assert model.path_bin(200, 0, 32, -4) == 200
+    assert model.path_bin(200, 0, 32, -5) == 199
+    assert model.path_bin(200, -24, 95, 0) == 200 + (-2280 + 32) // 64
+    assert [model.path_position(1, w, -1) for w in (0, 7, 8, 40)] == [24, 31, 32, 0]
+
+
+def vote_frame(left, centre, right, bin_index=100):
+    return {bin_index - 1: (left, 0), bin_index: (centre, 0), bin_index + 1: (right, 0)}
+
+
+@pytest.mark.parametrize(
+    "magnitudes, votes",
+    [
+        # a neighbour above the centre wins at any position
+        ((10, 50, 60), (1, 1, 1, 1, 1)),
+        ((60, 50, 10), (-1, -1, -1, -1, -1)),
+        # centre largest: held within a quarter bin on the larger neighbour's side
+        ((10, 50, 30), (1, 1, 1, 0, -1)),
+        ((30, 50, 10), (1, 0, 0, -1, -1)),
+        ((20, 50, 20), (1, 0, 0, 0, -1)),
+        # ties with the centre and between the neighbours
+        ((50, 50, 50), (1, 0, 0, 0, -1)),
+        ((0, 0, 0), (1, 0, 0, 0, -1)),
+    ],
+)
+def test_path_vote_by_hand(magnitudes, votes):
+    spectrogram = Spectrogram()
+    spectrogram.store(0, frame_with(vote_frame(*magnitudes)))
+    positions = (8, 16, 31, 32, 48)
+    assert tuple(model.path_vote(spectrogram, 0, 100, position) for position in positions) == votes
+
+
+def test_path_vote_at_band_edges():
+    spectrogram = Spectrogram()
+    spectrogram.store(0, frame_with({0: (50, 0), 1: (60, 0), 510: (60, 0), 511: (50, 0)}))
+    assert model.path_vote(spectrogram, 0, 0, 32) == 1
+    assert model.path_vote(spectrogram, 0, 511, 32) == -1
+    assert model.path_vote(spectrogram, 0, -1, 32) == 0
+    assert model.path_vote(spectrogram, 0, 512, 32) == 0
+    spectrogram.store(1, frame_with({0: (50, 0), 1: (20, 0), 511: (50, 0), 510: (20, 0)}))
+    # the missing neighbour outside the band reads zero
+    assert model.path_vote(spectrogram, 1, 0, 32) == 0
+    assert model.path_vote(spectrogram, 1, 511, 24) == 0
+    assert model.path_vote(spectrogram, 1, 511, 32) == -1
+    # an unwritten frame gives no step in the centre half of a bin
+    assert model.path_vote(spectrogram, 5, 100, 32) == 0
+
+
+def test_path_correction_moves_onto_nearest_bin():
+    # a tone 0.6 bin above the winner's bin, no noise: the path steps onto bin 201
+    burst = Burst(0, 200.6, tuple(random_bits(32, __import__("random").Random(4))), amplitude=80)
+    spectrogram = Spectrogram()
+    for number, frame in enumerate(render([burst], 64, 0.0, 1)):
+        spectrogram.store(number, frame)
+    acc_i, acc_q = model.correlate(spectrogram, 0, 200, 0)
+    winner = model.SearchResult(magnitude(acc_i, acc_q), 1, 200, 0, acc_i, acc_q)
+    tracked_burst = model.track_burst(spectrogram, 31, winner, 32)
+    bins = [bin_index for _, bin_index in tracked_burst.reads]
+    assert bins[0] == 200 and bins[-1] == 201
+    assert bins.index(201) <= 4
+    assert 4 <= tracked_burst.correction < 12
+    assert [int(soft < 0) for soft in tracked_burst.soft] == list(burst.payload)
+
+
 def test_hold_lets_writer_run_two_frames_ahead_of_last_search():
     frames = clean_burst_frames([0] * 32, bin_index=300) + [frame_with({})] * 3
     registers = Registers(payload=4, search=0x011E, combine=(1 << 16) | 3)
@@ -465,6 +532,31 @@ def test_duplicate_of_active_burst():
     assert [k for k in range(500, 512) if simulation.is_duplicate(k, 3)] == [509, 510, 511]
     burst.active = False
     assert not simulation.is_duplicate(511, 3)
+
+
+def test_duplicate_of_burst_completed_in_the_same_frame():
+    simulation = Simulation([frame_with({})], Registers(), Timing())
+    burst = tracked()
+    burst.current_bin = 511
+    burst.active = False
+    burst.completion = 3
+    simulation.bursts = [burst]
+    assert [k for k in range(500, 512) if simulation.is_duplicate(k, 3)] == [509, 510, 511]
+    assert not simulation.is_duplicate(511, 4)
+    assert not simulation.is_duplicate(511, 2)
+
+
+def test_header_bin_follows_the_final_correction():
+    head = tracked()
+    head.start_bin = 200
+    head.soft = [0] * 32
+    head.weight = 1
+    message = model.Message(index=0, head=head, copies=[head])
+    bins = []
+    for correction in (0, 3, 4, -4, -5, 8 * 400):
+        head.correction = correction
+        bins.append((model.message_beats(message, 32)[0] >> 32) & 0x1FF)
+    assert bins == [200, 200, 201, 200, 199, (200 + 400) & 511]
 
 
 def test_malformed_frame_candidates_counted_then_removed():

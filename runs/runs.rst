@@ -28,6 +28,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    010  7545666  sign-off [17]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    011  e7211f4  views [18]_          +0.015  0.000     +0.046   0            -       3070.72 x 2047.18 um, 55.8%
    012  486ecd4  sign-off [19]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
+   013  9781f66  bench [20]_          -       -         -        -            -       -
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -112,3 +113,6 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    sign-off's (setup at the slow corner, hold at the fast corner, both
    modes); DRC is sign-off's main deck (590 rules). Every database is
    byte-identical to run 011's.
+
+.. [20] The model and RTL of release 1.0 on the cases of release 1.1, before
+   any RTL change; no layout (runs/013).

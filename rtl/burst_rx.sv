@@ -319,6 +319,8 @@ module burst_rx
 
   logic [BURSTS-1:0]     burst_active;
   logic [BURSTS*9-1:0]   burst_bins;
+  logic [BURSTS-1:0]     burst_linger;
+  logic [FRAME_BITS-1:0] linger_frame;
 
   candidate_queue u_queue (
     .clk               (clk),
@@ -338,6 +340,8 @@ module burst_rx
     .frame_full_window (frame_full_window),
     .burst_active      (burst_active),
     .burst_bins        (burst_bins),
+    .burst_linger      (burst_linger),
+    .linger_frame      (linger_frame),
     .sched_hold_valid  (sched_hold_valid),
     .sched_hold_frame  (sched_hold_frame),
     .win_valid         (win_valid),
@@ -467,6 +471,8 @@ module burst_rx
     .trk_rd_data         (trk_rd_data),
     .burst_active        (burst_active),
     .burst_bins          (burst_bins),
+    .burst_linger        (burst_linger),
+    .linger_frame        (linger_frame),
     .track_hold_valid    (track_hold_valid),
     .track_hold_frame    (track_hold_frame),
     .complete_mask       (complete_mask),

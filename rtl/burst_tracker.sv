@@ -41,6 +41,8 @@ module burst_tracker
   // Active bursts and writer hold
   output logic [BURSTS-1:0]     burst_active,
   output logic [BURSTS*9-1:0]   burst_bins,
+  output logic [BURSTS-1:0]     burst_linger,
+  output logic [FRAME_BITS-1:0] linger_frame,
   output logic                  track_hold_valid,
   output logic [FRAME_BITS-1:0] track_hold_frame,
 
@@ -242,6 +244,7 @@ module burst_tracker
   logic [BURSTS-1:0]     used;
   logic [BURSTS-1:0]     tracking;
   logic [BURSTS-1:0]     complete;
+  logic [BURSTS-1:0]     linger;
   logic                  next_valid;
   logic [FRAME_BITS-1:0] next_frame;
   logic [FRAME_BITS-1:0] sweep_frame;
@@ -256,6 +259,7 @@ module burst_tracker
 
   assign complete_mask  = complete;
   assign complete_frame = sweep_frame;
+  assign burst_linger   = linger;
 
   // ==========================================================================
   // Allocation registers
@@ -1239,6 +1243,8 @@ module burst_tracker
       shape_valid        <= 1'b0;
       update_valid       <= 1'b0;
       phase_due          <= 1'b0;
+      linger             <= '0;
+      linger_frame       <= '0;
       ev_burst_allocated <= 1'b0;
       ev_burst_dropped   <= 1'b0;
     end else begin
@@ -1295,10 +1301,12 @@ module burst_tracker
       end
       request_new <= row_take | alloc_accept;
 
-      // Completion
+      // Completion and linger
       if (update_valid & update_last) begin
         complete[update_entry] <= 1'b1;
         tracking[update_entry] <= 1'b0;
+        linger[update_entry]   <= 1'b1;
+        linger_frame           <= sweep_frame;
       end
       if (complete_clear) begin
         complete[complete_clear_entry] <= 1'b0;
@@ -1325,14 +1333,15 @@ module burst_tracker
         IDLE: begin
           if (win_valid) begin
             if (free_found) begin
-              state            <= ALLOC_START;
-              idle             <= 1'b0;
-              used[free_index] <= 1'b1;
-              alloc_entry      <= free_index;
-              alloc_frame      <= win_last_frame;
-              alloc_ref_done   <= 1'b0;
-              search_count     <= 9'd0;
-              search_done      <= 1'b0;
+              state              <= ALLOC_START;
+              idle               <= 1'b0;
+              used[free_index]   <= 1'b1;
+              linger[free_index] <= 1'b0;
+              alloc_entry        <= free_index;
+              alloc_frame        <= win_last_frame;
+              alloc_ref_done     <= 1'b0;
+              search_count       <= 9'd0;
+              search_done        <= 1'b0;
             end else begin
               ev_burst_dropped <= 1'b1;
             end
@@ -1342,6 +1351,12 @@ module burst_tracker
             sweep_frame <= next_frame;
             cursor      <= 7'd0;
             min_step    <= 6'd63;
+
+            // Every candidate of the lingering frame is posted before a
+            // newer frame completes, so a sweep of a newer frame ends it
+            if (frame_older(linger_frame, next_frame)) begin
+              linger <= '0;
+            end
           end
         end
 

@@ -30,9 +30,11 @@ module candidate_queue
   input  logic                  frame_any,
   input  logic                  frame_full_window,
 
-  // Active bursts from burst_tracker
+  // Active and completed bursts from burst_tracker
   input  logic [BURSTS-1:0]     burst_active,
   input  logic [BURSTS*9-1:0]   burst_bins,
+  input  logic [BURSTS-1:0]     burst_linger,
+  input  logic [FRAME_BITS-1:0] linger_frame,
 
   // Writer hold
   output logic                  sched_hold_valid,
@@ -284,10 +286,14 @@ module candidate_queue
   logic                  entered;
 
   // Queue tests stay one bit per entry, plus one for the winner, and are
-  // combined in stage 3
+  // combined in stage 3. A burst that completed in frame F still counts for
+  // the candidates of frame F, and all lingering bursts share that frame.
   logic [DEPTH:0] near_queue;
   logic           near_burst;
   logic           near_prev;
+  logic           linger_covered;
+
+  assign linger_covered = post_frame == linger_frame;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -296,7 +302,7 @@ module candidate_queue
     near_queue[DEPTH] = win_pending & follows(post_bin, post_span_win, win_bin, win_line);
     near_burst = 1'b0;
     for (int b = 0; b < BURSTS; b++) begin
-      near_burst = near_burst | (burst_active[b] & near(burst_bins[9*b +: 9]));
+      near_burst = near_burst | ((burst_active[b] | (burst_linger[b] & linger_covered)) & near(burst_bins[9*b +: 9]));
     end
     near_prev = check_valid & follows(post_bin, post_span_prev, check_bin, check_line);
   end

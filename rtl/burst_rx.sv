@@ -525,7 +525,7 @@ module burst_rx
     .table_a_wdata       (table_a_wdata),
     .table_a_wmask       (table_a_wmask),
     .table_a_grant       (table_a_grant),
-    .table_a_rdata       (table_a_rdata[43:0]),
+    .table_a_rdata       (table_a_rdata),
     .table_b_req         (table_b_req),
     .table_b_write       (table_b_write),
     .table_b_addr        (table_b_addr),

@@ -87,7 +87,8 @@ module burst_tracker
   // ==========================================================================
 
   // Table A, active row. The start bin is held as b + 256 in 10 bits, which
-  // covers b = -256 to 767.
+  // covers b = -256 to 767. The whole bins of the path correction g are
+  // added into it, and its fraction g mod 8 is kept in the fine field.
   localparam int A_BIN    = 0;
   localparam int A_DRIFT  = 10;
   localparam int A_PHASE  = 16;
@@ -96,6 +97,7 @@ module burst_tracker
   localparam int A_REF_I  = 40;
   localparam int A_REF_Q  = 48;
   localparam int A_REF_E  = 56;
+  localparam int A_FINE   = 61;
 
   // Table B, active row
   localparam int B_MATCH  = 0;
@@ -104,9 +106,11 @@ module burst_tracker
   localparam int B_SHIFT  = 56;
 
   // Table A write masks
-  localparam logic [63:0] START_MASK = (64'd1 << A_PHASE) - 64'd1;
+  localparam logic [63:0] FINE_MASK  = 64'h7 << A_FINE;
+  localparam logic [63:0] START_MASK = ((64'd1 << A_PHASE) - 64'd1) | FINE_MASK;
   localparam logic [63:0] PHASE_MASK = 64'h3FF << A_PHASE;
   localparam logic [63:0] STEP_MASK  = ((64'd1 << (A_REF_E + 5)) - 64'd1) & ~((64'd1 << A_SYMBOL) - 64'd1);
+  localparam logic [63:0] PATH_MASK  = (64'h3FF << A_BIN) | FINE_MASK;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -167,6 +171,19 @@ module burst_tracker
       result  = result | ({8{select[s]}} & shifted);
     end
     return result;
+  endfunction
+
+  // Detector magnitude of a sample
+  function automatic logic [7:0] magnitude(input logic [15:0] sample);
+    logic [7:0] abs_i;
+    logic [7:0] abs_q;
+    logic [7:0] larger;
+    logic [7:0] smaller;
+    abs_i   = sample[7]  ? 8'(-sample[7:0])  : sample[7:0];
+    abs_q   = sample[15] ? 8'(-sample[15:8]) : sample[15:8];
+    larger  = (abs_i > abs_q) ? abs_i : abs_q;
+    smaller = (abs_i > abs_q) ? abs_q : abs_i;
+    return larger + (smaller >> 2) + (smaller >> 3);
   endfunction
 
   function automatic logic frame_older(input logic [15:0] first, input logic [15:0] second);
@@ -322,7 +339,9 @@ module burst_tracker
   logic [5:0] row_entry;
   logic       request_valid;
   logic       request_sent;
+  logic       side_sent;
   logic [2:0] transit_valid;
+  logic [2:0] side_transit;
   logic       align_valid;
   logic [3:1] product_step;
   logic [3:0] rotate_step;
@@ -337,10 +356,19 @@ module burst_tracker
   logic       shape_valid;
   logic       update_valid;
   logic       phase_due;
+  logic       vote_valid;
+  logic       path_due;
 
   logic       returning;
+  logic       side_return;
+  logic       request_done;
   logic       request_free;
   logic       request_leave;
+  logic       side_leave;
+  logic       vote_open;
+  logic       side_needed;
+  logic       side_left;
+  logic [6:0] side_word;
   logic       row_take;
   logic       row_done;
   logic       pipeline_busy;
@@ -361,11 +389,20 @@ module burst_tracker
   assign candidate_entry = lowest_index(candidates);
 
   // Data of the symbol in the request stage arrives three cycles after its
-  // grant, and the stage takes the next symbol in that cycle. Grants are
-  // therefore at least four cycles apart, so each engine below holds one
-  // symbol at a time.
+  // grant. A symbol whose path needs a bin of the neighbouring word reads
+  // that word with a second grant, and the stage takes the next symbol in
+  // the cycle that its last word returns. First grants are therefore at
+  // least four cycles apart, so each engine below holds one symbol at a
+  // time.
   assign returning    = transit_valid[2];
-  assign request_free = ~request_valid | returning;
+  assign side_return  = side_transit[2];
+  assign request_done = (returning & ~side_needed) | side_return;
+  assign request_free = ~request_valid | request_done;
+
+  // A vote is open from the first grant of a symbol with a second word until
+  // its path write is queued. Table A reads for the combiner wait meanwhile,
+  // since the burst may complete before a late second word returns.
+  assign vote_open = (request_valid & request_sent & side_needed) | vote_valid;
 
   // Capture register A holds a row until the request stage takes it, so only
   // one row is read at a time and no other read of table A may overtake it.
@@ -375,7 +412,7 @@ module burst_tracker
 
   assign pipeline_busy = read_valid | row_valid | request_valid | align_valid | (|product_step)
                        | (|rotate_step) | (|sum_step) | finish_valid | shape_valid | update_valid
-                       | phase_due;
+                       | phase_due | vote_valid | path_due;
 
   // ==========================================================================
   // Memories
@@ -407,6 +444,7 @@ module burst_tracker
   logic [63:0] start_row_a;
   logic [63:0] step_row_a;
   logic [63:0] phase_row_a;
+  logic [63:0] path_row_a;
   logic [63:0] update_row_b;
   logic [63:0] update_mask_b;
   logic        update_table_b;
@@ -423,10 +461,15 @@ module burst_tracker
   logic [11:0] update_signal;
   logic [11:0] update_noise;
   logic [9:0]  update_phase;
+  logic [5:0]  path_entry;
+  logic [9:0]  path_start;
+  logic [2:0]  path_fine;
 
   // The start row of a new burst is selected last, so that the winner's
   // valid, which arrives late, passes a single multiplexer. Of the earlier
   // users only a return step can coincide with it, and that keeps priority.
+  // No path write is due while idle, since a sweep drains it and a new
+  // burst's allocation waits for it.
   logic alloc_start_row;
 
   assign alloc_start_row = alloc_accept & ~returning;
@@ -451,6 +494,12 @@ module burst_tracker
       a_enable = 1'b1;
       a_write  = 1'b1;
       a_addr   = update_entry;
+    end else if (path_due) begin
+      a_enable = 1'b1;
+      a_write  = 1'b1;
+      a_addr   = path_entry;
+      a_wdata  = path_row_a;
+      a_wmask  = PATH_MASK;
     end else if (table_a_open) begin
       a_enable = 1'b1;
       a_write  = table_a_write;
@@ -508,9 +557,9 @@ module burst_tracker
     end
   end
 
-  assign table_a_busy  = returning | phase_due | alloc_accept | (state == ALLOC_WRITE);
+  assign table_a_busy  = returning | phase_due | path_due | alloc_accept | (state == ALLOC_WRITE);
   assign table_b_busy  = shift_read | update_table_b | alloc_accept;
-  assign table_a_open  = table_a_req & (table_a_write | ~(read_valid | row_valid));
+  assign table_a_open  = table_a_req & (table_a_write | ~(read_valid | row_valid | vote_open));
   assign table_a_grant = table_a_open & ~table_a_busy;
   assign table_b_grant = table_b_req & ~table_b_busy;
 
@@ -621,6 +670,7 @@ module burst_tracker
   logic signed [5:0]  decode_drift    [2];
   logic [8:0]         decode_position [2];
   logic [9:0]         decode_phase    [2];
+  logic [2:0]         decode_fine     [2];
   logic [7:0]         decode_symbol;
   logic [5:0]         decode_frame;
   logic [5:0]         row_frame;
@@ -631,18 +681,23 @@ module burst_tracker
   assign decode_drift[ROW]       = capture_a[A_DRIFT +: 6];
   assign decode_position[ROW]    = 9'd32 + {1'b0, decode_symbol};
   assign decode_phase[ROW]       = capture_a[A_PHASE +: 10];
+  assign decode_fine[ROW]        = capture_a[A_FINE +: 3];
   assign decode_bin[WINNER]      = win_bin;
   assign decode_drift[WINNER]    = win_drift[5:0];
   assign decode_position[WINNER] = 9'd31;
   assign decode_phase[WINNER]    = 10'd0;
+  assign decode_fine[WINNER]     = 3'd0;
 
   assign decode_symbol = capture_a[A_SYMBOL +: 8];
   assign row_frame     = capture_a[A_FRAME +: 6];
   assign decode_frame  = decode_alloc ? win_last_frame[5:0] : row_frame;
 
   // Bin on the path, and phase table index m x (2w - 1) + ((phi + 4) >> 3)
-  // mod 128
+  // mod 128. The rounding term 8 f + 32 is 8 (f + 4), and f + 4 is only
+  // wiring, so the fine field adds no adder to the bin sum.
   logic signed [14:0] decode_motion      [2];
+  logic signed [14:0] decode_offset      [2];
+  logic signed [14:0] decode_sum         [2];
   logic signed [11:0] decode_rounded     [2];
   logic signed [11:0] bin_value          [2];
   logic               bin_in_range       [2];
@@ -653,7 +708,9 @@ module burst_tracker
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       decode_motion[p]      = decode_drift[p] * $signed({1'b0, decode_position[p]});
-      decode_rounded[p]     = 12'((decode_motion[p] + 15'sd32) >>> 6);
+      decode_offset[p]      = $signed({8'd0, decode_fine[p][2], ~decode_fine[p][2], decode_fine[p][1:0], 3'b000});
+      decode_sum[p]         = decode_motion[p] + decode_offset[p];
+      decode_rounded[p]     = 12'(decode_sum[p] >>> 6);
       bin_value[p]          = $signed({2'b00, decode_bin[p]}) - 12'sd256 + decode_rounded[p];
       bin_in_range[p]       = ~bin_value[p][11] & (bin_value[p][10:9] == 2'b00);
       bin_clamp[p]          = bin_value[p][8:0];
@@ -703,12 +760,18 @@ module burst_tracker
   logic signed [7:0] request_ref_i;
   logic signed [7:0] request_ref_q;
   logic [4:0]        request_ref_e;
+  logic [9:0]        request_start;
+  logic [2:0]        request_fine;
+  logic [1:0]        request_quarter;
+  logic              request_in_band;
 
+  // Word of bin k, then its neighbour
   assign request_leave = request_valid & ~request_sent & (~request_read | trk_rd_ready);
+  assign side_leave    = request_valid & request_sent & side_needed & ~side_sent & trk_rd_ready;
 
-  assign trk_rd_valid = request_valid & ~request_sent & request_read;
+  assign trk_rd_valid = request_valid & request_read & (~request_sent | (side_needed & ~side_sent));
   assign trk_rd_slot  = request_frame[4:0];
-  assign trk_rd_word  = request_bin[8:2];
+  assign trk_rd_word  = request_sent ? side_word : request_bin[8:2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -750,6 +813,10 @@ module burst_tracker
       request_ref_i     <= 8'sd0;
       request_ref_q     <= 8'sd0;
       request_ref_e     <= 5'd0;
+      request_start     <= 10'd0;
+      request_fine      <= 3'd0;
+      request_quarter   <= 2'd0;
+      request_in_band   <= 1'b0;
     end else begin
       request_entry     <= decode_alloc ? free_index : row_entry;
       request_reference <= decode_alloc;
@@ -765,6 +832,10 @@ module burst_tracker
         request_ref_i    <= 8'sd0;
         request_ref_q    <= 8'sd0;
         request_ref_e    <= 5'd0;
+        request_start    <= decode_bin[WINNER];
+        request_fine     <= decode_fine[WINNER];
+        request_quarter  <= decode_sum[WINNER][5:4];
+        request_in_band  <= bin_in_range[WINNER];
       end else begin
         request_symbol   <= decode_symbol;
         request_phase    <= decode_phase[ROW];
@@ -775,6 +846,10 @@ module burst_tracker
         request_ref_i    <= capture_a[A_REF_I +: 8];
         request_ref_q    <= capture_a[A_REF_Q +: 8];
         request_ref_e    <= capture_a[A_REF_E +: 5];
+        request_start    <= decode_bin[ROW];
+        request_fine     <= decode_fine[ROW];
+        request_quarter  <= decode_sum[ROW][5:4];
+        request_in_band  <= bin_in_range[ROW];
       end
     end
   end
@@ -808,15 +883,28 @@ module burst_tracker
     .gated_clk  (select_clk)
   );
 
+  // Neighbouring word of an edge bin
+  logic side_below;
+  logic side_above;
+
+  assign side_below = (request_bin[1:0] == 2'd0) & (request_bin != 9'd0);
+  assign side_above = (request_bin[1:0] == 2'd3) & (request_bin != 9'd511);
+
   always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_lane     <= 4'd0;
       sample_shift    <= 9'd0;
       reference_shift <= 4'd0;
+      side_needed     <= 1'b0;
+      side_left       <= 1'b0;
+      side_word       <= 7'd0;
     end else begin
       sample_lane     <= {4{request_read}} & (4'd1 << request_bin[1:0]);
       sample_shift    <= 9'd1 << shift_new;
       reference_shift <= (gap_ref > 5'd8) ? 4'd8 : gap_ref[3:0];
+      side_needed     <= request_read & (side_below | side_above);
+      side_left       <= ~request_bin[1];
+      side_word       <= request_bin[1] ? request_bin[8:2] + 7'd1 : request_bin[8:2] - 7'd1;
     end
   end
 
@@ -906,6 +994,129 @@ module burst_tracker
       align_b_i      <= request_ref_i >>> reference_shift;
       align_b_q      <= request_ref_q >>> reference_shift;
     end
+  end
+
+  // ==========================================================================
+  // Path correction
+  // ==========================================================================
+
+  // Neighbour lanes
+  logic [3:0]  left_select;
+  logic [3:0]  right_select;
+  logic [15:0] left_sample;
+  logic [15:0] right_sample;
+
+  assign left_select  = side_return ? 4'b1000 : {1'b0, sample_lane[3:1]};
+  assign right_select = side_return ? 4'b0001 : {sample_lane[2:0], 1'b0};
+
+  always_comb begin
+    left_sample  = 16'd0;
+    right_sample = 16'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      left_sample  = left_sample | ({16{left_select[lane]}} & trk_rd_data[16*lane +: 16]);
+      right_sample = right_sample | ({16{right_select[lane]}} & trk_rd_data[16*lane +: 16]);
+    end
+  end
+
+  // Samples of bins k - 1, k and k + 1 are held and their magnitudes formed
+  // in the vote cycle, to keep the arithmetic off the crossbar return path
+  logic        held_clk;
+  logic [15:0] held_left;
+  logic [15:0] held_centre;
+  logic [15:0] held_right;
+
+  clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (returning | side_return),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_left   <= 16'd0;
+      held_centre <= 16'd0;
+      held_right  <= 16'd0;
+    end else begin
+      if (returning) begin
+        held_centre <= {new_q, new_i};
+      end
+      if (returning | side_left) begin
+        held_left <= left_sample;
+      end
+      if (returning | ~side_left) begin
+        held_right <= right_sample;
+      end
+    end
+  end
+
+  logic [7:0] magnitude_left;
+  logic [7:0] magnitude_centre;
+  logic [7:0] magnitude_right;
+
+  assign magnitude_left   = magnitude(held_left);
+  assign magnitude_centre = magnitude(held_centre);
+  assign magnitude_right  = magnitude(held_right);
+
+  // Vote, one cycle after the last word
+  logic       path_in_band;
+  logic [1:0] path_quarter;
+  logic       right_larger;
+  logic       left_larger;
+  logic       right_nearer;
+  logic       left_nearer;
+  logic       place_low;
+  logic       place_high;
+  logic       vote_up;
+  logic       vote_down;
+
+  assign right_larger = magnitude_right > magnitude_left;
+  assign left_larger  = magnitude_left > magnitude_right;
+  assign right_nearer = right_larger & (magnitude_right > magnitude_centre);
+  assign left_nearer  = left_larger & (magnitude_left > magnitude_centre);
+  assign place_low    = right_larger ? ~path_quarter[1] : (path_quarter == 2'd0);
+  assign place_high   = left_larger ? path_quarter[1] : (path_quarter == 2'd3);
+  assign vote_up      = path_in_band & (right_nearer | (~left_nearer & place_low));
+  assign vote_down    = path_in_band & (left_nearer | (~right_nearer & place_high));
+
+  // Path fields, then the vote's step
+  logic path_clk;
+
+  clock_gate u_path_gate (
+    .clk        (clk),
+    .enable     (request_done | vote_valid),
+    .test_enable(scan_en),
+    .gated_clk  (path_clk)
+  );
+
+  always_ff @(posedge path_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_entry   <= 6'd0;
+      path_start   <= 10'd0;
+      path_fine    <= 3'd0;
+      path_quarter <= 2'd0;
+      path_in_band <= 1'b0;
+    end else if (vote_valid) begin
+      path_fine <= path_fine + {vote_down, vote_down, vote_up | vote_down};
+      if (vote_up & (path_fine == 3'd7)) begin
+        path_start <= path_start + 10'd1;
+      end
+      if (vote_down & (path_fine == 3'd0)) begin
+        path_start <= path_start - 10'd1;
+      end
+    end else begin
+      path_entry   <= request_entry;
+      path_start   <= request_start;
+      path_fine    <= request_fine;
+      path_quarter <= request_quarter;
+      path_in_band <= request_in_band;
+    end
+  end
+
+  always_comb begin
+    path_row_a                 = 64'd0;
+    path_row_a[A_BIN +: 10]    = path_start;
+    path_row_a[A_FINE +: 3]    = path_fine;
   end
 
   // ==========================================================================
@@ -1228,7 +1439,9 @@ module burst_tracker
       request_new        <= 1'b0;
       request_valid      <= 1'b0;
       request_sent       <= 1'b0;
+      side_sent          <= 1'b0;
       transit_valid      <= 3'd0;
+      side_transit       <= 3'd0;
       align_valid        <= 1'b0;
       product_step       <= 3'd0;
       rotate_step        <= 4'd0;
@@ -1243,6 +1456,8 @@ module burst_tracker
       shape_valid        <= 1'b0;
       update_valid       <= 1'b0;
       phase_due          <= 1'b0;
+      vote_valid         <= 1'b0;
+      path_due           <= 1'b0;
       linger             <= '0;
       linger_frame       <= '0;
       ev_burst_allocated <= 1'b0;
@@ -1257,15 +1472,20 @@ module burst_tracker
       if (row_take | alloc_accept) begin
         request_valid <= 1'b1;
         request_sent  <= 1'b0;
+        side_sent     <= 1'b0;
       end else begin
-        if (returning) begin
+        if (request_done) begin
           request_valid <= 1'b0;
         end
         if (request_leave) begin
           request_sent <= 1'b1;
         end
+        if (side_leave) begin
+          side_sent <= 1'b1;
+        end
       end
       transit_valid <= {transit_valid[1:0], request_leave};
+      side_transit  <= {side_transit[1:0], side_leave};
 
       // Engines
       align_valid  <= returning & ~request_reference;
@@ -1287,6 +1507,15 @@ module burst_tracker
         phase_due <= 1'b1;
       end else if (~returning) begin
         phase_due <= 1'b0;
+      end
+
+      // A path write waits at most for a phase write, so it is done before
+      // the next symbol's last word reloads the path fields
+      vote_valid <= request_done;
+      if (vote_valid & (vote_up | vote_down)) begin
+        path_due <= 1'b1;
+      end else if (~returning & ~phase_due) begin
+        path_due <= 1'b0;
       end
 
       // Sweep bookkeeping
@@ -1364,8 +1593,10 @@ module burst_tracker
           state <= ALLOC_RUN;
         end
 
+        // The reference's path write is done before ALLOC_WRITE, so that
+        // none is due when the next start row takes table A
         ALLOC_RUN: begin
-          if (search_done & alloc_ref_done) begin
+          if (search_done & alloc_ref_done & ~request_valid & ~vote_valid & ~path_due) begin
             state <= ALLOC_WRITE;
           end
         end

@@ -28,9 +28,9 @@ module copy_combiner
   output logic [63:0]           table_a_wdata,
   output logic [63:0]           table_a_wmask,
   input  logic                  table_a_grant,
-  // Bits 9, 16 and 17 of a completed row are not needed here
+  // Bits 9, 16, 17 and 44 to 60 of a completed row are not needed here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [43:0]           table_a_rdata,
+  input  logic [63:0]           table_a_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  table_b_req,
   output logic                  table_b_write,
@@ -56,13 +56,15 @@ module copy_combiner
   // Table fields of a completed burst
   // ==========================================================================
 
-  // The start bin is held as b + 256 in 10 bits
+  // The start bin is held as b + 256 in 10 bits, with the whole bins of the
+  // path correction g added, and g mod 8 in the fine field
   localparam int A_BIN    = 0;
   localparam int A_DRIFT  = 10;
   localparam int A_COUNT  = 18;
   localparam int A_LINK1  = 20;
   localparam int A_LINK2  = 26;
   localparam int A_WEIGHT = 32;
+  localparam int A_FINE   = 61;
 
   localparam int B_MATCH  = 0;
   localparam int B_SIGNAL = 32;
@@ -255,6 +257,7 @@ module copy_combiner
   logic [5:0]            message_link2;
   logic [3:0]            message_weight [3];
   logic [8:0]            message_bin;
+  logic [2:0]            message_fine;
   logic signed [5:0]     message_drift;
   logic [5:0]            message_length8;
   logic signed [13:0]    accumulator [8];
@@ -313,7 +316,7 @@ module copy_combiner
   logic [3:0]  copy_weight;
   logic [63:0] copy_word;
   logic [5:0]  weight_sum;
-  logic signed [6:0] half_drift;
+  logic signed [7:0] path_step;
   logic [8:0]  head_bin;
   logic [63:0] header;
   logic [63:0] payload;
@@ -340,8 +343,10 @@ module copy_combiner
     end
   end
 
-  assign half_drift = (7'(message_drift) + 7'sd1) >>> 1;
-  assign head_bin   = message_bin + 9'(half_drift);
+  // Bin of payload symbol 0 on the final path, floor((32 m + 8 f + 32) / 64)
+  // above the start bin, formed in eighths of a bin
+  assign path_step = ($signed({message_drift, 2'b00}) + $signed({5'd0, message_fine}) + 8'sd4) >>> 3;
+  assign head_bin  = message_bin + 9'(path_step);
 
   always_comb begin
     header        = 64'd0;
@@ -552,6 +557,7 @@ module copy_combiner
         message_weight[i] <= 4'd0;
       end
       message_bin     <= 9'd0;
+      message_fine    <= 3'd0;
       message_drift   <= 6'sd0;
       message_length8 <= 6'd0;
     end else begin
@@ -563,6 +569,7 @@ module copy_combiner
       message_weight[2] <= table_a_rdata[A_WEIGHT + 8 +: 4];
       // b mod 512 is the held b + 256 with bit 8 inverted
       message_bin       <= {~table_a_rdata[A_BIN + 8], table_a_rdata[A_BIN +: 8]};
+      message_fine      <= table_a_rdata[A_FINE +: 3];
       message_drift     <= table_a_rdata[A_DRIFT +: 6];
       message_length8   <= length8;
     end

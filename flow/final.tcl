@@ -10,7 +10,6 @@ set_corner_rc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_constraints
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
@@ -22,7 +21,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Extraction and timing
 # ------------------------------------------------------------------------------
 
+# The SDC is read after the parasitics, so that the port budgets count from
+# arrivals that include the wires, as sign-off times them
 extract_corners $build/6_final
+read_constraints
 timing_reports final
 report_clock_skew > $reports/clock_skew_final.rpt
 

@@ -685,9 +685,9 @@ mean clock arrival.
 Utilization is the area of the scan-inserted standard cells plus the macros
 over the core area, as the placement counts it, and starts at 56%. The macros
 cover 2.052 mm2 (13 x 784.48 x 191.34 um plus 2 x 784.48 x 64.36 um). The die
-is a 3:2 rectangle with the core inset 20 um on every side. The outline is
-computed from the synthesized area by the floorplan script and fixed at RTL
-freeze.
+is a 3:2 rectangle with the core inset 20 um on every side. The outline was
+computed from the synthesized area at RTL freeze and is held fixed by the
+floorplan script since, so a later netlist changes only the utilization.
 
 The outline at RTL freeze follows from the synthesized netlist as below. Buffers
 that synthesis inserts are removed before placement and not counted, and every

@@ -80,26 +80,23 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-# Die of 3:2 with the core 20 um inside it on every side, sized so that the
-# scan-inserted cells and the macros fill 56% of the core.
+# Die of 3:2 with the core 20 um inside it on every side. The outline was
+# sized at RTL freeze so that that netlist's scan-inserted cells and the
+# macros filled 56% of the core, and it stays fixed since, because four
+# copies are placed on the chip. A later netlist only changes the utilization.
 set utilization 0.56
 set inset       20.0
 set site_width  0.48
 set row_height  3.78
+set row_count   531
+set site_count  6314
 
 set cell_area  [expr {[dict get $cleaned area] + $scan_growth}]
 set macro_area [dict get $cleaned macro_area]
-set core_goal  [expr {($cell_area + $macro_area) / $utilization}]
 
-# (1.5 h - 2 inset) (h - 2 inset) = core area, solved for the die height h
-set a 1.5
-set b [expr {-2.0 * $inset * 2.5}]
-set c [expr {4.0 * $inset * $inset - $core_goal}]
-set die_height_goal [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_height [expr {ceil(($die_height_goal - 2.0 * $inset) / $row_height) * $row_height}]
+set core_height [expr {$row_count * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $inset}]
-set core_width  [expr {round((1.5 * $die_height - 2.0 * $inset) / $site_width) * $site_width}]
+set core_width  [expr {$site_count * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $inset}]
 
 initialize_floorplan \
@@ -113,8 +110,6 @@ set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
-set row_count  [expr {round($core_height / $row_height)}]
-set site_count [expr {round($core_width / $site_width)}]
 for {set index 0} {$index < $row_count} {incr index} {
   set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
   odb::dbRow_create $block ROW_$index $site [dbu $inset] \

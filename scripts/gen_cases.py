@@ -1005,6 +1005,38 @@ def case_list():
             check=combined(found_all(["weak", "strong"]), path_kept(0, 1)),
         )
     )
+
+    # A message read from table A while the tracker sweeps later bursts: the
+    # third copy completes in a sweep that goes on to eight newer entries
+    message = payload_bits(2100)
+    copies = [Burst(n, 60.3 + 140 * n, message, amplitude=90, phase=0.7 * n) for n in range(3)]
+    later = [
+        Burst(3 + n, 125.0 + 50 * n + 0.2 * (n % 3), payload_bits(2110 + n), amplitude=90, phase=0.4 * n)
+        for n in range(SWEEP_BURSTS)
+    ]
+    tones = [Burst(34, bin_index, (), amplitude=100, duration=2) for bin_index in (20.0, 505.0)]
+    cases.append(
+        Case(
+            "c21_completion_sweep",
+            f"three copies of one message at bins 60, 200 and 340 from frames 0 to 2, and {SWEEP_BURSTS} bursts at"
+            f" bins 125 to {125 + 50 * (SWEEP_BURSTS - 1)} from frames 3 to {2 + SWEEP_BURSTS}, so that the message"
+            " is read from table A in the sweep that goes on to the later bursts, while the lanes search two"
+            " rejected tones",
+            copies + later + tones,
+            SWEEP_BURSTS + 80,
+            21,
+            timed_out(default, 8),
+            any_order=True,
+            check=combined(
+                found_all(
+                    ["copy 1", "copy 2", "copy 3"] + [f"burst {n}" for n in range(SWEEP_BURSTS)] + [None, None],
+                    copies=[3, 3, 3] + [1] * SWEEP_BURSTS + [0, 0],
+                ),
+                active_at_completion(2, SWEEP_BURSTS),
+                searches_ending(65, 2),
+            ),
+        )
+    )
     return cases
 
 
@@ -1071,6 +1103,23 @@ def path_kept(index, limit):
             return [f"burst {index} not allocated"]
         correction = getattr(found[0], "correction", 0)
         return [] if abs(correction) <= limit else [f"correction {correction}"]
+
+    return check
+
+
+SWEEP_BURSTS = 8
+
+
+def active_at_completion(index, count):
+    """At least count other bursts are active when burst index completes."""
+
+    def check(case, result):
+        found = bursts_of(result, case.bursts[index])
+        if not found or found[0].completion is None:
+            return [f"burst {index} does not complete"]
+        last = found[0].completion
+        active = [b for b in result.bursts if b is not found[0] and b.last < last and (b.completion or 1 << 20) > last]
+        return [] if len(active) >= count else [f"{len(active)} bursts active at the completion of burst {index}"]
 
     return check
 

@@ -356,6 +356,7 @@ module burst_tracker
   logic       shape_valid;
   logic       update_valid;
   logic       phase_due;
+  logic       measure_valid;
   logic       vote_valid;
   logic       path_due;
 
@@ -402,7 +403,7 @@ module burst_tracker
   // A vote is open from the first grant of a symbol with a second word until
   // its path write is queued. Table A reads for the combiner wait meanwhile,
   // since the burst may complete before a late second word returns.
-  assign vote_open = (request_valid & request_sent & side_needed) | vote_valid;
+  assign vote_open = (request_valid & request_sent & side_needed) | measure_valid | vote_valid;
 
   // Capture register A holds a row until the request stage takes it, so only
   // one row is read at a time and no other read of table A may overtake it.
@@ -412,7 +413,7 @@ module burst_tracker
 
   assign pipeline_busy = read_valid | row_valid | request_valid | align_valid | (|product_step)
                        | (|rotate_step) | (|sum_step) | finish_valid | shape_valid | update_valid
-                       | phase_due | vote_valid | path_due;
+                       | phase_due | measure_valid | vote_valid | path_due;
 
   // ==========================================================================
   // Memories
@@ -497,7 +498,7 @@ module burst_tracker
     end else if (path_due) begin
       a_enable = 1'b1;
       a_write  = 1'b1;
-      a_addr   = path_entry;
+      a_addr   = write_entry;
       a_wdata  = path_row_a;
       a_wmask  = PATH_MASK;
     end else if (table_a_open) begin
@@ -1018,8 +1019,10 @@ module burst_tracker
     end
   end
 
-  // Samples of bins k - 1, k and k + 1 are held and their magnitudes formed
-  // in the vote cycle, to keep the arithmetic off the crossbar return path
+  // Samples of bins k - 1, k and k + 1 are held as their words return, their
+  // magnitudes are registered in the next cycle and the vote follows in the
+  // cycle after, so that neither the crossbar return path nor the path
+  // fields' adders carry the magnitude arithmetic
   logic        held_clk;
   logic [15:0] held_left;
   logic [15:0] held_centre;
@@ -1050,15 +1053,31 @@ module burst_tracker
     end
   end
 
+  logic       measure_clk;
   logic [7:0] magnitude_left;
   logic [7:0] magnitude_centre;
   logic [7:0] magnitude_right;
 
-  assign magnitude_left   = magnitude(held_left);
-  assign magnitude_centre = magnitude(held_centre);
-  assign magnitude_right  = magnitude(held_right);
+  clock_gate u_measure_gate (
+    .clk        (clk),
+    .enable     (measure_valid),
+    .test_enable(scan_en),
+    .gated_clk  (measure_clk)
+  );
 
-  // Vote, one cycle after the last word
+  always_ff @(posedge measure_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_left   <= 8'd0;
+      magnitude_centre <= 8'd0;
+      magnitude_right  <= 8'd0;
+    end else begin
+      magnitude_left   <= magnitude(held_left);
+      magnitude_centre <= magnitude(held_centre);
+      magnitude_right  <= magnitude(held_right);
+    end
+  end
+
+  // Vote, two cycles after the last word
   logic       path_in_band;
   logic [1:0] path_quarter;
   logic       right_larger;
@@ -1079,12 +1098,14 @@ module burst_tracker
   assign vote_up      = path_in_band & (right_nearer | (~left_nearer & place_low));
   assign vote_down    = path_in_band & (left_nearer | (~right_nearer & place_high));
 
-  // Path fields, then the vote's step
+  // Path fields of the symbol, taken when its last word returns. The next
+  // symbol's last word returns four cycles later at the earliest, after the
+  // vote, which leaves its step in the write registers below.
   logic path_clk;
 
   clock_gate u_path_gate (
     .clk        (clk),
-    .enable     (request_done | vote_valid),
+    .enable     (request_done),
     .test_enable(scan_en),
     .gated_clk  (path_clk)
   );
@@ -1096,14 +1117,6 @@ module burst_tracker
       path_fine    <= 3'd0;
       path_quarter <= 2'd0;
       path_in_band <= 1'b0;
-    end else if (vote_valid) begin
-      path_fine <= path_fine + {vote_down, vote_down, vote_up | vote_down};
-      if (vote_up & (path_fine == 3'd7)) begin
-        path_start <= path_start + 10'd1;
-      end
-      if (vote_down & (path_fine == 3'd0)) begin
-        path_start <= path_start - 10'd1;
-      end
     end else begin
       path_entry   <= request_entry;
       path_start   <= request_start;
@@ -1113,10 +1126,41 @@ module burst_tracker
     end
   end
 
+  // Stepped path fields, held for the table A write
+  logic       write_clk;
+  logic [5:0] write_entry;
+  logic [9:0] write_start;
+  logic [2:0] write_fine;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (vote_valid),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_entry <= 6'd0;
+      write_start <= 10'd0;
+      write_fine  <= 3'd0;
+    end else begin
+      write_entry <= path_entry;
+      write_fine  <= path_fine + {vote_down, vote_down, vote_up | vote_down};
+      write_start <= path_start;
+      if (vote_up & (path_fine == 3'd7)) begin
+        write_start <= path_start + 10'd1;
+      end
+      if (vote_down & (path_fine == 3'd0)) begin
+        write_start <= path_start - 10'd1;
+      end
+    end
+  end
+
   always_comb begin
     path_row_a                 = 64'd0;
-    path_row_a[A_BIN +: 10]    = path_start;
-    path_row_a[A_FINE +: 3]    = path_fine;
+    path_row_a[A_BIN +: 10]    = write_start;
+    path_row_a[A_FINE +: 3]    = write_fine;
   end
 
   // ==========================================================================
@@ -1456,6 +1500,7 @@ module burst_tracker
       shape_valid        <= 1'b0;
       update_valid       <= 1'b0;
       phase_due          <= 1'b0;
+      measure_valid      <= 1'b0;
       vote_valid         <= 1'b0;
       path_due           <= 1'b0;
       linger             <= '0;
@@ -1509,9 +1554,10 @@ module burst_tracker
         phase_due <= 1'b0;
       end
 
-      // A path write waits at most for a phase write, so it is done before
-      // the next symbol's last word reloads the path fields
-      vote_valid <= request_done;
+      // A path write waits at most for a return and a phase write, so it is
+      // done before the next symbol's vote steps the write registers
+      measure_valid <= request_done;
+      vote_valid    <= measure_valid;
       if (vote_valid & (vote_up | vote_down)) begin
         path_due <= 1'b1;
       end else if (~returning & ~phase_due) begin
@@ -1596,7 +1642,7 @@ module burst_tracker
         // The reference's path write is done before ALLOC_WRITE, so that
         // none is due when the next start row takes table A
         ALLOC_RUN: begin
-          if (search_done & alloc_ref_done & ~request_valid & ~vote_valid & ~path_due) begin
+          if (search_done & alloc_ref_done & ~request_valid & ~measure_valid & ~vote_valid & ~path_due) begin
             state <= ALLOC_WRITE;
           end
         end

@@ -779,13 +779,24 @@ forced low while scan_en is high.
 The reference model shows the limitations below. They are open and listed in
 the README.
 
-* The tracker follows the winning drift without correcting its bin path. A
-  drift error of half a step moves the path by 0.75 bin over 64 payload frames,
-  and a burst whose winner sits one bin off its centre can lose a few decisions
-  at low SNR (1 burst in 30 at a noise level of 8 in the model's sweep).
-* A burst at bin 511 restarts the sums of the lines that read bin 512 and can
-  cross again every few frames. In the burst's last frame such a candidate races
-  the tracker's completion, so the candidate counters can depend on timing.
+* The current bin of a burst (section 7.5) follows the tracker's progress. For
+  a drifting burst, a candidate at the edge of the 2-bin allowance can be a
+  duplicate or not depending on how far the tracker has read, and a tracker
+  that lags by more than a frame keeps a burst active for candidates of frames
+  after its last one.
+* A second burst within two bins of a tracked one, which the queue drops as a
+  duplicate, can exceed the tracked burst's own bin when it is stronger, and
+  the path correction then follows it. A burst 2.5 bins away and 8 dB stronger
+  leaves the path in place (c20_strong_neighbour).
+* The path is held up to a quarter bin behind the burst within its bin, so
+  when a fast-drifting burst crosses into the next bin the path can follow one
+  or two frames late. In the model's sweep (tests/cases/path_sweep.rst) this
+  loses one decision in 27 bursts one bin off their centre at noise 8, against
+  none in 170 centred bursts, so the sweep's comparison of the two misses by
+  that one decision.
+* A burst whose winner's drift is a whole step off its own can settle the
+  tracker's phase loop half a turn off, which inverts every decision. The
+  sweep has 11 such bursts in 800, which the path correction does not remedy.
 * With noise in the frame before a burst, the crossing line is often not the
   one nearest zero slope. The line then moves only the estimated start bin, by at
   most one bin for a crossing within three frames.

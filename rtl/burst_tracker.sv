@@ -465,6 +465,9 @@ module burst_tracker
   logic [5:0]  path_entry;
   logic [9:0]  path_start;
   logic [2:0]  path_fine;
+  logic [5:0]  write_entry;
+  logic [9:0]  write_start;
+  logic [2:0]  write_fine;
 
   // The start row of a new burst is selected last, so that the winner's
   // valid, which arrives late, passes a single multiplexer. Of the earlier
@@ -1127,10 +1130,7 @@ module burst_tracker
   end
 
   // Stepped path fields, held for the table A write
-  logic       write_clk;
-  logic [5:0] write_entry;
-  logic [9:0] write_start;
-  logic [2:0] write_fine;
+  logic write_clk;
 
   clock_gate u_write_gate (
     .clk        (clk),

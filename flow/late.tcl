@@ -339,7 +339,10 @@ proc sort_into_channels {} {
 }
 
 # Cells that repair or the tree builder put inside a fenced channel join its
-# fence, so that the detailed placer keeps them by their loads
+# fence, so that the detailed placer keeps them by their loads. A cell joins
+# the fence that holds its centre: repair places a buffer beside an SRAM pin
+# across the channel's edge, and one left outside the fence was pushed by
+# legalization into the next channel, round the macro (run 014).
 proc adopt_channel_cells {} {
   set block [ord::get_db_block]
   set adopted 0
@@ -354,7 +357,9 @@ proc adopt_channel_cells {} {
         continue
       }
       set cell [$inst getBBox]
-      if {[$cell xMin] >= $x1 && [$cell xMax] <= $x2 && [$cell yMin] >= $y1 && [$cell yMax] <= $y2} {
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
         $group addInst $inst
         incr adopted
       }

@@ -16,28 +16,20 @@ logic between and around them.
 
 ## Status
 
-Release 1.0 is signed off. Its release build, run 012 (runs/012), is
-`RELEASE=1 RUN=012 make signoff` from a fresh clone of commit 486ecd4 with an
-empty build folder, in one uninterrupted run at the pinned 12 threads
-(4 h 57 min, 06:32 to 11:29). It wrote every hand-off view, and its sign-off step,
-`signoff run signoff/burst_rx.toml --release`, ends in
+Release 1.0 (commit 486ecd4) is signed off: its release build, run 012,
+ends in `SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels`
+with every own layout check passing (section Release 1.0). It stays as
+released, and `RELEASE=1 make signoff` from a clean checkout of 486ecd4
+rebuilds it.
 
-    SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels
-
-Every check passes: slack (every setup, recovery, hold and removal item in
-both modes at the slow, typical and fast corners; worst setup +0.139 ns,
-worst hold +0.046 ns), electrical (worst capacitance 283.1 fF against
-300 fF, worst slew 0.5913 ns against 0.5952 ns at an SRAM write-data pin),
-clocks (clock slew 89.4 ps against 150 ps), antenna, routing, DRC, LVS,
-equivalence, power (89.26 mW), IR, gate-level simulation, bench,
-coverage, mutants, rebuilt (the committed views equal the ones this build
-wrote), record (the figures against runs/signoff.csv) and the planted faults
-of the project's own checks. Every own layout check passes on the same
-layout: the SRAM clock offset (R6), port register skew, starting
-utilization, IR and current density at 1.25 times peak power, nothing on
-TopMetal2, scan shift of the final netlist, the four-state reset check, the
-timing models against the layout and the four-copies test. signoff/pending
-holds no row. The RTL is frozen (below).
+Release 1.1 is in progress on main. It fixes the two faults that release
+1.0 listed in the specification's Known limitations: a candidate at bin 511
+that raced its burst's completion, and a tracker path that was never
+re-centred on its burst (section Release 1.1). Its specification, review,
+model, cases and RTL are done, and bench, coverage, mutants and the
+four-state reset check pass on its RTL. Its implementation on the 1.0
+floorplan, the record build and the release build are open, so release 1.1
+is not signed off and every layout figure below is release 1.0's.
 
 ## Release 1.0
 
@@ -67,18 +59,81 @@ rebuilt from the commit by the same command; GDS, netlists and SPEF are not
 committed.
 
 What release 1.0 leaves open is listed under Closed and open: none of it is
-a failed or pending sign-off item.
+a failed or pending sign-off item. Release 1.0 is rebuilt by
+`RELEASE=1 make signoff` from a clean checkout of commit 486ecd4 with an
+empty build folder.
+
+## Release 1.1
+
+Release 1.1 changes the function in two places of the specification, and
+nothing else in the RTL:
+
+- A burst that completed in frame F is still a duplicate source for the
+  candidates of frame F (section 5). A burst at bin 511 re-crosses in its
+  last frame, and whether that candidate was a duplicate depended on
+  whether the detector or the tracker came first.
+- The tracker re-centres its path with a correction g in 1/8 bin, voted
+  in every frame from the magnitudes of the bins beside the path, and
+  reads the neighbouring bank word where it needs one (sections 7.3 and
+  9). The header's bin follows the final path (section 8.3). In the
+  model's sweep of 800 bursts (tests/cases/path_sweep.rst), the 1.0 tracker
+  lost 0.4 to 5.2 decisions a burst at noise 2 to 8, because a burst near
+  a bin's edge falls towards the null of the path's bin; release 1.1 loses
+  none at noise 2 and 4 and at most 0.037 a burst at noise 8.
+
+The change was reviewed before its RTL (doc/design_review.rst, section 4;
+findings T1 to T6, each with its case). Four cases cover it:
+c18_edge_race (under two schedules, back to back and with 45% stalls, with
+every counter checked), c19_path_offset (half a step of drift error and a
+winner one bin off), c20_strong_neighbour (a burst 8 dB stronger 2.5 bins
+away) and c21_completion_sweep (a message read from table A during a
+sweep). Run 013 (runs/013) recorded the 1.0 model and RTL on them before
+the RTL changed: the 1.0 model fails c18 and c19 and the sweep, and the
+1.0 RTL fails c19 and c20 and the eight cases whose expected output the
+corrected model changed. The 1.0 RTL passes c18 under both schedules,
+because its detector checks the bin 511 candidate 6 to 7 cycles after the
+frame and its tracker completes the burst 19 to 22 cycles after it; release
+1.1 makes the rule explicit instead of resting on those latencies.
+
+Eight 1.0 cases have new expected outputs, each because the corrected path
+reads some frames of a burst from the bin nearest it, which changes soft
+bits and the SNR weight; no hard decision of those cases changes (commit
+9781f66 lists them).
+
+The RTL adds 1,618 cells without buffers and ties at synthesis (80,130
+against 78,512, 2.1%) and 229 flip-flops, and the planned utilization on the
+fixed 1.0 outline is 56.07% against 55.83%. The outline, pins, macro
+placement, grid and taps are release 1.0's by construction: the floorplan
+script now holds the outline at its RTL freeze values.
+
+Run 014 (runs/014) took release 1.1 from synthesis to global route at the
+pinned 12 threads. Its first placement missed by 0.954 ns in the new vote,
+which the RTL now pipelines (601ac38), and its clock tree repair stopped on
+a placement buffer that legalization had pushed round bank 5 into the next
+channel, which the fence adoption now prevents (e052362). On e052362 the
+clock tree and its repair meet setup and hold in both modes (func setup
++0.014 ns, hold +0.048 ns), the congestion map before route repair has no
+overflowing edge (release 1.0 had five), the global route has no overflow,
+and with scan_en held as sign-off holds it the global-route parasitics give
+func setup -0.103 ns and hold +0.048 ns (release 1.0: -0.297 ns and -0.467
+ns at this stage). The detailed route, the ECO rounds and sign-off of the
+build are open.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
 | bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items | run 012 sign-off | 486ecd4 |
+| bench, release 1.1, twelve runs under 40 s together | PASS, 16 of 16 items, 37 s of simulation (measured beside a flow run) | signoff run --only lock,design,bench,coverage,mutants | 949b4ab |
 | coverage, 90% of lines and branches | lines 98.8% (2,398 of 2,427), branches 95.1% (797 of 838) | run 012 sign-off | 486ecd4 |
-| sustained workload under 50,000 cycles | 45,710 cycles | +test=workload, run 012 sign-off (runs/signoff.csv) | 486ecd4 |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557) | +test=workload, run 012 sign-off | 486ecd4 |
+| coverage, release 1.1 | lines 98.9% (2,520 of 2,549), branches 95.8% (847 of 884) | the same run | 949b4ab |
+| sustained workload under 50,000 cycles | 45,710 cycles (release 1.1: 45,710) | +test=workload, run 012 sign-off (runs/signoff.csv) | 486ecd4 (949b4ab) |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557; release 1.1 the same) | +test=workload, run 012 sign-off | 486ecd4 (949b4ab) |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
 | mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 012 sign-off | 486ecd4 |
+| mutants, release 1.1, drawn over the changed logic too | 28 of 30 (93%), 20 of 20 (100%); six of the 50 lie in the changed logic, all caught; the two survivors are release 1.0's (below) | the same run | 949b4ab |
 | no control output unknown after reset (R8) | 0 unknown on any control output over 52,745 edges; RESET XCHECK PASS | scripts/reset_xcheck.sh, run 012 | 486ecd4 |
-| synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 | runs/003 | 1a679c3 |
+| no control output unknown after reset, release 1.1 | RESET XCHECK PASS | scripts/reset_xcheck.sh | 949b4ab |
+| model's path sweep: one bin off loses no more than centred | met at noise 2, 4 and 6; missed at noise 8 by one decision (0.037 a burst one bin off, 0 centred) | tests/cases/path_sweep.rst | 9781f66 |
+| synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 (release 1.1: 80,130) | runs/003 (release 1.1: runs/014) | 1a679c3 (949b4ab) |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 012 | 486ecd4 |
 | 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 012's final netlist | 486ecd4 |
@@ -87,6 +142,7 @@ a failed or pending sign-off item.
 | slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010; run 012's clock tree database is byte-identical (runs/012) | 486ecd4 |
 | global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/012 (and runs/008 to runs/011) | 486ecd4 |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
+| global route, release 1.1 | 0 wire overflow; setup -0.103 ns, hold +0.048 ns with scan_en held (the stage report, with scan_en free: -2.792 ns on scan_en paths) | runs/014 | e052362 |
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its LEF limit (0.358 mA/um; 70% is 0.7), every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV, VDD 7.76 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 012's sign-off files | 486ecd4 |
@@ -102,12 +158,16 @@ a failed or pending sign-off item.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1a679c3, the last commit that changed rtl/. The
-synthesized netlist has 78,512 cells without buffers and ties and a cell area
-of 1,126,632 um2 (1,343,805 um2 with scan flip-flops). At 56% the outline is a
-die of 3070.72 x 2047.18 um and a core of 3030.72 x 2007.18 um, as derived in
-the specification, section 13. From here on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+The RTL of release 1.0 was frozen at commit 1a679c3. That netlist has
+78,512 cells without buffers and ties and a cell area of 1,126,632 um2
+(1,343,805 um2 with scan flip-flops). At 56% the outline is a die of
+3070.72 x 2047.18 um and a core of 3030.72 x 2007.18 um, as derived in the
+specification, section 13, and the floorplan script holds it there. Every
+RTL change since names its reason from a report, a review or a failing test
+in its commit: those of release 1.1 are a8c727b (c18_edge_race, section 5),
+50e9d1e (c19 and c20 and the regenerated cases, sections 7.3, 8.3 and 9),
+601ac38 (a placement path of -0.954 ns in the new vote, section 7.3) and
+949b4ab (declaration order for Icarus).
 
 ## Closed and open
 
@@ -126,7 +186,31 @@ every corner, and every own layout check passes on its layout, the SRAM
 clock offset (R6), the global route without overflow (R7) and IR and
 current density at 1.25 times peak power (R5) among them.
 
-Open (none of these is a sign-off item):
+Closed for release 1.1: its specification and review, the model and the
+cases that show both faults on 1.0 (runs/013), the RTL, and bench, coverage,
+mutants and the four-state reset check on it.
+
+Open for release 1.1:
+
+- The implementation from synthesis on the 1.0 floorplan, judged at
+  placement and global route, its record build (`RECORD=1 make signoff`)
+  and its release build (`RELEASE=1 make signoff` from a fresh clone of the
+  commit holding that record). None has run on the final RTL yet; the
+  committed LEF, Liberty models, integration tables and IR and EM report are
+  still release 1.0's.
+- The model's path sweep misses its comparison at noise 8 by one decision:
+  a burst one bin off its centre loses one decision in 27, a centred one none
+  in 170, from a lag of one or two frames when a fast-drifting burst crosses
+  into the next bin (specification, section 16). It stays a listed miss.
+- The limitations in the specification, section 16: the current bin follows
+  the tracker's progress; a stronger burst within two bins can draw the
+  path; 11 of the sweep's 800 bursts settle their phase loop half a turn off
+  (their winners' drift is a whole step off); the crossing line is not always
+  the one nearest zero slope.
+- The final stage's own timing report now reads the SDC after extraction
+  (7b00cf4); no build has run it yet.
+
+Open for release 1.0 (none of these is a sign-off item):
 
 - runs/signoff.csv is run 010's record. The sign-off command refuses
   --record together with --release, and the release run compared its
@@ -152,16 +236,16 @@ Open (none of these is a sign-off item):
 - The design is about 2.5 times the planned 31,000 cells (78,512 at four lanes),
   so the outline is 3070.72 x 2047.18 um instead of the planned 2,760 x 1,840 um
   (runs/001, runs/003).
-- The tracker follows the winning drift without correcting its bin path, so a
-  long payload with a drift error can lose decisions (specification, section 16).
-- A burst at bin 511 can post a candidate that races its own completion, so the
-  candidate counters can depend on timing there (specification, section 16).
+- The tracker follows the winning drift without correcting its bin path, so
+  a burst near a bin's edge loses decisions (0.4 to 5.2 a burst in the
+  release 1.1 sweep), and a burst at bin 511 can post a candidate that races
+  its own completion in the model. Release 1.1 fixes both.
 - Two mutants survive in the draw of 30: flip-flops without a reset
   (u_tracker.shape_valid, u_crossbar.lane_valid_q) whose inputs are reset, so
   the first clock in reset clears them. No behaviour that the specification
   defines tells them apart, since every core flip-flop sees a clock edge
   while the synchronised reset is held.
-- Mutant 106 (tracker granted a bank that a lane reads) is caught only
+- In release 1.0's draw, mutant 106 (tracker granted a bank that a lane reads) is caught only
   because case c16's correlation threshold sits 0.6% under its weakest
   winner. The arithmetic is exact, so the margin holds, but it is narrow.
 - Icarus 13 rejects one enum conditional in copy_combiner.sv, so the reset

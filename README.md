@@ -28,8 +28,10 @@ that raced its burst's completion, and a tracker path that was never
 re-centred on its burst (section Release 1.1). Its specification, review,
 model, cases and RTL are done, and bench, coverage, mutants and the
 four-state reset check pass on its RTL. Its implementation on the 1.0
-floorplan, the record build and the release build are open, so release 1.1
-is not signed off and every layout figure below is release 1.0's.
+floorplan has reached global route (run 014); its detailed route and ECO
+rounds, the record build and the release build are open, so release 1.1 is
+not signed off. The layout figures below are release 1.0's except in the
+rows marked release 1.1.
 
 ## Release 1.0
 
@@ -79,7 +81,8 @@ nothing else in the RTL:
   model's sweep of 800 bursts (tests/cases/path_sweep.rst), the 1.0 tracker
   lost 0.4 to 5.2 decisions a burst at noise 2 to 8, because a burst near
   a bin's edge falls towards the null of the path's bin; release 1.1 loses
-  none at noise 2 and 4 and at most 0.037 a burst at noise 8.
+  none at noise 2 and 4, and at most 0.011 a burst at noise 6 and 0.037 at
+  noise 8.
 
 The change was reviewed before its RTL (doc/design_review.rst, section 4;
 findings T1 to T6, each with its case). Four cases cover it:
@@ -87,8 +90,8 @@ c18_edge_race (under two schedules, back to back and with 45% stalls, with
 every counter checked), c19_path_offset (half a step of drift error and a
 winner one bin off), c20_strong_neighbour (a burst 8 dB stronger 2.5 bins
 away) and c21_completion_sweep (a message read from table A during a
-sweep). Run 013 (runs/013) recorded the 1.0 model and RTL on them before
-the RTL changed: the 1.0 model fails c18 and c19 and the sweep, and the
+sweep). Run 013 (runs/013) recorded the 1.0 model and RTL on the first
+three before the RTL changed: the 1.0 model fails c18 and c19 and the sweep, and the
 1.0 RTL fails c19 and c20 and the eight cases whose expected output the
 corrected model changed. The 1.0 RTL passes c18 under both schedules,
 because its detector checks the bin 511 candidate 6 to 7 cycles after the

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   014_release_1_1_placement.rst : release 1.1 from synthesis to global route
+   014_release_1_1_placement.rst : release 1.1 from synthesis to detailed route
    ----------------------------------------------------------------------------
 
-===================================================
-Run 014: release 1.1 from synthesis to global route
-===================================================
+=====================================================
+Run 014: release 1.1 from synthesis to detailed route
+=====================================================
 
 1 Run
 =====
@@ -21,7 +21,8 @@ times:
   0.954 ns, fixed in the RTL (601ac38, 949b4ab);
 * commit 949b4ab, stopped in the clock tree repair by ODB-0370, fixed in the
   flow (e052362);
-* commit e052362, to global route (section 4).
+* commit e052362, to global route, and after judging it there, on with
+  ``make -j2 gds congestion`` in the same folder (section 4).
 
 Release 1.0's figures below are from run 012's build folder, whose
 databases are byte-identical to run 011's.
@@ -150,10 +151,15 @@ multiplier of release 1.0, which the ECO rounds repaired there. With no
 overflow and timing within 0.11 ns, the build went on to detailed routing
 from this database.
 
+The detailed route ran next on the same build folder, in 2,657 s
+(release 1.0: 2,802 s). It started from 17,807 violations (1.0: 17,571) and
+ended with none after nine iterations; 502 nets carry antenna violations,
+which the first ECO round repairs (1.0: 409).
+
 5 Result
 ========
 
 Release 1.1 places and routes globally on the 1.0 floorplan with 2.1% more
 cells, no congestion before or after route repair and setup within 0.11 ns
-before the ECO rounds. The detailed route, the ECO rounds and sign-off of
-this build follow in the next run.
+before the ECO rounds, and its detailed route ends with no router
+violation. The ECO rounds and sign-off of this build follow.

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   014_release_1_1_placement.rst : release 1.1 from synthesis to detailed route
+   014_release_1_1_placement.rst : release 1.1 from synthesis to its first ECO
    ----------------------------------------------------------------------------
 
-=====================================================
-Run 014: release 1.1 from synthesis to detailed route
-=====================================================
+==========================================================
+Run 014: release 1.1 from synthesis to the first ECO round
+==========================================================
 
 1 Run
 =====
@@ -156,10 +156,34 @@ The detailed route ran next on the same build folder, in 2,657 s
 ended with none after nine iterations; 502 nets carry antenna violations,
 which the first ECO round repairs (1.0: 409).
 
-5 Result
+The first ECO round took 4,403 s (release 1.0: 3,993 s). It repaired 498
+antenna nets in three passes to one, with no router violation, and resized,
+moved or added 208 cells. Timed as sign-off times it, with scan_en held, on
+the round's extracted parasitics (5_3_eco):
+
+.. table:: After the first ECO round, scan_en held
+
+   ==================================  ==============  ==============
+   Figure                              1.0 (run 009)   1.1 (e052362)
+   ==================================  ==============  ==============
+   func setup, slow                    +0.092 ns       -0.060 ns
+                                                       (TNS -0.340 ns)
+   func hold, fast                     -0.019 ns       -0.052 ns
+   shift setup, slow                   -               +0.470 ns
+   antenna nets left                   0               1
+   ==================================  ==============  ==============
+
+The setup misses end at the output stream's data registers and the hold
+misses at scan inputs of crossbar transport registers, the kinds that the
+second ECO round of release 1.0 repaired. The second round had started when
+the run was stopped; 5_3_eco.odb is the last database of this run.
+
+6 Result
 ========
 
 Release 1.1 places and routes globally on the 1.0 floorplan with 2.1% more
 cells, no congestion before or after route repair and setup within 0.11 ns
-before the ECO rounds, and its detailed route ends with no router
-violation. The ECO rounds and sign-off of this build follow.
+before the ECO rounds, its detailed route ends with no router violation,
+and after the first ECO round it misses setup by 0.060 ns and hold by
+0.052 ns with one antenna net left. The second ECO round, the final stage and
+sign-off of this build follow.

@@ -29,7 +29,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    011  e7211f4  views [18]_          +0.015  0.000     +0.046   0            -       3070.72 x 2047.18 um, 55.8%
    012  486ecd4  sign-off [19]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    013  9781f66  bench [20]_          -       -         -        -            -       -
-   014  e052362  detail route [21]_   -0.103  -0.215    +0.048   0            0       3070.72 x 2047.18 um, 56.1%
+   014  e052362  ECO round 1 [21]_    -0.060  -0.340    -0.052   0            0       3070.72 x 2047.18 um, 56.1%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -118,6 +118,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 .. [20] The model and RTL of release 1.0 on the cases of release 1.1, before
    any RTL change; no layout (runs/013).
 
-.. [21] Release 1.1 to the detailed route; slacks on global-route parasitics
-   with scan_en held, setup at the slow corner and hold at the fast one; DRC
-   is the router's count (runs/014).
+.. [21] Release 1.1 to the first ECO round, stopped in the second; slacks on
+   that round's extracted parasitics with scan_en held, setup at the slow
+   corner and hold at the fast one; DRC is the router's count, and one
+   antenna net is left (runs/014).

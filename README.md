@@ -28,9 +28,9 @@ that raced its burst's completion, and a tracker path that was never
 re-centred on its burst (section Release 1.1). Its specification, review,
 model, cases and RTL are done, and bench, coverage, mutants and the
 four-state reset check pass on its RTL. Its implementation on the 1.0
-floorplan has reached global route (run 014); its detailed route and ECO
-rounds, the record build and the release build are open, so release 1.1 is
-not signed off. The layout figures below are release 1.0's except in the
+floorplan has reached the first ECO round (run 014); its second ECO round,
+the record build and the release build are open, so release 1.1 is not
+signed off. The layout figures below are release 1.0's except in the
 rows marked release 1.1.
 
 ## Release 1.0
@@ -119,8 +119,11 @@ clock tree and its repair meet setup and hold in both modes (func setup
 overflowing edge (release 1.0 had five), the global route has no overflow,
 and with scan_en held as sign-off holds it the global-route parasitics give
 func setup -0.103 ns and hold +0.048 ns (release 1.0: -0.297 ns and -0.467
-ns at this stage). The detailed route, the ECO rounds and sign-off of the
-build are open.
+ns at this stage). The detailed route ends with no router violation, and
+after the first ECO round the layout misses setup by 0.060 ns and hold by
+0.052 ns on extracted parasitics, with one antenna net left (release 1.0
+after its first round: +0.092 ns and -0.019 ns). The second ECO round, the
+final stage and sign-off of the build are open.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -195,12 +198,11 @@ mutants and the four-state reset check on it.
 
 Open for release 1.1:
 
-- The implementation from synthesis on the 1.0 floorplan, judged at
-  placement and global route, its record build (`RECORD=1 make signoff`)
-  and its release build (`RELEASE=1 make signoff` from a fresh clone of the
-  commit holding that record). None has run on the final RTL yet; the
-  committed LEF, Liberty models, integration tables and IR and EM report are
-  still release 1.0's.
+- The implementation after its first ECO round (run 014: setup -0.060 ns,
+  hold -0.052 ns, one antenna net), its record build (`RECORD=1 make
+  signoff`) and its release build (`RELEASE=1 make signoff` from a fresh
+  clone of the commit holding that record). The committed LEF, Liberty
+  models, integration tables and IR and EM report are still release 1.0's.
 - The model's path sweep misses its comparison at noise 8 by one decision:
   a burst one bin off its centre loses one decision in 27, a centred one none
   in 170, from a lag of one or two frames when a fast-drifting burst crosses

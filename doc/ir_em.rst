@@ -8,9 +8,9 @@ burst_rx supply drop and current density
 ========================================
 
 This report was written by scripts/ir_em_report.py from the final layout of run
-012 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+015 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
 it again after each sign-off run, so it must not be edited by hand. Every
-figure below is of run 012.
+figure below is of run 015.
 
 1 Grid and analysis
 ===================
@@ -26,7 +26,7 @@ every resistor of the grid.
 The grid is linear, so every drop and every current grows in proportion to the
 load. The workload's power is taken as peak power, and the figures at 1.25
 times peak power are the solved ones multiplied by 1.25. The solved layout has
-the SHA-256 digest 64b0387a697f4bf8, which the sign-off run recorded for it.
+the SHA-256 digest 1ce0b0fdf7131799, which the sign-off run recorded for it.
 
 2 Workload and power
 ====================
@@ -50,17 +50,17 @@ times.
    ===============================================  =========  ==========  ======
    Drawn by                                         1.0 x, mW  1.25 x, mW  Share
    ===============================================  =========  ==========  ======
-   SRAM macros                                      20.97      26.22       23.5%
-   clock network (buffers, inverters, clock gates)  32.29      40.36       36.2%
-   registers (flip-flops with their clock pins)     25.74      32.17       28.8%
-   combinational logic                              10.26      12.83       11.5%
-   total                                            89.26      111.58      100.0%
+   SRAM macros                                      20.99      26.23       23.5%
+   clock network (buffers, inverters, clock gates)  32.24      40.30       36.0%
+   registers (flip-flops with their clock pins)     26.18      32.73       29.3%
+   combinational logic                              10.06      12.57       11.2%
+   total                                            89.46      111.82      100.0%
    ===============================================  =========  ==========  ======
 
-Internal power is 70.24 mW, switching power 19.00 mW and leakage 0.028 mW. The
+Internal power is 70.59 mW, switching power 18.84 mW and leakage 0.028 mW. The
 SRAMs are 13 RM_IHPSG13_1P_512x64_c2_bm_bist drawing 20.86 mW and 2
 RM_IHPSG13_1P_64x64_c2_bm_bist drawing 0.12 mW. At 1.25 times each rail carries
-93.0 mA. Glitches are not counted, because the activity comes from a simulation
+93.2 mA. Glitches are not counted, because the activity comes from a simulation
 without cell delays.
 
 3 Static drop
@@ -72,12 +72,12 @@ times peak power. Every pin lies within its supply.
 
 .. table:: Worst static drop
 
-   ====  =======  =========  ==========  =========  ==============  ===================  ======
-   Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)       Pin                  Result
-   ====  =======  =========  ==========  =========  ==============  ===================  ======
-   VDD   308,728  7.76       9.70        24         871.52, 983.90  FILLER_255_1770/VDD  pass
-   VSS   308,713  8.27       10.33       24         871.52, 980.12  FILLER_253_1770/VSS  pass
-   ====  =======  =========  ==========  =========  ==============  ===================  ======
+   ====  =======  =========  ==========  =========  ===============  ===================  ======
+   Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)        Pin                  Result
+   ====  =======  =========  ==========  =========  ===============  ===================  ======
+   VDD   309,654  7.11       8.89        24         2189.12, 673.94  FILLER_172_4515/VDD  pass
+   VSS   309,639  6.91       8.64        24         2188.88, 677.72  FILLER_173_4518/VSS  pass
+   ====  =======  =========  ==========  =========  ===============  ===================  ======
 
 4 Current density
 =================
@@ -95,24 +95,24 @@ them. The place is the middle of the segment or via group.
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
    Layer      LEF limit   Allowed (70%)  1.25 x  Of limit  Rail  x, y (um)         Current                  Result
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
-   Metal1     1 mA/um     0.7            0.3582  35.8%     VSS   998.87, 980.12    0.158 mA over 0.44 um    pass
-   Via1       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.05, 980.12    0.175 mA over 4 cuts     pass
+   Metal1     1 mA/um     0.7            0.2983  29.8%     VSS   993.59, 987.68    0.131 mA over 0.44 um    pass
+   Via1       0.4 mA/cut  0.28           0.0334  8.4%      VSS   529.90, 1607.60   0.134 mA over 4 cuts     pass
    Metal2     2 mA/um     1.4            none                                                               n/a
-   Via2       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.10, 980.12    0.175 mA over 4 cuts     pass
+   Via2       0.4 mA/cut  0.28           0.0334  8.4%      VSS   530.05, 1607.60   0.134 mA over 4 cuts     pass
    Metal3     2 mA/um     1.4            none                                                               n/a
-   Via3       0.4 mA/cut  0.28           0.0437  10.9%     VSS   999.10, 980.12    0.175 mA over 4 cuts     pass
-   Metal4     2 mA/um     1.4            0.1445  7.2%      VSS   840.75, 1943.12   0.406 mA over 2.81 um    pass
-   Via4       0.4 mA/cut  0.28           0.0437  10.9%     VSS   998.47, 980.12    0.175 mA over 4 cuts     pass
-   Metal5     2 mA/um     1.4            0.2622  13.1%     VSS   833.34, 1943.96   1.311 mA over 5.00 um    pass
-   TopVia1    1.4 mA/cut  0.98           0.0506  3.6%      VDD   1585.95, 2035.87  0.304 mA over 6 cuts     pass
-   TopMetal1  15 mA/um    10.5           2.5229  16.8%     VSS   921.22, 2032.68   30.275 mA over 12.00 um  pass
+   Via3       0.4 mA/cut  0.28           0.0334  8.4%      VSS   530.05, 1607.60   0.134 mA over 4 cuts     pass
+   Metal4     2 mA/um     1.4            0.1474  7.4%      VSS   840.75, 1943.12   0.414 mA over 2.81 um    pass
+   Via4       0.4 mA/cut  0.28           0.0334  8.4%      VSS   529.42, 1607.60   0.134 mA over 4 cuts     pass
+   Metal5     2 mA/um     1.4            0.2675  13.4%     VSS   833.34, 1943.96   1.337 mA over 5.00 um    pass
+   TopVia1    1.4 mA/cut  0.98           0.0517  3.7%      VDD   1585.95, 2035.87  0.310 mA over 6 cuts     pass
+   TopMetal1  15 mA/um    10.5           2.5552  17.0%     VSS   921.22, 2032.68   30.662 mA over 12.00 um  pass
    =========  ==========  =============  ======  ========  ====  ================  =======================  ======
 
 Metal2 and Metal3 hold only the pads of the rail via stacks, so no current runs
 along them in the solved network. The current that passes through them is
 judged on the vias above and below.
 
-Segments inside the supply pins of cells and SRAMs (61,214 on Metal1 and 8,555
+Segments inside the supply pins of cells and SRAMs (61,769 on Metal1 and 8,555
 on Metal4) are not judged here, since those pins are their libraries' own.
 
 5 Share of the chip's drop budget
@@ -128,11 +128,11 @@ block's tap pins.
    ====  =========  ============  ====================
    Rail  Block, mV  Of the limit  Left to the chip, mV
    ====  =========  ============  ====================
-   VDD   9.70       40%           14.30
-   VSS   10.33      43%           13.67
+   VDD   8.89       37%           15.11
+   VSS   8.64       36%           15.36
    ====  =========  ============  ====================
 
-The chip's grid must therefore drop at most 13.67 mV on VSS to any tap pin
+The chip's grid must therefore drop at most 15.11 mV on VDD to any tap pin
 while every slice draws 1.25 times its peak power. Had peak power been the
-specification's estimate of 110 mW instead of the workload's 89.26 mW, the
-block would take 12.73 mV on VSS and leave 11.27 mV.
+specification's estimate of 110 mW instead of the workload's 89.46 mW, the
+block would take 10.93 mV on VDD and leave 13.07 mV.

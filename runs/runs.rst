@@ -30,6 +30,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    012  486ecd4  sign-off [19]_       +0.139  0.000     +0.046   0            0       3070.72 x 2047.18 um, 55.8%
    013  9781f66  bench [20]_          -       -         -        -            -       -
    014  e052362  ECO round 1 [21]_    -0.060  -0.340    -0.052   0            0       3070.72 x 2047.18 um, 56.1%
+   015  209ab4c  sign-off [22]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -122,3 +123,11 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    that round's extracted parasitics with scan_en held, setup at the slow
    corner and hold at the fast one; DRC is the router's count, and one
    antenna net is left (runs/014).
+
+.. [22] Record build of release 1.1: run 014's build folder continued with
+   `RECORD=1 make signoff` at 12 threads (flow files of e052362) from the
+   second ECO round; `signoff run --record` ends in SIGNOFF PASS (30
+   passed; lock, frozen, levels and record not applicable; the lock check
+   passes in a run of its own) and writes runs/signoff.csv, and every own
+   layout check passes (runs/015). Slacks are sign-off's; DRC is sign-off's
+   main deck and the kit's extra rules (862 rules).

@@ -7,10 +7,11 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 012, release 1.0](runs/layout_012.png)
+![Routed burst_rx, run 015, release 1.1 record build](runs/layout_015.png)
 
-The picture shows the routed layout of run 012, the release build of release
-1.0 (power nets hidden): the spectrogram banks 0 to 5 and the detector's accumulator in the west column,
+The picture shows the routed layout of run 015, the record build of release
+1.1 (power nets hidden; release 1.0's, run 012, is runs/layout_012.png, with
+the same macros, pins and grid): the spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
 
@@ -27,11 +28,15 @@ Release 1.1 is in progress on main. It fixes the two faults that release
 that raced its burst's completion, and a tracker path that was never
 re-centred on its burst (section Release 1.1). Its specification, review,
 model, cases and RTL are done, and bench, coverage, mutants and the
-four-state reset check pass on its RTL. Its implementation on the 1.0
-floorplan has reached the first ECO round (run 014); its second ECO round,
-the record build and the release build are open, so release 1.1 is not
-signed off. The layout figures below are release 1.0's except in the
-rows marked release 1.1.
+four-state reset check pass on its RTL. Its record build, run 015 (runs/015,
+built from commit 209ab4c on the 1.0 floorplan), ends in `SIGNOFF PASS
+burst_rx: 30 passed; not applicable: lock, frozen, levels, record` with
+every own layout check passing, and wrote runs/signoff.csv, the committed
+LEF and Liberty views, doc/ir_em.rst and the integration tables. Its release
+build (`RELEASE=1 make signoff` from a fresh clone of the commit that holds
+that record) has not yet run, so release 1.1 is not declared and release
+1.0 remains the released block. In the table below, rows marked release 1.1
+are run 015's (or the RTL's, where so named); the others are release 1.0's.
 
 ## Release 1.0
 
@@ -46,7 +51,7 @@ and every own layout check of make signoff passes on its layout (runs/012,
 section 3.5). The sign-off command does not accept --record together with
 --release (a release compares its figures with the record and may not
 write it), so the build's release run compared its figures with the
-committed runs/signoff.csv, and its record check passed 21 of 21 figures (for example setup +0.13886 ns against the recorded +0.13896 ns, power 89.262 mW against 89.265 mW). runs/signoff.csv is therefore the record written by run 010's `--record` run (runs/010); a record written from the release layout needs a full `signoff run --record` of its own, which this release did not run (section Closed and open). The commits after
+committed runs/signoff.csv, and its record check passed 21 of 21 figures (for example setup +0.13886 ns against the recorded +0.13896 ns, power 89.262 mW against 89.265 mW). runs/signoff.csv at 486ecd4 is therefore the record written by run 010's `--record` run (runs/010); no record was written from the release layout itself (section Closed and open). On main, runs/signoff.csv is now release 1.1's record (run 015). The commits after
 486ecd4 hold this build's record, its layout picture, doc/ir_em.rst and the
 layout tables of the integration notes as that build wrote them, and
 documents; they change no file that the build reads.
@@ -122,8 +127,25 @@ func setup -0.103 ns and hold +0.048 ns (release 1.0: -0.297 ns and -0.467
 ns at this stage). The detailed route ends with no router violation, and
 after the first ECO round the layout misses setup by 0.060 ns and hold by
 0.052 ns on extracted parasitics, with one antenna net left (release 1.0
-after its first round: +0.092 ns and -0.019 ns). The second ECO round, the
-final stage and sign-off of the build are open.
+after its first round: +0.092 ns and -0.019 ns).
+
+Run 015 (runs/015) went on in the same build folder with `RECORD=1 make
+signoff`: the second ECO round (37 cells; setup and hold repaired, the last
+antenna net cleared), the final stage, the GDS, the views, `signoff run
+--record` and every own check. Against release 1.0 (run 012) the layout of
+record has the same outline, pins, macros, grid and taps; 165,350 cells in
+the final netlist (161,948), 60.43% final utilization (60.19%), 6.79 m of
+wire (6.68 m); sign-off setup slack +0.051 ns (+0.139 ns), now on the
+m_axis_tready input budget, and hold +0.049 ns (+0.046 ns); the narrowest
+electrical margin is a buffer's load, 297.6 of 300 fF (1.0: the bank 3
+A_DIN[48] slew, 0.5913 of 0.5952 ns, which is now 0.5765 ns at the slowest
+SRAM input); SRAM clock offsets 1.073 to 1.138 ns (1.067 to 1.112 ns); port
+skew 0.229 ns (0.259 ns); power 89.46 mW (89.26 mW); drop at 1.25 times
+peak VDD 8.89 mV and VSS 8.64 mV (9.70 and 10.33 mV). The LEF abstract
+changes only in the antenna areas of 14 pins; the timing models keep their
+arcs with new values (doc/integration.rst, section 1.1). The final stage's
+own report, which now reads the SDC after extraction, gives the same setup
+and hold as sign-off.
 
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
@@ -142,9 +164,13 @@ final stage and sign-off of the build are open.
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 (release 1.1: 80,130) | runs/003 (release 1.1: runs/014) | 1a679c3 (949b4ab) |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 012 | 486ecd4 |
+| starting utilization, release 1.1 | 56.08%, the same die; 60.43% final | scripts/check_utilization.tcl, run 015 | 209ab4c |
 | 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 012's final netlist | 486ecd4 |
+| 16 scan chains, release 1.1 | 10,111 flip-flops on chains, clk chains 668 to 669, no mismatch | scripts/scan_shift.sh on run 015's final netlist | 209ab4c |
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | every SRAM 1.067 to 1.112 ns at the slow corner (fast 0.503 to 0.560 ns), both modes | scripts/check_clocks.tcl on run 012's final layout | 486ecd4 |
+| SRAM clock offset, release 1.1 | every SRAM 1.073 to 1.138 ns at the slow corner (fast 0.508 to 0.539 ns), both modes | scripts/check_clocks.tcl on run 015's final layout | 209ab4c |
 | port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 012 | 486ecd4 |
+| port registers, release 1.1 | +0.229 ns at the slow corner, +0.164 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 015 | 209ab4c |
 | slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010; run 012's clock tree database is byte-identical (runs/012) | 486ecd4 |
 | global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/012 (and runs/008 to runs/011) | 486ecd4 |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
@@ -152,15 +178,25 @@ final stage and sign-off of the build are open.
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its LEF limit (0.358 mA/um; 70% is 0.7), every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV, VDD 7.76 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 012's sign-off files | 486ecd4 |
+| static drop and current density, release 1.1 | VDD 8.89 mV, VSS 8.64 mV at 1.25 x (24 mV); Metal1 0.298 of 0.7 mA/um, TopMetal1 2.555 of 10.5; sign-off ir PASS (VSS 6.91 mV, VDD 7.11 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 015's sign-off files | 209ab4c |
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 012's GDS | 486ecd4 |
+| nothing drawn on TopMetal2, release 1.1 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 015's GDS | 209ab4c |
 | detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the first ECO round's second pass (sign-off antenna and routing PASS) | runs/012 | 486ecd4 |
+| detailed route and antenna repair, release 1.1 | 0 router violations; 502 antenna nets after the detailed route, 1 after the first ECO round, none after the second (sign-off antenna and routing PASS) | runs/014, runs/015 | 209ab4c |
 | slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns, shift recovery +0.466 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that its final report times before extraction (section Closed and open) | run 012 sign-off, runs/signoff.csv | 486ecd4 |
+| slack after extraction, release 1.1 | sign-off: every setup, recovery, hold and removal item passes in func and shift at every corner (worst setup +0.051 ns on the m_axis_tready input budget, worst hold +0.049 ns, shift recovery +0.496 ns); the final stage's own report equals it (setup +0.051 ns, hold +0.049 ns) | run 015 sign-off, runs/signoff.csv | 209ab4c |
 | electrical limits, every corner | worst capacitance 283.1 fF (300 fF), worst slew 0.5913 ns (0.5952 ns), SRAM read data within 64 fF at the fast corner; electrical 19 of 19 items | run 012 sign-off | 486ecd4 |
+| electrical limits, release 1.1 | worst capacitance 297.6 fF (300 fF), worst slew 0.5765 ns (0.5952 ns), SRAM read data 23.25 fF (64 fF) at the fast corner; electrical 19 of 19 items | run 015 sign-off | 209ab4c |
 | clock slew 150 ps at the typical corner | 89.4 ps; clocks 16 of 16 items (port skew 0.259 ns at the slow corner) | run 012 sign-off | 486ecd4 |
+| clock slew, release 1.1 | 82.2 ps; clocks 16 of 16 items (port skew 0.229 ns at the slow corner) | run 015 sign-off | 209ab4c |
 | DRC | no violation, 590 rules of the kit's main deck (a release of over 10,000 cells leaves out the extra rules; density not checked) | run 012 sign-off | 486ecd4 |
+| DRC, release 1.1 | no violation, 862 rules: the main deck and the kit's extra rules, which a record run includes (density not checked) | run 015 sign-off | 209ab4c |
 | LVS | 308,713 instances, 108,826 nets and 261 ports compared; no open, short or port fault | run 012 sign-off | 486ecd4 |
+| LVS, release 1.1 | 309,639 instances, 110,770 nets and 261 ports compared; no open, short or port fault | run 015 sign-off | 209ab4c |
 | full sign-off, both modes, three corners | SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels | signoff run --release, runs/012 | 486ecd4 |
+| full sign-off, release 1.1 record build | SIGNOFF PASS burst_rx: 30 passed; not applicable: lock, frozen, levels, record (lock passes in a run of its own on the same checkout); the release build is open | signoff run --record, runs/015 | 209ab4c |
 | hand-off views and the four-copies test | every view written; models within 0.234 ps (slow), 0.153 ps (typical), 0.096 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 012 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 012 (runs/012) | 486ecd4 |
+| hand-off views and four copies, release 1.1 | every view written; models within 0.229 ps (slow), 0.152 ps (typical), 0.107 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 015 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 015 | 209ab4c |
 
 ## RTL freeze
 
@@ -194,15 +230,22 @@ current density at 1.25 times peak power (R5) among them.
 
 Closed for release 1.1: its specification and review, the model and the
 cases that show both faults on 1.0 (runs/013), the RTL, and bench, coverage,
-mutants and the four-state reset check on it.
+mutants and the four-state reset check on it; the implementation on the 1.0
+floorplan (runs/014) and its record build, run 015, with SIGNOFF PASS of
+`signoff run --record`, every own layout check, runs/signoff.csv, the
+committed LEF and Liberty views, the integration tables and the IR and EM
+report from its layout (runs/015); the final stage's own report now reads the
+SDC after extraction and equals sign-off's setup and hold (run 015).
 
 Open for release 1.1:
 
-- The implementation after its first ECO round (run 014: setup -0.060 ns,
-  hold -0.052 ns, one antenna net), its record build (`RECORD=1 make
-  signoff`) and its release build (`RELEASE=1 make signoff` from a fresh
-  clone of the commit holding that record). The committed LEF, Liberty
-  models, integration tables and IR and EM report are still release 1.0's.
+- The release build: `RELEASE=1 make signoff` from a fresh clone of the
+  commit that holds run 015's record, with an empty build folder, at the
+  pinned 12 threads (about five hours). Release 1.1 is declared only when
+  it ends in SIGNOFF PASS against that record.
+- The narrowest margin of the record layout is the capacitance at one
+  placement buffer's output, 297.6 fF against 300 fF at the slow corner
+  (run 015).
 - The model's path sweep misses its comparison at noise 8 by one decision:
   a burst one bin off its centre loses one decision in 27, a centred one none
   in 170, from a lag of one or two frames when a fast-drifting burst crosses
@@ -212,18 +255,16 @@ Open for release 1.1:
   path; 11 of the sweep's 800 bursts settle their phase loop half a turn off
   (their winners' drift is a whole step off); the crossing line is not always
   the one nearest zero slope.
-- The final stage's own timing report now reads the SDC after extraction
-  (7b00cf4); no build has run it yet.
+- Run 015's lock check was not applicable in its record run, because no lock
+  folder stood beside that build's clone; `signoff run --only lock` on the
+  same checkout passes. The release build runs it in place.
 
 Open for release 1.0 (none of these is a sign-off item):
 
-- runs/signoff.csv is run 010's record. The sign-off command refuses
-  --record together with --release, and the release run compared its
-  figures with that record (21 of 21 within tolerance, runs/012). A record
-  written from the release layout needs its own full `signoff run --record`
-  on the release build's folder (run 010's took 108 minutes), which was not
-  run; until then the README's sign-off figures are run 012's and equal
-  runs/signoff.csv only to the digits shown.
+- Release 1.0's record was run 010's; its release run compared its figures
+  with it (21 of 21 within tolerance, runs/012), and no record was written
+  from the release layout itself. runs/signoff.csv on main is now release
+  1.1's (run 015); 486ecd4 holds release 1.0's.
 - The sign-off command does not check density (its note on run 007).
 - The final stage's own timing report reads the functional SDC before its
   extraction, so its input port budgets count from an arrival without wire

@@ -6,16 +6,15 @@ The views describe the routed burst_rx block to the top level that places it.
 the GDS. The abstract and the three timing models are committed in this folder
 as well, and the sign-off run compares them with the ones just built.
 
-The committed abstract was written by `make views` (`flow/views.tcl`) from
-the final database of run 010 (commit 7545666). The committed timing models
-were written by `flow/timing_model.tcl` from the final database that the
-current ECO stage (5a93205) makes of run 010's first-round database: its
-second ECO round, the final stage and the views were run on that database at
-the 12 threads that `make signoff` pins. The release build of release 1.0,
-run 012 (commit 486ecd4, a fresh clone with an empty build folder), wrote a
-byte-identical final database, and its LEF abstract and three timing models
-are byte-equal to the committed ones; its sign-off run's rebuilt check
-compared them and passed.
+The committed abstract and the three timing models are those of release 1.1.
+They were written by `make views` (`flow/views.tcl`, `flow/timing_model.tcl`)
+from the final database of run 015, the record build of release 1.1 (flow
+files of commit e052362), at the 12 threads that `make signoff` pins, and that
+run's sign-off run compared them with the ones it had just built (rebuilt
+check: pass). Against release 1.0 (commit 486ecd4, run 012) the abstract
+differs only in the antenna areas of 14 signal pins; its outline, pin shapes,
+supply taps and obstructions are unchanged (runs/015, section 3.5). Release
+1.0's views stay at its commit.
 
 ## 1. Files
 
@@ -112,13 +111,14 @@ largest latency over the registers' clock pins. An arc that differs by more
 than 1 ps fails the check, as do an arc that only one side has, a line of the
 model that the check does not understand, and a missing file.
 
-The results on run 012, the release build, are listed below.
+The results on run 015, the record build of release 1.1, are listed below
+(release 1.0, run 012: 0.234, 0.153 and 0.096 ps).
 
 | Corner | Arcs compared | Largest difference |
 |---|---|---|
-| slow | 757 | 0.234 ps |
-| typ | 757 | 0.153 ps |
-| fast | 757 | 0.096 ps |
+| slow | 757 | 0.229 ps |
+| typ | 757 | 0.152 ps |
+| fast | 757 | 0.107 ps |
 
 `tests/cases/views_faults.sh` runs the check on damaged copies of the slow
 model. It must fail on a setup arc moved by 5 ps together with a hold arc left

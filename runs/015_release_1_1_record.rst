@@ -37,6 +37,12 @@ the build's own.
 Release 1.0's figures below are from run 012's build folder (the release
 build of 486ecd4), read from its sign-off run's reports.
 
+To see whether a fresh build repeats this layout, a fresh clone of 0c03632
+(the commit that holds this record) was built with an empty build folder to
+the clock tree repair (``make cts-repair`` at 12 threads): every database from
+synthesis to 4_2_cts_repair.odb is byte-identical to this build's (compared
+with cmp). The stages after it were not repeated.
+
 2 Flow
 ======
 

@@ -23,14 +23,14 @@ Metal5, the supply grid uses Metal1, Metal5 and TopMetal1, and nothing is
 drawn on TopMetal2, which is left to the chip. Supply enters through ten
 TopMetal1 taps on the north and south edges.
 
-These notes describe release 1.1. Every figure that comes from the layout is
-taken from run 015, the record build of release 1.1 (make signoff with the
-record written, on the flow files of commit e052362), and is written into
-these notes by scripts/integration_tables.tcl (section 10). Its sign-off run
-ends in SIGNOFF PASS and every own layout check passes on its layout; the
-release build of release 1.1, a clean checkout of the commit that holds that
-record, has not yet been run (section 11). Release 1.0 and its notes stay
-at commit 486ecd4 (run 012). Section 1.1 lists what changed for the chip
+These notes describe release 1.1, commit 9afb64d. Every figure that comes
+from the layout is taken from run 016, the release build of release 1.1 (make
+signoff from a clean checkout of that commit with an empty build folder),
+and is written into these notes by scripts/integration_tables.tcl (section
+10). Its sign-off run ends in SIGNOFF PASS against the record of run 015,
+the record build, whose layout run 016 repeats byte for byte, and every own
+layout check passes on its layout. Release 1.0 and its notes stay at commit
+486ecd4 (run 012). Section 1.1 lists what changed for the chip
 between the two, and section 11 what is open.
 
 1.1 Changes from release 1.0
@@ -177,7 +177,7 @@ sign-off run's extracted parasitics of each corner and the functional
 constraints, and each sink's delay is taken midway between its early and late
 arrival with the derates, as the port budgets count it. The shift mode has
 the same tree, and the sign-off run's clock arrivals are the same in both
-modes (run 015).
+modes (run 016).
 
 .. include:: integration_tables.rst
    :start-after: .. part clocks
@@ -422,10 +422,10 @@ abstract as read, and the chip draws only on TopMetal2 and TopVia2. The test
 measures TM2.a, TM2.b, TM2.bR and Slt.c on the drawn TopMetal2, and TV2.a to
 TV2.d on the cuts, with the rule values read from the kit.
 
-On the abstract of run 015's final database the test gives the results
+On the abstract of run 016's final database the test gives the results
 below.
 
-.. table:: Four copies, run 015
+.. table:: Four copies, run 016
 
    ==========================================  ===============  ===========
    Item                                        Measured         Limit
@@ -461,7 +461,7 @@ each one with the line that names it.
 
 The items below are not covered by the block and must be met at chip level.
 
-* TopMetal2. The block draws nothing on it (run 015), and every TopMetal2
+* TopMetal2. The block draws nothing on it (run 016), and every TopMetal2
   shape over a copy is the chip's, including the line pairs of section 8.3.
 * Static drop. The chip's drop from its supply pads to the taps of every copy
   must stay within 24 mV less the block's own worst drop, both at 1.25 times
@@ -473,7 +473,7 @@ The items below are not covered by the block and must be met at chip level.
   the kit LEF's DC limits as the block, TopMetal2 may carry 11.2 mA/um and a
   TopVia2 cut 7 mA.
 * Metal density and fill. The block's GDS holds no metal or active fill, and
-  the sign-off DRC of run 015 did not check density. The kit's global density
+  the sign-off DRC of run 016 did not check density. The kit's global density
   rules (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) must be
   met by the chip's fill run, which must cover the copies as well. The block's
   own densities have not been measured.
@@ -512,19 +512,14 @@ a supply shape that fits no element of the grid, a scan chain that does not
 reach its output, sign-off files of another database, or a chip grid that
 does not fit the taps, the kit's rules or the current density limits. Its
 output names the run. The tables in this edition of the notes are those of run
-015, the record build of release 1.1.
+016, the release build of release 1.1.
 
 11 Open items
 =============
 
-The record build of release 1.1 (run 015) leaves no timing, electrical,
+The release build of release 1.1 (run 016) leaves no timing, electrical,
 clock, supply or layout item of the block open. The items below matter to
 the chip.
-
-* Release build. Release 1.1 is declared only once its release build, a
-  clean checkout of the commit that holds run 015's record with an empty
-  build folder, ends in SIGNOFF PASS against that record. It has not yet
-  been run; until then release 1.0 (commit 486ecd4) is the released block.
 
 * Metal density. The sign-off run did not check density, and the block
   holds no fill (section 9).

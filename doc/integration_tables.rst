@@ -4,12 +4,12 @@
    ----------------------------------------------------------------------------
 
 .. Written by scripts/integration_tables.tcl from 6_final.odb of
-   run 015 and the sign-off run on it (parasitics, ir and power), with the
+   run 016 and the sign-off run on it (parasitics, ir and power), with the
    chip grid of chip_grid.toml. Do not edit; run make integration-notes.
 
 .. part outline
 
-.. table:: Outline, run 015
+.. table:: Outline, run 016
 
    ==================  =======================================
    Quantity            Value
@@ -24,7 +24,7 @@
 
 .. part taps
 
-.. table:: Supply taps and their currents, run 015
+.. table:: Supply taps and their currents, run 016
 
    ===  =====  =======  =======  =============  =========  =============  ===========
    Net  Edge   x (um)   y (um)   Size (um)      Layer      Workload (mA)  1.25 x (mA)
@@ -47,7 +47,7 @@
 
 .. part drop
 
-.. table:: Static drop, run 015
+.. table:: Static drop, run 016
 
    ===============================  =================
    Quantity                         Value
@@ -65,7 +65,7 @@
 
 .. part orientations
 
-.. table:: Tap nets and x (um) by orientation, run 015
+.. table:: Tap nets and x (um) by orientation, run 016
 
    ===========  =============================================================  =============================================================
    Orientation  North edge, west to east                                       South edge, west to east
@@ -80,7 +80,7 @@
 
 .. part grid
 
-.. table:: Supply grid of the block, run 015
+.. table:: Supply grid of the block, run 016
 
    ========================  ===  =========  ===  ==========  ==========  ====================  ====================  =====
    Element                   Net  Layer      Dir  Width (um)  Pitch (um)  Position (um)         Extent (um)           Count
@@ -107,7 +107,7 @@
 
 .. part vias
 
-.. table:: Via arrays of the grid, run 015
+.. table:: Via arrays of the grid, run 016
 
    =======  =============  ========  ==========  ============================================  ====  ====
    Cut      Cuts (x by y)  Cut (um)  Space (um)  Joins                                         VDD   VSS
@@ -131,7 +131,7 @@
 
 .. part chip_grid
 
-.. table:: Chip grid over four copies, checked against the taps of run 015
+.. table:: Chip grid over four copies, checked against the taps of run 016
 
    ================================  =========================================================
    Item                              Value
@@ -159,7 +159,7 @@
 
 .. part pins_west
 
-.. table:: Pins on the west edge, centres, run 015
+.. table:: Pins on the west edge, centres, run 016
 
    ================  =========  ======  ======  ========  ===========
    Pin               Direction  Layer   x (um)  y (um)    Size (um)
@@ -242,7 +242,7 @@
 
 .. part pins_east
 
-.. table:: Pins on the east edge, centres, run 015
+.. table:: Pins on the east edge, centres, run 016
 
    ================  =========  ======  ========  =======  ===========
    Pin               Direction  Layer   x (um)    y (um)   Size (um)
@@ -404,7 +404,7 @@
 
 .. part pins_south
 
-.. table:: Pins on the south edge, centres, run 015
+.. table:: Pins on the south edge, centres, run 016
 
    ============  =========  ======  ========  ======  ===========
    Pin           Direction  Layer   x (um)    y (um)  Size (um)
@@ -457,7 +457,7 @@ No signal pin lies on the north edge.
 
 .. part clocks
 
-.. table:: Clock insertion delay from the pin, run 015
+.. table:: Clock insertion delay from the pin, run 016
 
    =====  ==========  ===============  =====  ========  =========  ========
    Clock  Sinks       Corner           Count  Min (ns)  Mean (ns)  Max (ns)
@@ -477,7 +477,7 @@ No signal pin lies on the north edge.
 
 .. part scan
 
-.. table:: Scan chains, traced in run 015
+.. table:: Scan chains, traced in run 016
 
    =====  =====  ===========  ============  ==========
    Chain  Clock  Input        Output        Flip-flops

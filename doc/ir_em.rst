@@ -8,9 +8,9 @@ burst_rx supply drop and current density
 ========================================
 
 This report was written by scripts/ir_em_report.py from the final layout of run
-015 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+016 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
 it again after each sign-off run, so it must not be edited by hand. Every
-figure below is of run 015.
+figure below is of run 016.
 
 1 Grid and analysis
 ===================

@@ -31,6 +31,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    013  9781f66  bench [20]_          -       -         -        -            -       -
    014  e052362  ECO round 1 [21]_    -0.060  -0.340    -0.052   0            0       3070.72 x 2047.18 um, 56.1%
    015  209ab4c  sign-off [22]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
+   016  9afb64d  sign-off [23]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -131,3 +132,11 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    passes in a run of its own) and writes runs/signoff.csv, and every own
    layout check passes (runs/015). Slacks are sign-off's; DRC is sign-off's
    main deck and the kit's extra rules (862 rules).
+
+.. [23] Release build of release 1.1: `RELEASE=1 RUN=016 make signoff` from a
+   fresh clone of 9afb64d with an empty build folder at 12 threads
+   (runs/016). Its `signoff run --release` ends in SIGNOFF PASS (32 passed;
+   frozen and levels not applicable), its record check passes 21 of 21
+   figures of run 015's record, and every own layout check passes. Every
+   database is byte-identical to run 015's. Slacks are sign-off's; DRC is
+   sign-off's main deck (590 rules).

@@ -7,10 +7,11 @@ and sync word, tracks each burst through its payload, combines the three copies
 of each message by SNR and sends the soft bits to the host over AXI4-Stream.
 Configuration is APB3 on its own 50 MHz clock. The chip places four slices.
 
-![Routed burst_rx, run 015, release 1.1 record build](runs/layout_015.png)
+![Routed burst_rx, release 1.1, runs 015 and 016](runs/layout_015.png)
 
-The picture shows the routed layout of run 015, the record build of release
-1.1 (power nets hidden; release 1.0's, run 012, is runs/layout_012.png, with
+The picture shows the routed layout of release 1.1, drawn by run 015, its
+record build; run 016, its release build, drew the same picture byte for
+byte (power nets hidden; release 1.0's, run 012, is runs/layout_012.png, with
 the same macros, pins and grid): the spectrogram banks 0 to 5 and the detector's accumulator in the west column,
 the soft-bit store, burst table and banks 6 and 7 in the east column, and the
 logic between and around them.
@@ -23,20 +24,19 @@ with every own layout check passing (section Release 1.0). It stays as
 released, and `RELEASE=1 make signoff` from a clean checkout of 486ecd4
 rebuilds it.
 
-Release 1.1 is in progress on main. It fixes the two faults that release
-1.0 listed in the specification's Known limitations: a candidate at bin 511
-that raced its burst's completion, and a tracker path that was never
-re-centred on its burst (section Release 1.1). Its specification, review,
-model, cases and RTL are done, and bench, coverage, mutants and the
-four-state reset check pass on its RTL. Its record build, run 015 (runs/015,
-built from commit 209ab4c on the 1.0 floorplan), ends in `SIGNOFF PASS
-burst_rx: 30 passed; not applicable: lock, frozen, levels, record` with
-every own layout check passing, and wrote runs/signoff.csv, the committed
-LEF and Liberty views, doc/ir_em.rst and the integration tables. Its release
-build (`RELEASE=1 make signoff` from a fresh clone of the commit that holds
-that record) has not yet run, so release 1.1 is not declared and release
-1.0 remains the released block. In the table below, rows marked release 1.1
-are run 015's (or the RTL's, where so named); the others are release 1.0's.
+Release 1.1 (commit 9afb64d) is signed off: its release build, run 016
+(runs/016), `RELEASE=1 RUN=016 make signoff` from a fresh clone of that
+commit with an empty build folder at the pinned 12 threads, ends in
+`SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels`
+against the record that run 015 wrote from the same layout, with every own
+layout check passing (section Release 1.1). It fixes the two faults that
+release 1.0 listed in the specification's Known limitations: a candidate at
+bin 511 that raced its burst's completion, and a tracker path that was never
+re-centred on its burst. Release 1.0 stays as released and is rebuilt by
+`RELEASE=1 make signoff` from a clean checkout of 486ecd4. In the table
+below, rows marked release 1.1 are of the release 1.1 layout (runs 015 and
+016, byte-identical) or of its RTL, where so named; the others are release
+1.0's.
 
 ## Release 1.0
 
@@ -71,6 +71,41 @@ a failed or pending sign-off item. Release 1.0 is rebuilt by
 empty build folder.
 
 ## Release 1.1
+
+Release 1.1 is commit 9afb64d. Its release build is run 016 (runs/016):
+`RELEASE=1 RUN=016 make signoff` from a fresh clone of that commit with an
+empty build folder, in one uninterrupted run at 12 threads, with the lock
+in place. The verdict of its `signoff run signoff/burst_rx.toml --release`
+is
+
+    SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels
+
+Its record check passed 21 of 21 figures of runs/signoff.csv, which run 015
+wrote with `--record` from the same layout (setup +0.051078 ns, hold
++0.048957 ns, power 89.46 mW, each equal to the record), and every own
+layout check of make signoff passes (runs/016, section 3.3). Every database
+from synthesis to the final stage is byte-identical to run 015's; the GDS
+differs only in its header timestamps. So the README's release 1.1 figures
+are runs/signoff.csv's, of the released layout. The commits after 9afb64d
+hold run 016's record and documents and change no file that the build
+reads.
+
+Release 1.0 (commit 486ecd4, run 012) stays as released, and is rebuilt by
+`RELEASE=1 make signoff` from a clean checkout of 486ecd4 with an empty
+build folder (section Release 1.0).
+
+The hand-off files of release 1.1 are those that `make views` writes at
+9afb64d (section Hand-off); the LEF abstract and the three timing models
+committed in views/ are byte-identical to run 016's, and its sign-off run's
+rebuilt check passed on them.
+
+What changed from release 1.0, in short: the function in two places of the
+specification (below); 80,130 cells at synthesis against 78,512 (2.1%
+more) and 10,111 flip-flops against 9,882; on the same outline, pins,
+macros, grid and taps, 56.08% starting utilization (55.83%), setup slack
++0.051 ns (+0.139 ns), hold +0.049 ns (+0.046 ns), power 89.46 mW (89.26
+mW); the LEF abstract only in the antenna areas of 14 pins, and the timing
+models in their values (doc/integration.rst, section 1.1).
 
 Release 1.1 changes the function in two places of the specification, and
 nothing else in the RTL:
@@ -150,27 +185,27 @@ and hold as sign-off.
 | Target (specification) | Measured | Run | Commit |
 |---|---|---|---|
 | bench passes on the RTL, eleven runs under 40 s together | PASS, 15 of 15 items | run 012 sign-off | 486ecd4 |
-| bench, release 1.1, twelve runs under 40 s together | PASS, 16 of 16 items, 37 s of simulation (measured beside a flow run) | signoff run --only lock,design,bench,coverage,mutants | 949b4ab |
+| bench, release 1.1, twelve runs under 40 s together | PASS, 16 of 16 items, 28 s of simulation (37 s beside a flow run, run 015) | run 016 sign-off | 9afb64d |
 | coverage, 90% of lines and branches | lines 98.8% (2,398 of 2,427), branches 95.1% (797 of 838) | run 012 sign-off | 486ecd4 |
-| coverage, release 1.1 | lines 98.9% (2,520 of 2,549), branches 95.8% (847 of 884) | the same run | 949b4ab |
-| sustained workload under 50,000 cycles | 45,710 cycles (release 1.1: 45,710) | +test=workload, run 012 sign-off (runs/signoff.csv) | 486ecd4 (949b4ab) |
-| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557; release 1.1 the same) | +test=workload, run 012 sign-off | 486ecd4 (949b4ab) |
+| coverage, release 1.1 | lines 98.9% (2,520 of 2,549), branches 95.8% (847 of 884) | run 016 sign-off | 9afb64d |
+| sustained workload under 50,000 cycles | 45,710 cycles (release 1.1: 45,710) | +test=workload, run 012 sign-off (release 1.1: run 016, runs/signoff.csv) | 486ecd4 (9afb64d) |
+| search fill, search_cycles - 6144 / lanes <= 64 | 21 (search_cycles 1,557; release 1.1 the same) | +test=workload, run 012 sign-off (release 1.1: run 016) | 486ecd4 (9afb64d) |
 | lanes 4 to 8 | 4 | runs/001 | 7950608 |
 | mutants caught, 85% of 30 and 70% of 20 | 28 of 30 (93%), 20 of 20 (100%) | run 012 sign-off | 486ecd4 |
-| mutants, release 1.1, drawn over the changed logic too | 28 of 30 (93%), 20 of 20 (100%); six of the 50 lie in the changed logic, all caught; the two survivors are release 1.0's (below) | the same run | 949b4ab |
+| mutants, release 1.1, drawn over the changed logic too | 28 of 30 (93%), 20 of 20 (100%); six of the 50 lie in the changed logic, all caught; the two survivors are release 1.0's (below) | run 016 sign-off | 9afb64d |
 | no control output unknown after reset (R8) | 0 unknown on any control output over 52,745 edges; RESET XCHECK PASS | scripts/reset_xcheck.sh, run 012 | 486ecd4 |
 | no control output unknown after reset, release 1.1 | RESET XCHECK PASS | scripts/reset_xcheck.sh | 949b4ab |
 | model's path sweep: one bin off loses no more than centred | met at noise 2, 4 and 6; missed at noise 8 by one decision (0.037 a burst one bin off, 0 centred) | tests/cases/path_sweep.rst | 9781f66 |
 | synthesized cells at most 93,000 (1.5 x 62,000) | 78,512 (release 1.1: 80,130) | runs/003 (release 1.1: runs/014) | 1a679c3 (949b4ab) |
 | macro area at least 2,050,000 um2 | 2,052,310 um2 | runs/003 | 1a679c3 |
 | starting utilization 56%, outline 3:2 | 55.83%, die 3070.72 x 2047.18 um; 60.19% final | scripts/check_utilization.tcl, run 012 | 486ecd4 |
-| starting utilization, release 1.1 | 56.08%, the same die; 60.43% final | scripts/check_utilization.tcl, run 015 | 209ab4c |
+| starting utilization, release 1.1 | 56.08%, the same die; 60.43% final | scripts/check_utilization.tcl, run 016 (run 015 the same) | 9afb64d |
 | 16 scan chains, clk chains within one flip-flop | 9,882 flip-flops on chains, clk chains 652 to 653; all 16 chains return a 717-bit pattern, no mismatch | scripts/scan_shift.sh on run 012's final netlist | 486ecd4 |
-| 16 scan chains, release 1.1 | 10,111 flip-flops on chains, clk chains 668 to 669, no mismatch | scripts/scan_shift.sh on run 015's final netlist | 209ab4c |
+| 16 scan chains, release 1.1 | 10,111 flip-flops on chains, clk chains 668 to 669, no mismatch | scripts/scan_shift.sh on run 016's final netlist (run 015 the same) | 9afb64d |
 | SRAM clock 1.0 to 1.2 ns ahead of the registers (R6) | every SRAM 1.067 to 1.112 ns at the slow corner (fast 0.503 to 0.560 ns), both modes | scripts/check_clocks.tcl on run 012's final layout | 486ecd4 |
-| SRAM clock offset, release 1.1 | every SRAM 1.073 to 1.138 ns at the slow corner (fast 0.508 to 0.539 ns), both modes | scripts/check_clocks.tcl on run 015's final layout | 209ab4c |
-| port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 012 | 486ecd4 |
-| port registers, release 1.1 | +0.229 ns at the slow corner, +0.164 ns at the fast one, 0 of 330 beyond, both modes | scripts/check_clocks.tcl, run 015 | 209ab4c |
+| SRAM clock offset, release 1.1 | every SRAM 1.073 to 1.138 ns at the slow corner (fast 0.508 to 0.539 ns), both modes | scripts/check_clocks.tcl on run 016's final layout (run 015 the same) | 9afb64d |
+| port registers within 300 ps of the mean arrival | +0.259 ns at the slow corner, +0.175 ns at the fast one, 0 of 330 (func) or 332 (shift) beyond | scripts/check_clocks.tcl, run 012 | 486ecd4 |
+| port registers, release 1.1 | +0.229 ns at the slow corner, +0.164 ns at the fast one, 0 of 330 (func) or 332 (shift) beyond | scripts/check_clocks.tcl, run 016 (run 015 the same) | 9afb64d |
 | slack after the tree and repair, both corners | setup +0.061 ns, hold +0.050 ns, placement parasitics scaled by corner | runs/010; run 012's clock tree database is byte-identical (runs/012) | 486ecd4 |
 | global route with no overflow (R7) | 0 wire overflow (FastRoute, the route that the detailed router follows) | runs/012 (and runs/008 to runs/011) | 486ecd4 |
 | slack on global-route parasitics | setup -0.297 ns; hold -0.467 ns on scan paths, repaired in the ECO stage (run 009's stage report times scan_en free, which sign-off holds: -1.565 ns on scan_en paths) | runs/008 | 91e524e |
@@ -178,25 +213,25 @@ and hold as sign-off.
 | static drop 24 mV (2%) at 1.25 x peak, floorplan estimate (R5) | VDD 6.27 mV, VSS 6.04 mV, at the workload's measured power | scripts/grid_estimate.py on run 007's placement, runs/grid_estimate_007.rst | 38b31d6 |
 | current density under 70% of the LEF limits, estimate | TopMetal1 2.41 of 10.5 mA/um, Metal5 0.25 of 1.4, Metal1 0.185 of 0.7, Via1 to Via4 0.018 of 0.28 mA a cut | scripts/grid_estimate.py on run 007's placement | 38b31d6 |
 | static drop and current density at 1.25 x peak, routed layout (R4, R5) | VDD 9.70 mV, VSS 10.33 mV (24 mV); worst layer Metal1 at 35.8% of its LEF limit (0.358 mA/um; 70% is 0.7), every layer and via under 70%; sign-off ir PASS (VSS 8.27 mV, VDD 7.76 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 012's sign-off files | 486ecd4 |
-| static drop and current density, release 1.1 | VDD 8.89 mV, VSS 8.64 mV at 1.25 x (24 mV); Metal1 0.298 of 0.7 mA/um, TopMetal1 2.555 of 10.5; sign-off ir PASS (VSS 6.91 mV, VDD 7.11 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 015's sign-off files | 209ab4c |
+| static drop and current density, release 1.1 | VDD 8.89 mV, VSS 8.64 mV at 1.25 x (24 mV); Metal1 0.298 of 0.7 mA/um, TopMetal1 2.555 of 10.5; sign-off ir PASS (VSS 6.91 mV, VDD 7.11 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 016's sign-off files (run 015 the same) | 9afb64d |
 | nothing drawn on TopMetal2 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 012's GDS | 486ecd4 |
-| nothing drawn on TopMetal2, release 1.1 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 015's GDS | 209ab4c |
+| nothing drawn on TopMetal2, release 1.1 | 0 shapes, TOPMETAL2 CHECK PASS | scripts/check_topmetal2.py on run 016's GDS (run 015 the same) | 9afb64d |
 | detailed route with no violation, antenna repair | 0 router violations; 409 antenna nets after the detailed route, none after the first ECO round's second pass (sign-off antenna and routing PASS) | runs/012 | 486ecd4 |
-| detailed route and antenna repair, release 1.1 | 0 router violations; 502 antenna nets after the detailed route, 1 after the first ECO round, none after the second (sign-off antenna and routing PASS) | runs/014, runs/015 | 209ab4c |
+| detailed route and antenna repair, release 1.1 | 0 router violations; 502 antenna nets after the detailed route, 1 after the first ECO round, none after the second (sign-off antenna and routing PASS) | runs/014, runs/015; run 016 repeats every database (sign-off antenna and routing PASS) | 209ab4c (9afb64d) |
 | slack after extraction, both modes and corners | sign-off: every setup, recovery, hold and removal item passes in func and shift at the slow, typical and fast corners (worst setup +0.139 ns, worst hold +0.046 ns, shift recovery +0.466 ns); the flow's own: hold +0.046 ns (fast), setup +0.015 ns on an input port path that its final report times before extraction (section Closed and open) | run 012 sign-off, runs/signoff.csv | 486ecd4 |
-| slack after extraction, release 1.1 | sign-off: every setup, recovery, hold and removal item passes in func and shift at every corner (worst setup +0.051 ns on the m_axis_tready input budget, worst hold +0.049 ns, shift recovery +0.496 ns); the final stage's own report equals it (setup +0.051 ns, hold +0.049 ns) | run 015 sign-off, runs/signoff.csv | 209ab4c |
+| slack after extraction, release 1.1 | sign-off: every setup, recovery, hold and removal item passes in func and shift at every corner (worst setup +0.051 ns on the m_axis_tready input budget, worst hold +0.049 ns, shift recovery +0.496 ns); the final stage's own report equals it (setup +0.051 ns, hold +0.049 ns) | run 016 sign-off, equal to run 015's record (runs/signoff.csv) | 9afb64d |
 | electrical limits, every corner | worst capacitance 283.1 fF (300 fF), worst slew 0.5913 ns (0.5952 ns), SRAM read data within 64 fF at the fast corner; electrical 19 of 19 items | run 012 sign-off | 486ecd4 |
-| electrical limits, release 1.1 | worst capacitance 297.6 fF (300 fF), worst slew 0.5765 ns (0.5952 ns), SRAM read data 23.25 fF (64 fF) at the fast corner; electrical 19 of 19 items | run 015 sign-off | 209ab4c |
+| electrical limits, release 1.1 | worst capacitance 297.6 fF (300 fF), worst slew 0.5765 ns (0.5952 ns), SRAM read data 23.25 fF (64 fF) at the fast corner; electrical 19 of 19 items | run 016 sign-off (run 015 the same) | 9afb64d |
 | clock slew 150 ps at the typical corner | 89.4 ps; clocks 16 of 16 items (port skew 0.259 ns at the slow corner) | run 012 sign-off | 486ecd4 |
-| clock slew, release 1.1 | 82.2 ps; clocks 16 of 16 items (port skew 0.229 ns at the slow corner) | run 015 sign-off | 209ab4c |
+| clock slew, release 1.1 | 82.2 ps; clocks 16 of 16 items (port skew 0.229 ns at the slow corner) | run 016 sign-off (run 015 the same) | 9afb64d |
 | DRC | no violation, 590 rules of the kit's main deck (a release of over 10,000 cells leaves out the extra rules; density not checked) | run 012 sign-off | 486ecd4 |
-| DRC, release 1.1 | no violation, 862 rules: the main deck and the kit's extra rules, which a record run includes (density not checked) | run 015 sign-off | 209ab4c |
+| DRC, release 1.1 | no violation: 590 rules of the main deck in the release build (run 016), and 862 rules, the main deck and the kit's extra rules, in the record build (run 015) on the same layout (density not checked) | run 016 and run 015 sign-off | 9afb64d (209ab4c) |
 | LVS | 308,713 instances, 108,826 nets and 261 ports compared; no open, short or port fault | run 012 sign-off | 486ecd4 |
-| LVS, release 1.1 | 309,639 instances, 110,770 nets and 261 ports compared; no open, short or port fault | run 015 sign-off | 209ab4c |
+| LVS, release 1.1 | 309,639 instances, 110,770 nets and 261 ports compared; no open, short or port fault | run 016 sign-off (run 015 the same) | 9afb64d |
 | full sign-off, both modes, three corners | SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels | signoff run --release, runs/012 | 486ecd4 |
-| full sign-off, release 1.1 record build | SIGNOFF PASS burst_rx: 30 passed; not applicable: lock, frozen, levels, record (lock passes in a run of its own on the same checkout); the release build is open | signoff run --record, runs/015 | 209ab4c |
+| full sign-off, release 1.1 | release build: SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels (record 21 of 21 figures of run 015's record); record build: SIGNOFF PASS, 30 passed, lock, frozen, levels and record not applicable | signoff run --release, runs/016 (--record, runs/015) | 9afb64d (209ab4c) |
 | hand-off views and the four-copies test | every view written; models within 0.234 ps (slow), 0.153 ps (typical), 0.096 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 012 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 012 (runs/012) | 486ecd4 |
-| hand-off views and four copies, release 1.1 | every view written; models within 0.229 ps (slow), 0.152 ps (typical), 0.107 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 015 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 015 | 209ab4c |
+| hand-off views and four copies, release 1.1 | every view written; models within 0.229 ps (slow), 0.152 ps (typical), 0.107 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 016 wrote (byte-identical to run 015's) | make views, make check-views, make four-copies, sign-off rebuilt, run 016 | 9afb64d |
 
 ## RTL freeze
 
@@ -235,17 +270,18 @@ floorplan (runs/014) and its record build, run 015, with SIGNOFF PASS of
 `signoff run --record`, every own layout check, runs/signoff.csv, the
 committed LEF and Liberty views, the integration tables and the IR and EM
 report from its layout (runs/015); the final stage's own report now reads the
-SDC after extraction and equals sign-off's setup and hold (run 015).
+SDC after extraction and equals sign-off's setup and hold (run 015); and
+the release build, run 016, from a fresh clone of 9afb64d with an empty
+build folder: SIGNOFF PASS of `signoff run --release` (32 passed, the lock
+check among them), its record check 21 of 21 against run 015's record,
+every own layout check passing, every database byte-identical to run 015's
+(runs/016). Release 1.1 is declared (section Release 1.1).
 
-Open for release 1.1:
+Open for release 1.1 (none of these is a sign-off item):
 
-- The release build: `RELEASE=1 make signoff` from a fresh clone of the
-  commit that holds run 015's record, with an empty build folder, at the
-  pinned 12 threads (about five hours). Release 1.1 is declared only when
-  it ends in SIGNOFF PASS against that record.
-- The narrowest margin of the record layout is the capacitance at one
+- The narrowest margin of the released layout is the capacitance at one
   placement buffer's output, 297.6 fF against 300 fF at the slow corner
-  (run 015).
+  (runs 015 and 016).
 - The model's path sweep misses its comparison at noise 8 by one decision:
   a burst one bin off its centre loses one decision in 27, a centred one none
   in 170, from a lag of one or two frames when a fast-drifting burst crosses
@@ -255,9 +291,10 @@ Open for release 1.1:
   path; 11 of the sweep's 800 bursts settle their phase loop half a turn off
   (their winners' drift is a whole step off); the crossing line is not always
   the one nearest zero slope.
-- Run 015's lock check was not applicable in its record run, because no lock
-  folder stood beside that build's clone; `signoff run --only lock` on the
-  same checkout passes. The release build runs it in place.
+- The sign-off command does not check density, and a release run of over
+  10,000 cells leaves out the kit's extra DRC rules: run 016 ran the main
+  deck's 590 rules; run 015's record run ran 862 on the same layout, with
+  no marker.
 
 Open for release 1.0 (none of these is a sign-off item):
 
@@ -385,7 +422,7 @@ port skew, utilization, IR and current density at 1.25 times peak power and
 the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
 planted faults of the clock, scan and view checks, and the layout tables of
 the integration notes. The own checks that read no sign-off output run beside
-the sign-off run. In run 012, the release build, the flow to GDS took 233 minutes (the ECO rounds 67 and 55 of them), the supply run 14 minutes and the sign-off run 42 minutes; make signoff took 4 h 57 min in all.
+the sign-off run. In run 016, the release build of release 1.1, the flow to GDS took 180 minutes (the ECO rounds 58 and 36 of them), the supply run 13 minutes and the sign-off run 37 minutes; make signoff took 3 h 57 min in all (run 012, release 1.0: 4 h 57 min).
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,

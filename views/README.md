@@ -11,7 +11,9 @@ They were written by `make views` (`flow/views.tcl`, `flow/timing_model.tcl`)
 from the final database of run 015, the record build of release 1.1 (flow
 files of commit e052362), at the 12 threads that `make signoff` pins, and that
 run's sign-off run compared them with the ones it had just built (rebuilt
-check: pass). Against release 1.0 (commit 486ecd4, run 012) the abstract
+check: pass). Run 016, the release build of release 1.1 (commit 9afb64d, a
+clean checkout with an empty build folder), wrote the same four files byte
+for byte, and its sign-off run's rebuilt check passed on them. Against release 1.0 (commit 486ecd4, run 012) the abstract
 differs only in the antenna areas of 14 signal pins; its outline, pin shapes,
 supply taps and obstructions are unchanged (runs/015, section 3.5). Release
 1.0's views stay at its commit.
@@ -111,8 +113,8 @@ largest latency over the registers' clock pins. An arc that differs by more
 than 1 ps fails the check, as do an arc that only one side has, a line of the
 model that the check does not understand, and a missing file.
 
-The results on run 015, the record build of release 1.1, are listed below
-(release 1.0, run 012: 0.234, 0.153 and 0.096 ps).
+The results on run 016, the release build of release 1.1, are listed below;
+run 015's were the same (release 1.0, run 012: 0.234, 0.153 and 0.096 ps).
 
 | Corner | Arcs compared | Largest difference |
 |---|---|---|

@@ -32,6 +32,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    014  e052362  ECO round 1 [21]_    -0.060  -0.340    -0.052   0            0       3070.72 x 2047.18 um, 56.1%
    015  209ab4c  sign-off [22]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
    016  9afb64d  sign-off [23]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
+   017  [24]_    clock tree [25]_     -       -         -        -            -       3070.72 x 2047.18 um, 56.1%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -140,3 +141,10 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    figures of run 015's record, and every own layout check passes. Every
    database is byte-identical to run 015's. Slacks are sign-off's; DRC is
    sign-off's main deck (590 rules).
+
+.. [24] Power analysis of run 016's layout, at the commit that adds it; no
+   build of its own (runs/017).
+
+.. [25] The clock tree stage alone, with three sets of clock buffers, on run
+   016's placed database; power estimated at the workload, no timing
+   recorded (runs/017, section 6).

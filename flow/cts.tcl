@@ -32,10 +32,15 @@ foreach inst [macro_insts] {
 # Register trees
 # ------------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree, so leaves take 8 sinks at most
+# Liberty's fanout limit of 8 binds the tree, so leaves take 8 sinks at most.
+# Sink and tree buffers are named, since the builder's own choice is the
+# strongest of the list: with buf_16 throughout, the buffers' inputs were the
+# tree's largest load (run 017).
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -193,16 +198,19 @@ for {set round 0} {$round < 10 && $offset < $target} {incr round} {
 }
 
 # The branch root buffer drives two long column nets, so its size moves the
-# whole branch in small steps
+# whole branch in small steps. Root and columns aim a little above the
+# target, because the steps after them can delay an early SRAM but cannot
+# bring a late one forward.
+set aim [expr {$target + 0.04}]
 set best ""
 foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
   $branch_root swapMaster [[ord::get_db] findMaster $master]
   estimate_parasitics -placement
   lassign [sram_clock_offset $srams] offset spread
   puts [format "SRAM clock offset %.3f ns with a %s root" $offset $master]
-  if {$best eq "" || abs($offset - $target) < $best_gap} {
+  if {$best eq "" || abs($offset - $aim) < $best_gap} {
     set best $master
-    set best_gap [expr {abs($offset - $target)}]
+    set best_gap [expr {abs($offset - $aim)}]
   }
 }
 $branch_root swapMaster [[ord::get_db] findMaster $best]
@@ -227,9 +235,9 @@ foreach side [dict keys $columns] {
   set chosen ""
   dict for {master mean} [dict get $column_table $side] {
     puts [format "SRAM clock offset %.3f ns in the %s column with a %s buffer" $mean $side $master]
-    if {$chosen eq "" || abs($mean - $target) < $chosen_gap} {
+    if {$chosen eq "" || abs($mean - $aim) < $chosen_gap} {
       set chosen $master
-      set chosen_gap [expr {abs($mean - $target)}]
+      set chosen_gap [expr {abs($mean - $aim)}]
     }
   }
   [$block findInst sram_clock_buffer_$side] swapMaster [[ord::get_db] findMaster $chosen]

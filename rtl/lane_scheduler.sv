@@ -90,15 +90,8 @@ module lane_scheduler
       run_valid          <= 1'b0;
       run_index          <= 4'd0;
       run_cached         <= 1'b0;
-      window_slot        <= 5'd0;
-      search_start_bin   <= 11'sd0;
-      search_drift       <= 7'sd0;
-      cached_exponent[0] <= 5'd0;
-      cached_exponent[1] <= 5'd0;
-      cached_written     <= 2'b00;
       cycle              <= 16'd0;
       done_valid         <= 1'b0;
-      search_cycles      <= 16'd0;
     end else begin
       done_valid <= 1'b0;
 
@@ -121,25 +114,15 @@ module lane_scheduler
         // entry is chosen, so it is taken in PLAN
         FETCH: begin
           if (run_entry_valid) begin
-            window_slot  <= run_start_slot;
-            search_drift <= run_drift;
-            state        <= PLAN;
+            state <= PLAN;
           end else begin
             run_valid <= 1'b0;
             state     <= IDLE;
           end
         end
 
-        // Window frames 0 and 1 are read from the start cache, so their
-        // exponents and mask bits are taken now, before the writer may reuse
-        // their slots
         PLAN: begin
-          search_start_bin   <= run_start_bin;
-          cached_written[0]  <= written_mask[window_slot];
-          cached_written[1]  <= written_mask[window_slot_next];
-          cached_exponent[0] <= written_mask[window_slot] ? exponent_file[5*window_slot +: 5] : 5'd0;
-          cached_exponent[1] <= written_mask[window_slot_next] ? exponent_file[5*window_slot_next +: 5] : 5'd0;
-          state              <= PREPARE;
+          state <= PREPARE;
         end
 
         PREPARE: begin
@@ -158,11 +141,10 @@ module lane_scheduler
 
         REPORT: begin
           if (done_ready) begin
-            done_valid    <= 1'b1;
-            search_cycles <= cycle + 16'd1;
-            run_valid     <= 1'b0;
-            run_cached    <= 1'b0;
-            state         <= IDLE;
+            done_valid <= 1'b1;
+            run_valid  <= 1'b0;
+            run_cached <= 1'b0;
+            state      <= IDLE;
           end
         end
 
@@ -170,6 +152,51 @@ module lane_scheduler
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Search setup and cycle count
+  logic search_load;
+  logic search_clk;
+
+  assign search_load = (state == FETCH) | (state == PLAN) | (state == REPORT);
+
+  clock_gate u_search_gate (
+    .clk        (clk),
+    .enable     (search_load),
+    .test_enable(scan_en),
+    .gated_clk  (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_slot        <= 5'd0;
+      search_start_bin   <= 11'sd0;
+      search_drift       <= 7'sd0;
+      cached_exponent[0] <= 5'd0;
+      cached_exponent[1] <= 5'd0;
+      cached_written     <= 2'b00;
+      search_cycles      <= 16'd0;
+    end else begin
+      if (state == FETCH && run_entry_valid) begin
+        window_slot  <= run_start_slot;
+        search_drift <= run_drift;
+      end
+
+      // Window frames 0 and 1 are read from the start cache, so their
+      // exponents and mask bits are taken now, before the writer may reuse
+      // their slots
+      if (state == PLAN) begin
+        search_start_bin   <= run_start_bin;
+        cached_written[0]  <= written_mask[window_slot];
+        cached_written[1]  <= written_mask[window_slot_next];
+        cached_exponent[0] <= written_mask[window_slot] ? exponent_file[5*window_slot +: 5] : 5'd0;
+        cached_exponent[1] <= written_mask[window_slot_next] ? exponent_file[5*window_slot_next +: 5] : 5'd0;
+      end
+
+      if (state == REPORT && done_ready) begin
+        search_cycles <= cycle + 16'd1;
+      end
     end
   end
 
@@ -210,20 +237,36 @@ module lane_scheduler
   end
 
   logic [1:0] load_next;
+  logic       load_issue;
+  logic       load_clk;
 
-  assign load_next = (state == PREPARE) ? 2'd0 : cycle[1:0] + 2'd1;
+  assign load_next  = (state == PREPARE) ? 2'd0 : cycle[1:0] + 2'd1;
+  assign load_issue = (state == PREPARE) | ((state == RUN) & (cycle < 16'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_rd_valid <= 1'b0;
-      cache_rd_slot  <= 5'd0;
-      cache_rd_word  <= 7'd0;
-    end else if (state == PREPARE || (state == RUN && cycle < 16'd3)) begin
+    end else if (load_issue) begin
       cache_rd_valid <= load_valid[load_next];
-      cache_rd_slot  <= load_slot[load_next];
-      cache_rd_word  <= load_word[load_next][6:0];
     end else begin
       cache_rd_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (load_issue),
+    .test_enable(scan_en),
+    .gated_clk  (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_rd_slot <= 5'd0;
+      cache_rd_word <= 7'd0;
+    end else begin
+      cache_rd_slot <= load_slot[load_next];
+      cache_rd_word <= load_word[load_next][6:0];
     end
   end
 
@@ -233,6 +276,7 @@ module lane_scheduler
   logic [7:0]  fill_enable;
   logic [1:0]  fill_lane   [8];
   logic [15:0] cache_bins  [8];
+  logic        cache_clk;
 
   assign return_load = cycle[1:0] - 2'd3;
 
@@ -246,12 +290,19 @@ module lane_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cache_gate (
+    .clk        (clk),
+    .enable     (cache_rd_data_valid),
+    .test_enable(scan_en),
+    .gated_clk  (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         cache_bins[s] <= 16'd0;
       end
-    end else if (cache_rd_data_valid) begin
+    end else begin
       for (int s = 0; s < 8; s++) begin
         if (fill_enable[s]) begin
           cache_bins[s] <= cache_rd_data[16*fill_lane[s] +: 16];
@@ -445,40 +496,85 @@ module lane_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_valid   <= 1'b0;
-      capture_i       <= 20'sd0;
-      capture_q       <= 20'sd0;
-      absolute_valid  <= 1'b0;
-      absolute_i      <= 20'd0;
-      absolute_q      <= 20'd0;
-      absolute_acc_i  <= 16'sd0;
-      absolute_acc_q  <= 16'sd0;
-      order_valid     <= 1'b0;
-      order_max       <= 20'd0;
-      order_min       <= 20'd0;
-      order_acc_i     <= 16'sd0;
-      order_acc_q     <= 16'sd0;
-      mag_valid       <= 1'b0;
-      mag             <= 20'd0;
-      mag_acc_i       <= 16'sd0;
-      mag_acc_q       <= 16'sd0;
-      result_count    <= 8'd0;
-      best_mag        <= 20'd0;
-      best_hypothesis <= 8'd0;
-      best_acc_i      <= 16'sd0;
-      best_acc_q      <= 16'sd0;
+      capture_valid  <= 1'b0;
+      absolute_valid <= 1'b0;
+      order_valid    <= 1'b0;
+      mag_valid      <= 1'b0;
     end else begin
-      capture_valid <= |lane_result_valid;
-      capture_i     <= capture_i_next;
-      capture_q     <= capture_q_next;
-
+      capture_valid  <= |lane_result_valid;
       absolute_valid <= capture_valid;
+      order_valid    <= absolute_valid;
+      mag_valid      <= order_valid;
+    end
+  end
+
+  // Each stage is clocked only while it or the stage before holds a result.
+  // A stage's data are zero whenever its valid is low, so the cycles left
+  // out would only have loaded zero over zero.
+  logic capture_clk;
+  logic absolute_clk;
+  logic order_clk;
+  logic mag_clk;
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     ((|lane_result_valid) | capture_valid),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  clock_gate u_absolute_gate (
+    .clk        (clk),
+    .enable     (capture_valid | absolute_valid),
+    .test_enable(scan_en),
+    .gated_clk  (absolute_clk)
+  );
+
+  clock_gate u_order_gate (
+    .clk        (clk),
+    .enable     (absolute_valid | order_valid),
+    .test_enable(scan_en),
+    .gated_clk  (order_clk)
+  );
+
+  clock_gate u_mag_gate (
+    .clk        (clk),
+    .enable     (order_valid | mag_valid),
+    .test_enable(scan_en),
+    .gated_clk  (mag_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_i <= 20'sd0;
+      capture_q <= 20'sd0;
+    end else begin
+      capture_i <= capture_i_next;
+      capture_q <= capture_q_next;
+    end
+  end
+
+  always_ff @(posedge absolute_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absolute_i     <= 20'd0;
+      absolute_q     <= 20'd0;
+      absolute_acc_i <= 16'sd0;
+      absolute_acc_q <= 16'sd0;
+    end else begin
       absolute_i     <= capture_i[19] ? -capture_i : capture_i;
       absolute_q     <= capture_q[19] ? -capture_q : capture_q;
       absolute_acc_i <= 16'(capture_i >>> 4);
       absolute_acc_q <= 16'(capture_q >>> 4);
+    end
+  end
 
-      order_valid <= absolute_valid;
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_max   <= 20'd0;
+      order_min   <= 20'd0;
+      order_acc_i <= 16'sd0;
+      order_acc_q <= 16'sd0;
+    end else begin
       if (absolute_i >= absolute_q) begin
         order_max <= absolute_i;
         order_min <= absolute_q;
@@ -488,12 +584,42 @@ module lane_scheduler
       end
       order_acc_i <= absolute_acc_i;
       order_acc_q <= absolute_acc_q;
+    end
+  end
 
-      mag_valid <= order_valid;
+  always_ff @(posedge mag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag       <= 20'd0;
+      mag_acc_i <= 16'sd0;
+      mag_acc_q <= 16'sd0;
+    end else begin
       mag       <= order_max + (order_min >> 2) + (order_min >> 3);
       mag_acc_i <= order_acc_i;
       mag_acc_q <= order_acc_q;
+    end
+  end
 
+  // Result count and best hypothesis
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = mag_valid | (state == PREPARE);
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (result_load),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_count    <= 8'd0;
+      best_mag        <= 20'd0;
+      best_hypothesis <= 8'd0;
+      best_acc_i      <= 16'sd0;
+      best_acc_q      <= 16'sd0;
+    end else begin
       if (state == PREPARE) begin
         result_count <= 8'd0;
       end else if (mag_valid) begin

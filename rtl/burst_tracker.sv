@@ -1464,16 +1464,8 @@ module burst_tracker
     if (!rst_n) begin
       state              <= IDLE;
       idle               <= 1'b1;
-      used               <= '0;
-      tracking           <= '0;
-      complete           <= '0;
-      next_valid         <= 1'b0;
-      next_frame         <= '0;
-      sweep_frame        <= '0;
       cursor             <= 7'd0;
       min_step           <= 6'd63;
-      alloc_entry        <= 6'd0;
-      alloc_frame        <= '0;
       alloc_ref_done     <= 1'b0;
       search_count       <= 9'd0;
       search_compare     <= 1'b0;
@@ -1503,8 +1495,6 @@ module burst_tracker
       measure_valid      <= 1'b0;
       vote_valid         <= 1'b0;
       path_due           <= 1'b0;
-      linger             <= '0;
-      linger_frame       <= '0;
       ev_burst_allocated <= 1'b0;
       ev_burst_dropped   <= 1'b0;
     end else begin
@@ -1576,20 +1566,6 @@ module burst_tracker
       end
       request_new <= row_take | alloc_accept;
 
-      // Completion and linger
-      if (update_valid & update_last) begin
-        complete[update_entry] <= 1'b1;
-        tracking[update_entry] <= 1'b0;
-        linger[update_entry]   <= 1'b1;
-        linger_frame           <= sweep_frame;
-      end
-      if (complete_clear) begin
-        complete[complete_clear_entry] <= 1'b0;
-      end
-      if (free_valid) begin
-        used[free_entry] <= 1'b0;
-      end
-
       // Reference sample of a new burst, written to table A on return
       if (returning & request_reference) begin
         alloc_ref_done <= 1'b1;
@@ -1608,30 +1584,19 @@ module burst_tracker
         IDLE: begin
           if (win_valid) begin
             if (free_found) begin
-              state              <= ALLOC_START;
-              idle               <= 1'b0;
-              used[free_index]   <= 1'b1;
-              linger[free_index] <= 1'b0;
-              alloc_entry        <= free_index;
-              alloc_frame        <= win_last_frame;
-              alloc_ref_done     <= 1'b0;
-              search_count       <= 9'd0;
-              search_done        <= 1'b0;
+              state          <= ALLOC_START;
+              idle           <= 1'b0;
+              alloc_ref_done <= 1'b0;
+              search_count   <= 9'd0;
+              search_done    <= 1'b0;
             end else begin
               ev_burst_dropped <= 1'b1;
             end
           end else if (sweep_ready) begin
-            state       <= SWEEP;
-            idle        <= 1'b0;
-            sweep_frame <= next_frame;
-            cursor      <= 7'd0;
-            min_step    <= 6'd63;
-
-            // Every candidate of the lingering frame is posted before a
-            // newer frame completes, so a sweep of a newer frame ends it
-            if (frame_older(linger_frame, next_frame)) begin
-              linger <= '0;
-            end
+            state    <= SWEEP;
+            idle     <= 1'b0;
+            cursor   <= 7'd0;
+            min_step <= 6'd63;
           end
         end
 
@@ -1648,13 +1613,9 @@ module burst_tracker
         end
 
         ALLOC_WRITE: begin
-          state                 <= IDLE;
-          idle                  <= 1'b1;
-          tracking[alloc_entry] <= 1'b1;
-          next_valid            <= 1'b1;
-          next_frame            <= next_valid ? frame_oldest(next_frame, alloc_frame + 16'd1)
-                                              : alloc_frame + 16'd1;
-          ev_burst_allocated    <= 1'b1;
+          state              <= IDLE;
+          idle               <= 1'b1;
+          ev_burst_allocated <= 1'b1;
         end
 
         SWEEP: begin
@@ -1665,10 +1626,8 @@ module burst_tracker
 
         DRAIN: begin
           if (~pipeline_busy) begin
-            state      <= IDLE;
-            idle       <= 1'b1;
-            next_valid <= |tracking;
-            next_frame <= sweep_frame + {10'd0, min_step};
+            state <= IDLE;
+            idle  <= 1'b1;
           end
         end
 
@@ -1677,6 +1636,160 @@ module burst_tracker
           idle  <= 1'b1;
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Burst state
+  // ==========================================================================
+
+  // Load enables and clock gates. A clear is the grant of a combiner table
+  // write, so the completion gate opens on the write requests instead, which
+  // keeps the grant logic and the winner's valid behind it off the enable.
+  logic completing;
+  logic complete_load;
+  logic tracking_load;
+  logic linger_load;
+  logic used_load;
+  logic next_load;
+  logic complete_clk;
+  logic tracking_clk;
+  logic linger_clk;
+  logic used_clk;
+  logic next_clk;
+
+  assign completing    = update_valid & update_last;
+  assign complete_load = completing | (table_a_req & table_a_write) | (table_b_req & table_b_write);
+  assign tracking_load = completing | (state == ALLOC_WRITE);
+  assign linger_load   = completing | (idle & (win_valid | sweep_ready));
+  assign used_load     = (idle & win_valid) | free_valid;
+  assign next_load     = (state == ALLOC_WRITE) | (state == DRAIN);
+
+  clock_gate u_complete_gate (
+    .clk        (clk),
+    .enable     (complete_load),
+    .test_enable(scan_en),
+    .gated_clk  (complete_clk)
+  );
+
+  clock_gate u_tracking_gate (
+    .clk        (clk),
+    .enable     (tracking_load),
+    .test_enable(scan_en),
+    .gated_clk  (tracking_clk)
+  );
+
+  clock_gate u_linger_gate (
+    .clk        (clk),
+    .enable     (linger_load),
+    .test_enable(scan_en),
+    .gated_clk  (linger_clk)
+  );
+
+  clock_gate u_used_gate (
+    .clk        (clk),
+    .enable     (used_load),
+    .test_enable(scan_en),
+    .gated_clk  (used_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (next_load),
+    .test_enable(scan_en),
+    .gated_clk  (next_clk)
+  );
+
+  // Completion flags
+  always_ff @(posedge complete_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= '0;
+    end else begin
+      if (completing) begin
+        complete[update_entry] <= 1'b1;
+      end
+      if (complete_clear) begin
+        complete[complete_clear_entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Tracking flags
+  always_ff @(posedge tracking_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking <= '0;
+    end else begin
+      if (completing) begin
+        tracking[update_entry] <= 1'b0;
+      end
+      if (state == ALLOC_WRITE) begin
+        tracking[alloc_entry] <= 1'b1;
+      end
+    end
+  end
+
+  // Linger flags and sweep frame
+  always_ff @(posedge linger_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linger       <= '0;
+      linger_frame <= '0;
+      sweep_frame  <= '0;
+    end else begin
+      if (completing) begin
+        linger[update_entry] <= 1'b1;
+        linger_frame         <= sweep_frame;
+      end
+      if (state == IDLE) begin
+        if (win_valid) begin
+          if (free_found) begin
+            linger[free_index] <= 1'b0;
+          end
+        end else if (sweep_ready) begin
+          sweep_frame <= next_frame;
+
+          // Every candidate of the lingering frame is posted before a
+          // newer frame completes, so a sweep of a newer frame ends it
+          if (frame_older(linger_frame, next_frame)) begin
+            linger <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // Used flags and allocation
+  always_ff @(posedge used_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used        <= '0;
+      alloc_entry <= 6'd0;
+      alloc_frame <= '0;
+    end else begin
+      if (free_valid) begin
+        used[free_entry] <= 1'b0;
+      end
+      if (state == IDLE && win_valid && free_found) begin
+        used[free_index] <= 1'b1;
+        alloc_entry      <= free_index;
+        alloc_frame      <= win_last_frame;
+      end
+    end
+  end
+
+  // Next frame to sweep
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_frame <= '0;
+    end else begin
+      if (state == ALLOC_WRITE) begin
+        next_valid <= 1'b1;
+        next_frame <= next_valid ? frame_oldest(next_frame, alloc_frame + 16'd1)
+                                 : alloc_frame + 16'd1;
+      end
+      if (state == DRAIN && ~pipeline_busy) begin
+        next_valid <= |tracking;
+        next_frame <= sweep_frame + {10'd0, min_step};
+      end
     end
   end
 

@@ -634,7 +634,22 @@ module copy_combiner
   // Control
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The whole control block, state included, is clocked only outside IDLE
+  // and in the cycle that leaves it. In IDLE with no completion and no scan
+  // due none of its registers can change.
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = (state != IDLE) | (|complete_mask) | scan_due;
+
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_load),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       head         <= '0;

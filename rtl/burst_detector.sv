@@ -158,6 +158,10 @@ module burst_detector
   logic                  take;
   logic                  abort_frame;
   logic                  drained;
+  logic                  frame_start;
+  logic                  pointer_load;
+  logic                  frame_clk;
+  logic                  pointer_clk;
   logic                  work_clk;
   logic                  fetch_clk;
   logic                  capture_clk;
@@ -209,20 +213,32 @@ module burst_detector
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Frame of beat 0
+  assign frame_start = take & (beat_index == 7'd0);
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q      <= '0;
       page_valid_q <= 1'b0;
+    end else begin
+      frame_q      <= frame_current;
+      page_valid_q <= frame_any;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_open_q <= 1'b0;
       run_q        <= 1'b0;
       phase_q      <= '0;
-      work_index_q <= '0;
     end else begin
-      if (take && beat_index == 7'd0) begin
-        frame_q      <= frame_current;
-        page_valid_q <= frame_any;
-      end
-
       if (frame_abort || (take && beat_last)) begin
         frame_open_q <= 1'b0;
       end else if (take && beat_index == 7'd0) begin
@@ -230,9 +246,8 @@ module burst_detector
       end
 
       if (take) begin
-        run_q        <= 1'b1;
-        phase_q      <= 2'd0;
-        work_index_q <= beat_index;
+        run_q   <= 1'b1;
+        phase_q <= 2'd0;
       end else if (abort_frame || phase_q == 2'd3) begin
         run_q   <= 1'b0;
         phase_q <= 2'd0;
@@ -267,9 +282,11 @@ module burst_detector
 
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
-      work_data_q <= '0;
+      work_index_q <= '0;
+      work_data_q  <= '0;
     end else begin
-      work_data_q <= beat_data;
+      work_index_q <= beat_index;
+      work_data_q  <= beat_data;
     end
   end
 
@@ -348,7 +365,6 @@ module burst_detector
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_pointer_q  <= '0;
       ahead_q          <= '0;
       fetch_read_q     <= 1'b0;
       fetch_local_q    <= 1'b0;
@@ -361,7 +377,6 @@ module burst_detector
       landed_q         <= '0;
       land_slot_q      <= '0;
     end else begin
-      fetch_pointer_q  <= fetch_pointer_next;
       ahead_q          <= ahead_next;
       fetch_read_q     <= fetch_more & (source_next == FROM_BANK);
       fetch_local_q    <= fetch_more & (source_next != FROM_BANK);
@@ -388,6 +403,26 @@ module burst_detector
           land_slot_q <= land_slot_q + 3'd1;
         end
       end
+    end
+  end
+
+  // The pointer moves only in DRAIN and on an issued word. Its gate opens on
+  // the registered requests rather than on the issue, which keeps the
+  // crossbar's det_rd_ready off the enable.
+  assign pointer_load = (state_q == DRAIN) | fetch_read_q | fetch_local_q;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pointer_q <= '0;
+    end else begin
+      fetch_pointer_q <= fetch_pointer_next;
     end
   end
 

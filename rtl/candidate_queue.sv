@@ -156,7 +156,6 @@ module candidate_queue
   // reason a new candidate is at most 70 frames younger than a queued one, and
   // the 8-bit difference of their frames gives d exactly.
   logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0] entry_current;
   logic [8:0]       entry_bin    [DEPTH];
   logic [1:0]       entry_line   [DEPTH];
   logic [7:0]       entry_posted [DEPTH];
@@ -449,8 +448,6 @@ module candidate_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_index     <= 4'd0;
-      hold_base      <= '0;
-      round_base     <= '0;
       read_last      <= 1'b0;
       read_valid     <= 1'b0;
       read_eligible  <= 1'b0;
@@ -465,10 +462,26 @@ module candidate_queue
       read_index     <= scan_index;
       read_order_key <= {scan_frame - frame_newest[7:0] + 8'h80, entry_bin[scan_index]};
       read_hold_key  <= (scan_frame - hold_base[7:0] + scan_hold_step) ^ 8'h80;
-      if (scan_index == 4'd15) begin
-        hold_base  <= frame_current;
-        round_base <= hold_base;
-      end
+    end
+  end
+
+  // Frame bases, taken at the last entry of a round
+  logic round_clk;
+
+  clock_gate u_round_gate (
+    .clk        (clk),
+    .enable     (scan_index == 4'd15),
+    .test_enable(scan_en),
+    .gated_clk  (round_clk)
+  );
+
+  always_ff @(posedge round_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_base  <= '0;
+      round_base <= '0;
+    end else begin
+      hold_base  <= frame_current;
+      round_base <= hold_base;
     end
   end
 
@@ -519,21 +532,15 @@ module candidate_queue
     if (!rst_n) begin
       newest_seen       <= 1'b1;
       order_found       <= 1'b0;
-      order_key         <= 17'd0;
-      order_index       <= 4'd0;
       order_dirty_round <= 1'b0;
       order_dirty_last  <= 1'b0;
       next_valid        <= 1'b0;
-      next_index        <= 4'd0;
       hold_found        <= 1'b0;
       hold_key          <= 8'd0;
       hold_dirty_round  <= 1'b0;
       hold_dirty_last   <= 1'b0;
       publish_pending   <= 1'b0;
       publish_dirty     <= 1'b0;
-      publish_found     <= 1'b0;
-      publish_key       <= 8'd0;
-      publish_base      <= '0;
     end else begin
       newest_seen     <= frame_newest[0];
 
@@ -554,19 +561,13 @@ module candidate_queue
 
       if (read_last) begin
         next_valid      <= ~(order_dirty_last | order_dirty_round | order_dirty_now) & (order_found | take_order);
-        next_index      <= take_order ? read_index : order_index;
         order_found     <= 1'b0;
         publish_pending <= 1'b1;
         publish_dirty   <= hold_dirty_last | hold_dirty_round | check_enter;
-        publish_found   <= hold_found | take_hold;
-        publish_key     <= take_hold ? read_hold_key : hold_key;
-        publish_base    <= round_base;
         hold_found      <= 1'b0;
       end else begin
         if (take_order) begin
           order_found <= 1'b1;
-          order_key   <= read_order_key;
-          order_index <= read_index;
         end
         if (take_hold) begin
           hold_found <= 1'b1;
@@ -582,10 +583,64 @@ module candidate_queue
     end
   end
 
+  // Running minimum, clocked only while an eligible entry is read
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk        (clk),
+    .enable     (read_eligible & ~read_last),
+    .test_enable(scan_en),
+    .gated_clk  (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_key   <= 17'd0;
+      order_index <= 4'd0;
+    end else if (take_order) begin
+      order_key   <= read_order_key;
+      order_index <= read_index;
+    end
+  end
+
+  // Round results
+  logic publish_clk;
+
+  clock_gate u_publish_gate (
+    .clk        (clk),
+    .enable     (read_last),
+    .test_enable(scan_en),
+    .gated_clk  (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_index    <= 4'd0;
+      publish_found <= 1'b0;
+      publish_key   <= 8'd0;
+      publish_base  <= '0;
+    end else begin
+      next_index    <= take_order ? read_index : order_index;
+      publish_found <= hold_found | take_hold;
+      publish_key   <= take_hold ? read_hold_key : hold_key;
+      publish_base  <= round_base;
+    end
+  end
+
   // Stage 4: a round moves the hold to newer frames only if no candidate
   // entered meanwhile. A new candidate lowers the hold at once, ahead of any
-  // round result in the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // round result in the same cycle. The gate opens on every checked
+  // candidate, which keeps the entry decision off its early clock.
+  logic apply_clk;
+
+  clock_gate u_apply_gate (
+    .clk        (clk),
+    .enable     (publish_pending | apply_pending | check_valid),
+    .test_enable(scan_en),
+    .gated_clk  (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_pending    <= 1'b0;
       apply_dirty      <= 1'b0;
@@ -708,59 +763,96 @@ module candidate_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid   <= '0;
-      entry_current <= '0;
-      entry_found   <= '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        entry_bin[e]    <= 9'd0;
-        entry_line[e]   <= 2'd0;
-        entry_posted[e] <= 8'd0;
-        entry_frame[e]  <= 8'd0;
-        entry_search[e] <= 3'd0;
-        entry_age[e]    <= 3'd0;
-      end
-    end else begin
-      if (frame_change) begin
-        entry_current <= '0;
-      end
+  // An entry loads when a candidate enters it or a result of its search
+  // arrives, and frame changes and discards may clear its flags. The gate
+  // opens on every checked candidate rather than on the entry decision, to
+  // keep that deep path off the gate's early clock.
+  logic [DEPTH-1:0] entry_enter;
+  logic [DEPTH-1:0] entry_done;
 
-      // Entries of a discarded frame leave without an event
-      if (discard) begin
-        for (int e = 0; e < DEPTH; e++) begin
-          if (entry_current[e] && !entry_running[e]) begin
-            entry_valid[e] <= 1'b0;
-          end
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_enter[e] = check_enter & (free_index == 4'(e));
+      entry_done[e]  = done_valid & (run_index == 4'(e));
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic       entry_clk;
+    logic       stored_valid;
+    logic       stored_current;
+    logic       stored_found;
+    logic [8:0] stored_bin;
+    logic [1:0] stored_line;
+    logic [7:0] stored_posted;
+    logic [7:0] stored_frame;
+    logic [2:0] stored_search;
+    logic [2:0] stored_age;
+
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (check_valid | entry_done[e] | frame_change | discard),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_valid   <= 1'b0;
+        stored_current <= 1'b0;
+        stored_found   <= 1'b0;
+        stored_bin     <= 9'd0;
+        stored_line    <= 2'd0;
+        stored_posted  <= 8'd0;
+        stored_frame   <= 8'd0;
+        stored_search  <= 3'd0;
+        stored_age     <= 3'd0;
+      end else begin
+        if (frame_change) begin
+          stored_current <= 1'b0;
         end
-      end
 
-      if (check_enter) begin
-        entry_valid[free_index]   <= 1'b1;
-        entry_current[free_index] <= check_current & ~frame_change;
-        entry_found[free_index]   <= 1'b0;
-        entry_bin[free_index]     <= check_bin;
-        entry_line[free_index]    <= check_line;
-        entry_posted[free_index]  <= check_posted;
-        entry_frame[free_index]   <= check_frame[7:0];
-        entry_search[free_index]  <= check_search;
-      end
+        // Entries of a discarded frame leave without an event
+        if (discard && stored_current && !entry_running[e]) begin
+          stored_valid <= 1'b0;
+        end
 
-      if (done_valid) begin
-        if (done_last) begin
-          entry_valid[run_index] <= 1'b0;
-        end else begin
-          entry_frame[run_index]  <= run_frame + 8'd1;
-          entry_search[run_index] <= run_search + 3'd1;
-          if (done_better) begin
-            entry_found[run_index] <= 1'b1;
-            entry_age[run_index]   <= 3'd0;
+        if (entry_enter[e]) begin
+          stored_valid   <= 1'b1;
+          stored_current <= check_current & ~frame_change;
+          stored_found   <= 1'b0;
+          stored_bin     <= check_bin;
+          stored_line    <= check_line;
+          stored_posted  <= check_posted;
+          stored_frame   <= check_frame[7:0];
+          stored_search  <= check_search;
+        end
+
+        if (entry_done[e]) begin
+          if (done_last) begin
+            stored_valid <= 1'b0;
           end else begin
-            entry_age[run_index] <= run_age + 3'd1;
+            stored_frame  <= run_frame + 8'd1;
+            stored_search <= run_search + 3'd1;
+            if (done_better) begin
+              stored_found <= 1'b1;
+              stored_age   <= 3'd0;
+            end else begin
+              stored_age <= run_age + 3'd1;
+            end
           end
         end
       end
     end
+
+    assign entry_valid[e]  = stored_valid;
+    assign entry_found[e]  = stored_found;
+    assign entry_bin[e]    = stored_bin;
+    assign entry_line[e]   = stored_line;
+    assign entry_posted[e] = stored_posted;
+    assign entry_frame[e]  = stored_frame;
+    assign entry_search[e] = stored_search;
+    assign entry_age[e]    = stored_age;
   end
 
   // Best hypothesis storage, one clock gate per entry
@@ -816,19 +908,7 @@ module candidate_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_check          <= 1'b0;
-      win_frame          <= 8'd0;
-      win_hypothesis     <= 8'd0;
-      win_bin            <= 9'd0;
-      win_line           <= 2'd0;
-      win_posted         <= 8'd0;
-      win_crossing       <= 7'sd0;
       win_valid          <= 1'b0;
-      win_last_frame     <= '0;
-      win_start_bin      <= 11'sd0;
-      win_drift          <= 7'sd0;
-      win_mag            <= 20'd0;
-      win_acc_i          <= 16'sd0;
-      win_acc_q          <= 16'sd0;
       ev_winner_rejected <= 1'b0;
     end else begin
       ev_winner_rejected <= 1'b0;
@@ -837,12 +917,8 @@ module candidate_queue
         win_valid <= 1'b0;
       end
 
-      // The winner's bin and drift follow from its hypothesis and search
       if (win_check) begin
-        win_check      <= 1'b0;
-        win_last_frame <= frame_current + FRAME_BITS'($signed(win_frame_offset));
-        win_start_bin  <= first_bin(win_bin, win_line, win_crossing) + $signed({9'd0, win_hypothesis[1:0]});
-        win_drift      <= FIRST_DRIFT + $signed({1'b0, win_hypothesis[7:2]});
+        win_check <= 1'b0;
         if (win_mag >= cfg_corr_threshold) begin
           win_valid <= 1'b1;
         end else begin
@@ -851,26 +927,73 @@ module candidate_queue
       end
 
       if (done_valid && done_last) begin
-        win_check  <= 1'b1;
-        win_bin    <= run_bin;
-        win_line   <= run_line;
-        win_posted <= run_posted;
-        if (done_better) begin
-          win_frame      <= run_frame;
-          win_crossing   <= run_crossing;
-          win_hypothesis <= done_hypothesis;
-          win_mag        <= done_mag;
-          win_acc_i      <= done_acc_i;
-          win_acc_q      <= done_acc_q;
-        end else begin
-          win_frame      <= run_frame - {5'd0, run_age} - 8'd1;
-          win_crossing   <= run_crossing + $signed({4'd0, run_age}) + 7'sd1;
-          win_hypothesis <= run_hypothesis;
-          win_mag        <= run_mag;
-          win_acc_i      <= run_acc_i;
-          win_acc_q      <= run_acc_q;
-        end
+        win_check <= 1'b1;
       end
+    end
+  end
+
+  // Best search of a candidate after its last one
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (done_valid & done_last),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_frame      <= 8'd0;
+      win_hypothesis <= 8'd0;
+      win_bin        <= 9'd0;
+      win_line       <= 2'd0;
+      win_posted     <= 8'd0;
+      win_crossing   <= 7'sd0;
+      win_mag        <= 20'd0;
+      win_acc_i      <= 16'sd0;
+      win_acc_q      <= 16'sd0;
+    end else begin
+      win_bin    <= run_bin;
+      win_line   <= run_line;
+      win_posted <= run_posted;
+      if (done_better) begin
+        win_frame      <= run_frame;
+        win_crossing   <= run_crossing;
+        win_hypothesis <= done_hypothesis;
+        win_mag        <= done_mag;
+        win_acc_i      <= done_acc_i;
+        win_acc_q      <= done_acc_q;
+      end else begin
+        win_frame      <= run_frame - {5'd0, run_age} - 8'd1;
+        win_crossing   <= run_crossing + $signed({4'd0, run_age}) + 7'sd1;
+        win_hypothesis <= run_hypothesis;
+        win_mag        <= run_mag;
+        win_acc_i      <= run_acc_i;
+        win_acc_q      <= run_acc_q;
+      end
+    end
+  end
+
+  // The winner's bin and drift follow from its hypothesis and search
+  logic winner_clk;
+
+  clock_gate u_winner_gate (
+    .clk        (clk),
+    .enable     (win_check),
+    .test_enable(scan_en),
+    .gated_clk  (winner_clk)
+  );
+
+  always_ff @(posedge winner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_last_frame <= '0;
+      win_start_bin  <= 11'sd0;
+      win_drift      <= 7'sd0;
+    end else begin
+      win_last_frame <= frame_current + FRAME_BITS'($signed(win_frame_offset));
+      win_start_bin  <= first_bin(win_bin, win_line, win_crossing) + $signed({9'd0, win_hypothesis[1:0]});
+      win_drift      <= FIRST_DRIFT + $signed({1'b0, win_hypothesis[7:2]});
     end
   end
 

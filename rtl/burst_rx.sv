@@ -162,6 +162,7 @@ module burst_rx
   spectrogram_writer u_writer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .beat_valid       (writer_beat_valid),
     .writer_ready     (writer_ready),
     .beat_data        (beat_data),

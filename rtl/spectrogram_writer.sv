@@ -7,6 +7,7 @@ module spectrogram_writer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Beats from stream_input (shared with the detector)
   input  logic                  beat_valid,
@@ -59,6 +60,7 @@ module spectrogram_writer
   logic                  push;
   logic                  pop;
   logic                  complete;
+  logic                  head_last;
   logic                  first_beat;
   logic [FRAME_BITS-1:0] current_next;
   logic [FRAME_BITS-1:0] overwritten;
@@ -102,18 +104,35 @@ module spectrogram_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        fifo_data_q[i] <= '0;
-        fifo_word_q[i] <= '0;
+  // One clock gate per queue word
+  for (genvar i = 0; i < 2; i++) begin : g_word
+    logic        word_clk;
+    logic [63:0] data_q;
+    logic [6:0]  index_q;
+    logic        last_q;
+
+    clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (push & (write_ptr_q == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_q  <= '0;
+        index_q <= '0;
+        last_q  <= 1'b0;
+      end else begin
+        data_q  <= beat_data;
+        index_q <= beat_index;
+        last_q  <= beat_last;
       end
-      fifo_last_q <= '0;
-    end else if (push) begin
-      fifo_data_q[write_ptr_q] <= beat_data;
-      fifo_word_q[write_ptr_q] <= beat_index;
-      fifo_last_q[write_ptr_q] <= beat_last;
     end
+
+    assign fifo_data_q[i] = data_q;
+    assign fifo_word_q[i] = index_q;
+    assign fifo_last_q[i] = last_q;
   end
 
   assign wr_valid = (count_q != 2'd0);
@@ -128,21 +147,44 @@ module spectrogram_writer
   assign complete     = pop & fifo_last_q[read_ptr_q];
   assign current_next = complete ? current_q + 16'd1 : current_q;
 
+  // Last word of a frame waiting at the head of the queue. The gates below
+  // open on it rather than on complete, keeping the bank-ready term, which
+  // comes late through the crossbar, off their early clock.
+  assign head_last = wr_valid & fifo_last_q[read_ptr_q];
+
+  // newest_q stays on the free clock: its reset value is all ones, which a
+  // gated copy would not take in a simulation that starts with reset low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_q     <= '0;
-      newest_q      <= '1;
-      any_q         <= 1'b0;
-      full_window_q <= 1'b0;
-      done_q        <= 1'b0;
+      newest_q <= '1;
+      done_q   <= 1'b0;
     end else begin
-      current_q <= current_next;
-      done_q    <= complete;
+      done_q <= complete;
       if (complete) begin
         newest_q <= current_q;
-        any_q    <= 1'b1;
       end
-      if (complete && current_q[4:0] == 5'd31) begin
+    end
+  end
+
+  // Frame numbers move only when a frame completes
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (head_last),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_q     <= '0;
+      any_q         <= 1'b0;
+      full_window_q <= 1'b0;
+    end else if (complete) begin
+      current_q <= current_next;
+      any_q     <= 1'b1;
+      if (current_q[4:0] == 5'd31) begin
         full_window_q <= 1'b1;
       end
     end
@@ -178,7 +220,16 @@ module spectrogram_writer
   // Exponent file and written mask
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic file_clk;
+
+  clock_gate u_file_gate (
+    .clk        (clk),
+    .enable     ((push & first_beat) | head_last),
+    .test_enable(scan_en),
+    .gated_clk  (file_clk)
+  );
+
+  always_ff @(posedge file_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < WINDOW; s++) begin
         exponent_q[s] <= '0;

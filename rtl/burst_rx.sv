@@ -548,6 +548,7 @@ module burst_rx
   stream_output u_output (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (message_valid),
     .beat_ready     (message_ready),
     .beat_data      (message_data),

@@ -5,6 +5,7 @@
 module stream_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Beats from the combiner
   input  logic        beat_valid,
@@ -39,8 +40,6 @@ module stream_output (
       m_axis_tdata    <= 64'd0;
       m_axis_tlast    <= 1'b0;
       skid_valid      <= 1'b0;
-      skid_data       <= 64'd0;
-      skid_last       <= 1'b0;
       ev_message_sent <= 1'b0;
     end else begin
       ev_message_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
@@ -52,9 +51,29 @@ module stream_output (
         skid_valid    <= 1'b0;
       end else if (beat_taken) begin
         skid_valid <= 1'b1;
-        skid_data  <= beat_data;
-        skid_last  <= beat_last;
       end
+    end
+  end
+
+  // Skid register, loaded by a beat taken during a stall. The gate opens on
+  // registered terms alone and the stall is tested at the data, since
+  // m_axis_tready arrives late and already sets the block's worst path.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (m_axis_tvalid & ~skid_valid),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= 64'd0;
+      skid_last <= 1'b0;
+    end else if (beat_taken && !output_free) begin
+      skid_data <= beat_data;
+      skid_last <= beat_last;
     end
   end
 

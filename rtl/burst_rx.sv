@@ -143,6 +143,7 @@ module burst_rx
   stream_input u_input (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg_enable   (cfg_enable),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),

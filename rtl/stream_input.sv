@@ -7,6 +7,7 @@ module stream_input
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  cfg_enable,
 
   // AXI4-Stream slave
@@ -60,7 +61,19 @@ module stream_input
   assign missing_last = ~discard_q & ~s_axis_tlast & (position_q == LAST_BEAT);
   assign good_beat    = accept & ~discard_q & ~early_last & ~missing_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Position, discard flag and holding register change only on accepted
+  // beats. The gate opens on ready_q rather than accept, keeping the late
+  // s_axis_tvalid off the gate's early clock.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (ready_q),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= '0;
       discard_q  <= 1'b0;
@@ -100,11 +113,17 @@ module stream_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
+    end else begin
+      hold_valid_q <= hold_valid_next;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_data_q  <= '0;
       hold_index_q <= '0;
       exponent_q   <= '0;
     end else begin
-      hold_valid_q <= hold_valid_next;
       if (good_beat) begin
         hold_data_q  <= s_axis_tdata;
         hold_index_q <= position_q;

@@ -339,6 +339,19 @@ the goal, but the estimate leaves out what the route and the ECO stage add
 margin. Each is judged again at the clock tree stage of release 1.2, with
 the workload activity, before routing.
 
+Release 1.2's netlist has new generated cell names, so run 016's activity
+cannot be applied to it pin by pin. For it, scripts/power_estimate.tcl
+(MATCH=registers) applies the activity only to the ports, to the pins of the
+SRAMs and clock gates, and to every flip-flop's D and Q found by register
+name, whatever cell the synthesis chose; the enables of new gates take their
+duty from the RTL simulation of the workload (ENABLES), and the logic takes
+the activity that the timer propagates. On run 016's own clock tree database
+this gives the clock network, registers and SRAMs within 0.01 mW of the
+estimate by pin name (32.20, 25.99 and 20.97 mW) and the logic at 36.33 mW
+against 9.58 mW, so the logic is scaled by 0.264 (LOGIC_SCALE). A gate-level
+simulation of the stage's own netlist was tried first: Verilator 5.046's
+SAIF output held none of the netlist's nets.
+
 With sink buffers of buf_4 the SRAM branch's root and column buffers, which
 had been sized for the mean offset nearest 1.10 ns, left four SRAMs late
 (0.97 to 1.00 ns). The clock tree stage now sizes them for 1.14 ns, since

@@ -8,6 +8,16 @@
 #   ACTIVITY  the workload activity of a sign-off run (its activity/activity.tcl),
 #             applied by pin name; pins it does not name take the activity
 #             that the timer propagates from the clocks and the named pins
+#   MATCH     all (default) applies every pin of the activity file; registers
+#             applies only the ports, the pins of the SRAMs and clock gates
+#             and the flip-flops' D and Q, found by register name whatever
+#             cell the synthesis chose. It serves a netlist of the same
+#             function whose generated cell names no longer match the file's.
+#             The logic then takes the activity that the timer propagates,
+#             which overstates it several times over.
+#   LOGIC_SCALE  factor on the logic's propagated power in the total, taken
+#             from a database whose own activity is known (release 1.1's clock
+#             tree database: 9.58 mW by name against 36.33 mW propagated)
 #   ENABLES   optional Tcl file of set_power_activity commands, for the
 #             enables of clock gates that the activity's netlist did not have
 #   SPEF      optional typical-corner parasitics; by default the placement
@@ -52,7 +62,49 @@ read_sdc constraints/func.sdc
 # The workload's ports are annotated by the activity file; the constraints'
 # driving cells only shape the input slews.
 namespace eval ::so {}
-source $activity
+if {[setting MATCH all] eq "all"} {
+  source $activity
+} else {
+  set registers [dict create]
+  set handle [open $activity]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
+      continue
+    }
+    if {[regexp {^(.*)\\\$_[A-Z0-9_]+_\.(Q|Q_N|D)$} $name -> register pin]} {
+      dict set registers "[string map {\\ {}} $register]/$pin" [list $density $duty]
+    } elseif {[regexp {^(u_\S*\.u_(macro|cell))\.(\w+(\\\[\d+\\\])?)$} $name -> cell kind pin]} {
+      set sta_pin [sta::find_pin "$cell/[string map {\\ {}} $pin]"]
+      if {$sta_pin ne "NULL" && $sta_pin ne ""} {
+        sta::set_power_pin_activity $sta_pin $density $duty
+      }
+    } elseif {[string first . $name] < 0} {
+      set port [get_ports -quiet $name]
+      if {$port ne ""} {
+        sta::set_power_input_port_activity $port $density $duty
+      }
+    }
+  }
+  close $handle
+  set matched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> register]} {
+      continue
+    }
+    foreach pin {Q Q_N D} {
+      set key "[string map {\\ {}} $register]/$pin"
+      if {[dict exists $registers $key]} {
+        set sta_pin [sta::find_pin "$name/$pin"]
+        if {$sta_pin ne "NULL" && $sta_pin ne ""} {
+          sta::set_power_pin_activity $sta_pin {*}[dict get $registers $key]
+          incr matched
+        }
+      }
+    }
+  }
+  puts "Register outputs matched by name: $matched"
+}
 set enables [setting ENABLES ""]
 if {$enables ne ""} {
   source $enables
@@ -146,11 +198,16 @@ foreach inst [sta::network_leaf_instances] {
   dict incr counts $group
 }
 
+set scale [setting LOGIC_SCALE 1.0]
+dict set sums logic [expr {[dict get $sums logic] * $scale}]
 set total 0.0
 puts [format "%-16s %8s %9s" Group Cells mW]
 dict for {group value} $sums {
   puts [format "%-16s %8d %9.2f" $group [dict get $counts $group] [expr {$value * 1e3}]]
   set total [expr {$total + $value}]
+}
+if {$scale != 1.0} {
+  puts "logic scaled by $scale"
 }
 puts [format "%-16s %8s %9.2f" total "" [expr {$total * 1e3}]]
 puts "POWER ESTIMATE $database: [format %.2f [expr {$total * 1e3}]] mW"

@@ -136,6 +136,12 @@ sources.VSS = [
   ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]
 
+# Release 1.2's budget at the workload, typical corner (specification,
+# section 14)
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 # Planted faults of the own layout checks. Those that read sign-off's
 # parasitic, power and supply files read them from build/supply, where
 # make signoff copies them from a run of parasitics, power and IR ahead of the

@@ -763,6 +763,25 @@ LEF's DC limits at 1.25 times peak power: 10.5 mA/um on TopMetal1, 1.4 mA/um on
 Metal2 to Metal5, 0.7 mA/um on Metal1, 0.28 mA a Via1 to Via4 cut and 0.98 mA a
 TopVia1 cut.
 
+From release 1.2 the block draws at most 80.0 mW on the sustained workload at
+the typical corner (the sign-off goal on power_mw). The budget by group is
+given in the table below. The SRAM share is the accesses that the function
+needs, about 78 pJ each. The registers and the clock network hold because
+the register groups that load only under a condition sit behind clock gates,
+and because the clock tree is built of buf_4 sink and buf_8 tree buffers
+under a buf_16 root.
+
+=============  ==========
+Group          Budget, mW
+=============  ==========
+SRAM           22
+registers      18
+clock network  20
+logic          12
+margin         8
+total          80
+=============  ==========
+
 15 Test
 =======
 

@@ -68,7 +68,13 @@ committed.
 What release 1.0 leaves open is listed under Closed and open: none of it is
 a failed or pending sign-off item. Release 1.0 is rebuilt by
 `RELEASE=1 make signoff` from a clean checkout of commit 486ecd4 with an
-empty build folder.
+empty build folder. The testbench and its cases are now locked at release
+1.1's, so such a rebuild fails the sign-off lock check on the case files
+that differ from 1.0's: eight expected-output files of c03 to c13, and the
+twelve files of c18 to c21 that 1.0 does not have. These are the only locked
+files that 486ecd4 does not hold as locked (the testbench and the limits are
+equal), so the lock check is the one check that such a rebuild fails for
+the lock's sake.
 
 ## Release 1.1
 

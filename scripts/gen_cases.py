@@ -1037,6 +1037,31 @@ def case_list():
             ),
         )
     )
+
+    # A discard removes only the candidates of the discarded frame. Ten tones
+    # fill entries 0 to 9 in frame 4, frame 5 is first sent malformed, and a
+    # tone in frame 8 beside the candidate of entry 9 is its duplicate.
+    tones = [Burst(3, 20.0 + 30 * n, (), amplitude=100, duration=2) for n in range(10)]
+    tones.append(Burst(7, 292.0, (), amplitude=100, duration=2))
+    cases.append(
+        Case(
+            "c22_discard_current",
+            "ten candidates in frame 4 in entries 0 to 9, frame 5 first sent with tlast on beat 40, then a candidate"
+            " in frame 8 at bin 292, 3 bins off the projection of the one at bin 290 in entry 9 (a duplicate),"
+            " stimulus ends before they are due",
+            tones,
+            10,
+            22,
+            short,
+            malformed=[(5, junk_frame(221, "early", last_beat=40))],
+            trim=False,
+            check=combined(
+                counters_equal(malformed=1, cand_posted=10, cand_duplicate=1, cand_dropped=0, searches_done=0),
+                sole_duplicate(9, 4, 292),
+                fault_changes_counters("entry 9 keeping its current frame flag", kept_entry=9),
+            ),
+        )
+    )
     return cases
 
 
@@ -1188,11 +1213,14 @@ def current_bin_needed(entries):
 
 
 class QueueEntries(Simulation):
-    """The block with each queued candidate in the lowest free entry, and two faults to choose: searches taken in
-    entry order instead of by last frame and bin, or no look-ahead while one entry is searched."""
+    """The block with each queued candidate in the lowest free entry, and three faults to choose: searches taken in
+    entry order instead of by last frame and bin, no look-ahead while one entry is searched, or one entry whose
+    current frame flag a frame change leaves set, so that a later discard removes its candidate."""
 
     entry_order = False
     held_entry = None
+    kept_entry = None
+    kept = None
 
     def on_crossing(self, payload):
         count = len(self.queue)
@@ -1200,6 +1228,14 @@ class QueueEntries(Simulation):
         if len(self.queue) > count:
             used = {candidate.entry for candidate in self.queue[:-1]}
             self.queue[-1].entry = min(n for n in range(QUEUE_DEPTH) if n not in used)
+            if self.queue[-1].entry == self.kept_entry:
+                self.kept = self.queue[-1] if payload[0] == self.item_index else None
+
+    def on_item_end(self, index):
+        if self.items[index].kind != "good" and self.kept in self.queue:
+            if self.running is None or self.running[0] is not self.kept:
+                self.queue.remove(self.kept)
+        super().on_item_end(index)
 
     def start_search(self):
         if not self.entry_order:
@@ -1281,6 +1317,27 @@ def allowance_edge(index, span, bin_index, duplicate):
             problems.append(f"bin {bin_index} in frame {number}: posted {posted}")
         if round(case.bursts[index].frequency) != queued.bin:
             problems.append(f"candidate {index} is at bin {queued.bin}, not at tone {index}")
+        return problems
+
+    return check
+
+
+def sole_duplicate(index, span, bin_index):
+    """A candidate span frames after queued candidate index is a duplicate of that one alone."""
+
+    def check(case, result):
+        number = result.candidates[index].crossing + span
+        problems = []
+        if not any(entry[1] == number and entry[2] == bin_index for entry in result.duplicates):
+            problems.append(f"no duplicate at bin {bin_index} in frame {number}")
+        near = [
+            n
+            for n, queued in enumerate(result.candidates)
+            if queued.crossing < number
+            and abs(bin_index - projected_bin(queued, number)) <= duplicate_allowance(number, queued.crossing)
+        ]
+        if near != [index]:
+            problems.append(f"bin {bin_index} in frame {number} lies within the allowance of candidates {near}")
         return problems
 
     return check

@@ -1062,6 +1062,32 @@ def case_list():
             ),
         )
     )
+
+    # A candidate of a discarded frame leaves entry 11 as well. Eleven tones
+    # fill entries 0 to 10 in frame 4, and frame 5 is first sent cut short at
+    # beat 40 with the good frame's bins, so both attempts post bin 35.
+    tones = [Burst(3, 20.0 + 30 * n, (), amplitude=100, duration=2) for n in range(11)]
+    tones.append(Burst(4, 35.0, (), amplitude=100, duration=2))
+    resent = render(tones, 6, 2.0, 23)[5]
+    cases.append(
+        Case(
+            "c23_discard_resend",
+            "eleven candidates in frame 4 in entries 0 to 10, frame 5 first sent with tlast on beat 40 and the good"
+            " frame's bins up to it, so that a candidate at bin 35 is posted into entry 11 and discarded, then"
+            " posted again by the good frame 5, stimulus ends before they are due",
+            tones,
+            10,
+            23,
+            short,
+            malformed=[(5, replace(resent, kind="early", last_beat=40))],
+            trim=False,
+            check=combined(
+                counters_equal(malformed=1, cand_posted=13, cand_duplicate=0, cand_dropped=0, searches_done=0),
+                posted_again(5, 35),
+                fault_changes_counters("entry 11 keeping a discarded candidate", closed_entry=11),
+            ),
+        )
+    )
     return cases
 
 
@@ -1213,14 +1239,16 @@ def current_bin_needed(entries):
 
 
 class QueueEntries(Simulation):
-    """The block with each queued candidate in the lowest free entry, and three faults to choose: searches taken in
-    entry order instead of by last frame and bin, no look-ahead while one entry is searched, or one entry whose
-    current frame flag a frame change leaves set, so that a later discard removes its candidate."""
+    """The block with each queued candidate in the lowest free entry, and four faults to choose: searches taken in
+    entry order instead of by last frame and bin, no look-ahead while one entry is searched, one entry whose
+    current frame flag a frame change leaves set, so that a later discard removes its candidate, or one entry
+    that a discard leaves as it is, so that it keeps the candidate of the discarded frame."""
 
     entry_order = False
     held_entry = None
     kept_entry = None
     kept = None
+    closed_entry = None
 
     def on_crossing(self, payload):
         count = len(self.queue)
@@ -1235,6 +1263,10 @@ class QueueEntries(Simulation):
         if self.items[index].kind != "good" and self.kept in self.queue:
             if self.running is None or self.running[0] is not self.kept:
                 self.queue.remove(self.kept)
+        if self.items[index].kind != "good":
+            for candidate in self.queue:
+                if candidate.item == index and candidate.entry == self.closed_entry:
+                    candidate.item = None
         super().on_item_end(index)
 
     def start_search(self):
@@ -1337,6 +1369,28 @@ def sole_duplicate(index, span, bin_index):
             and abs(bin_index - projected_bin(queued, number)) <= duplicate_allowance(number, queued.crossing)
         ]
         if near != [index]:
+            problems.append(f"bin {bin_index} in frame {number} lies within the allowance of candidates {near}")
+        return problems
+
+    return check
+
+
+def posted_again(number, bin_index):
+    """Both attempts at frame number post a candidate at bin_index, outside the allowance of every earlier one."""
+
+    def check(case, result):
+        items = stimulus(case)
+        problems = []
+        kinds = [items[c.item].kind for c in result.candidates if c.crossing == number and c.bin == bin_index]
+        if kinds != ["early", "good"]:
+            problems.append(f"bin {bin_index} in frame {number} is posted by attempts {kinds}")
+        near = [
+            n
+            for n, queued in enumerate(result.candidates)
+            if queued.crossing < number
+            and abs(bin_index - projected_bin(queued, number)) <= duplicate_allowance(number, queued.crossing)
+        ]
+        if near:
             problems.append(f"bin {bin_index} in frame {number} lies within the allowance of candidates {near}")
         return problems
 

@@ -210,7 +210,9 @@ duplicate. It is dropped (``ev_cand_duplicate``) when
 
 for some queued candidate, with d = t - t_q limited to 0 to 127, or when k lies
 within 2 bins of the current bin (section 7.5) of a burst that is active or that
-completed in frame t itself. The queued candidate's bin is projected along its
+completed in frame t itself. A candidate counts as queued until its winner is
+rejected, or, once the tracker takes its winner, for one more cycle, after
+which its burst is active (section 7.5). The queued candidate's bin is projected along its
 line, and the allowance grows by 1/2 bin a frame, because a burst that crosses
 in its first frame can carry any line while it drifts by up to 3/8 bin a frame.
 
@@ -471,7 +473,8 @@ where ``L2(x) = 2 msb(x) + x[msb(x) - 1]`` for x >= 2, 1 for x = 1 and 0 for x =
 7.5 Active bursts
 -----------------
 
-A burst is active from allocation to completion. Its current bin is the bin of
+A burst is active from allocation, two cycles after the tracker takes its
+winner, to completion. Its current bin is the bin of
 the last frame that it read, limited to 0 to 511, and k_h(31) from allocation
 until its reference is read.
 

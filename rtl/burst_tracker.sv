@@ -294,13 +294,14 @@ module burst_tracker
   logic signed [25:0]    best_value;
   logic [6:0]            best_offset;
 
-  // A burst counts as active from the cycle after its winner is taken, so
-  // that the queue's duplicate check sees no gap between the two
+  // A burst counts as active from the cycle its current bin holds the
+  // winner's bin, two cycles after the winner is taken; the queue counts the
+  // winner as queued until then, so that the duplicate check sees no gap
   logic [BURSTS-1:0] allocating;
 
   always_comb begin
     allocating = '0;
-    if (state == ALLOC_START || state == ALLOC_RUN || state == ALLOC_WRITE) begin
+    if (state == ALLOC_RUN || state == ALLOC_WRITE) begin
       allocating[alloc_entry] = 1'b1;
     end
   end

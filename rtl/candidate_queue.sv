@@ -178,16 +178,18 @@ module candidate_queue
   logic [DEPTH-1:0] entry_running;
 
   // A candidate leaves the queue after its last search, but its winner still
-  // counts as queued until the tracker takes it, so that its later
-  // candidates stay duplicates without a gap.
+  // counts as queued until the cycle after the tracker takes it, when the
+  // burst's current bin is set, so that its later candidates stay duplicates
+  // without a gap.
   logic       win_check;
+  logic       win_taken;
   logic [8:0] win_bin;
   logic [1:0] win_line;
   logic [7:0] win_posted;
   logic       win_pending;
   logic [7:0] run_posted;
 
-  assign win_pending = win_check | win_valid;
+  assign win_pending = win_check | win_valid | win_taken;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -389,7 +391,7 @@ module candidate_queue
       for (int e = 0; e < DEPTH; e++) begin
         post_span[e] <= frame_span(cand_frame[7:0], entry_valid[e] ? entry_posted[e] : check_posted);
       end
-      post_span_win    <= frame_span(cand_frame[7:0], win_pending ? win_posted : run_posted);
+      post_span_win    <= frame_span(cand_frame[7:0], (win_check | win_valid) ? win_posted : run_posted);
       post_span_prev   <= frame_span(cand_frame[7:0], post_frame[7:0]);
       post_line        <= cand_line;
       post_frame       <= cand_frame;
@@ -909,9 +911,11 @@ module candidate_queue
     if (!rst_n) begin
       win_check          <= 1'b0;
       win_valid          <= 1'b0;
+      win_taken          <= 1'b0;
       ev_winner_rejected <= 1'b0;
     end else begin
       ev_winner_rejected <= 1'b0;
+      win_taken          <= win_valid & win_ready;
 
       if (win_valid && win_ready) begin
         win_valid <= 1'b0;

@@ -287,7 +287,7 @@ access completes with ``apb_slverr`` set, and after its release the core
 takes only a request that rises after its reset ended. At power-up both
 resets are asserted with the clocks running, held for at least their minimum
 time, and released in any order. The first APB access that is expected to
-succeed follows the release of both.
+succeed starts at least five pclk cycles after the release of both.
 
 test_mode must be low in operation. When it is high, every reset
 synchroniser is bypassed and the tester drives each flip-flop's reset from

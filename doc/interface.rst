@@ -100,15 +100,22 @@ without error. Every access while the core is in reset completes with
    0x54     WINNER_REJECTED_COUNT  RO      0             15:0
    0x58     BURST_ALLOCATED_COUNT  RO      0             15:0
    0x5C     BURST_DROPPED_COUNT    RO      0             15:0
-   0x60     MESSAGE_COUNT          RO      0             15:0
+   0x60     MESSAGE_COUNT          RO      0             15:0 messages whose last beat was sent
    =======  =====================  ======  ============  ==========================================
 
 Counters are 16 bits and wrap. An IRQ_STATUS bit is set by its event and
-cleared by writing 1; an event in the same cycle as the clearing write leaves
-the bit set. ``apb_irq`` is high while any bit is set in both IRQ_STATUS and
+cleared by writing 1, and an event in the same cycle as the clearing write
+leaves the bit set. Bit 0 (MESSAGE) is set when a message's last beat is sent.
+``apb_irq`` is high while any bit is set in both IRQ_STATUS and
 IRQ_ENABLE, two to three pclk cycles after the core sets it. A configuration
 write takes effect in the core cycle after the write is accepted. PAYLOAD.LEN8
 reads back as written; values below 4 act as 4 and above 32 as 32.
+
+Write SEARCH and PAYLOAD only while no candidate is queued, no burst is active
+and no message waits; otherwise the searches, lengths and soft bits of those
+candidates, bursts and messages are free. The core reads SEARCH_COUNT at each
+search, L at each payload frame and the message length from PAYLOAD when it
+forms a message.
 
 5 Register access timing
 ========================

@@ -81,7 +81,9 @@ such step would invert one product.
 A frame is malformed when ``s_axis_tlast`` is set on beat j < 127, or is clear
 on beat 127. A malformed frame is discarded: it is not counted, it does not
 change the detector sums, and the candidates that its bins posted are removed
-from the queue. After tlast on an early beat the next beat is beat 0 of a new
+from the queue. The bins of up to its last four beats before the frame is
+found malformed may or may not post candidates, depending on the input's
+timing. After tlast on an early beat the next beat is beat 0 of a new
 frame. After beat 127 without tlast, beats are discarded up to and including
 the next beat with tlast, and the beat after it is beat 0. Each malformed frame
 raises ``ev_malformed``.
@@ -178,8 +180,10 @@ posted in increasing order.
 The defaults (LEAK 3, ENERGY_SHIFT 6, THRESHOLD 96) are chosen so that a burst
 crosses in one of the first three frames of its preamble over the whole level
 range that the block serves. The table below gives the crossing frame against
-the sample magnitude \|z\| of a burst without noise, as the reference model
-computes it.
+the level \|z\| of a burst without noise, as the reference model computes it.
+\|z\| is the burst's amplitude, the magnitude of its sample at its bin centre.
+The row 40 Hz from the centre is for a starting phase of 0, where the sample in
+the nearest bin is about 0.76 \|z\|.
 
 .. table:: Crossing frame against level
 
@@ -191,13 +195,17 @@ computes it.
    40 Hz above centre          103 to 127   72 to 102    62 to 71     50 to 61
    ==========================  ===========  ===========  ===========  ===========
 
-The specified level range is therefore \|z\| = 48 to 127 at a bin centre (-8.5 dB
-to full scale), and 62 to 127 at 40 Hz from it. A burst whose preamble starts
-in frame P0 crosses in frame P0 + 1 to P0 + 3. With DUE_DELAY = 28 the three
-searches end at P0 + 29 + c to P0 + 31 + c for a crossing in frame P0 + c, so
-one of them ends exactly on the last preamble frame P0 + 31 for every crossing
-in the range. The winner magnitude is 35,433 at \|z\| = 48 and 248,031 at
-\|z\| = 127 on an axis, above the default CORR_THRESHOLD of 12,000.
+Over every carrier phase, in steps of 1 degree, the model gives a crossing in
+frame 3 or earlier from \|z\| = 51 at a bin centre (worst at 45 degrees) and
+from 64 at 40 Hz from it. The specified level range, at any carrier phase, is
+therefore \|z\| = 51 to 127 at a bin centre (-7.9 dB to full scale) and 64 to
+127 at 40 Hz from it. A burst whose preamble starts in frame P0 crosses in frame
+P0 + 1 to P0 + 3. With DUE_DELAY = 28 the three searches end at P0 + 28 + c to
+P0 + 30 + c for a crossing in frame P0 + c, so one of them ends exactly on the
+last preamble frame P0 + 31 for every crossing in the range. The winner
+magnitude at a bin centre is 39,866 at \|z\| = 51 and 45 degrees (39,990 on an
+axis) and 248,031 at \|z\| = 127 on an axis, above the default CORR_THRESHOLD
+of 12,000.
 
 5 Candidate queue
 =================
@@ -447,7 +455,7 @@ neighbour needs that neighbour to exceed the centre in two frames in a row.
 A second burst within two bins, which the queue drops as a duplicate (section
 5), can exceed the tracked burst's own bin when it is stronger, and the path
 then follows it (section 16). A burst 2.5 bins away and 8 dB stronger leaves
-the path in place.
+the path in place when it starts after the weaker burst's search window.
 
 The reads stay within the bank schedule of section 9. The tracker reads the
 word that holds bin k and, when bin k - 1 or k + 1 lies in a neighbouring word
@@ -487,7 +495,9 @@ until its reference is read.
 A completed burst with completion frame F = N + L joins the pending message
 whose head's match field is nearest in Hamming distance, when that distance is
 at most MATCH_DISTANCE and F - F_head <= MATCH_WINDOW; among equals the oldest
-head wins. Otherwise it becomes the head of a new message. A message is ready
+head wins. Otherwise it becomes the head of a new message. A message that
+holds three copies takes no further copy, so a fourth matching burst starts a
+new message. A message is ready
 when it holds three copies, or when the frame up to which every active burst is
 processed (the newest complete frame when no burst is active) lies more than
 MATCH_WINDOW frames after F_head.
@@ -524,7 +534,8 @@ k_h(32).
 
 Beat j of the payload holds soft bits 8j to 8j + 7, soft bit 8j + i in bits
 8i + 7 : 8i. Messages are sent in the order in which they become ready. The
-order of messages that become ready by time-out in the same frame is free.
+order of messages that become ready by time-out at the same step of the frame
+of section 8.1, which can advance by several frames at once, is free.
 After a message is sent its bursts are freed.
 
 9 Bank ports
@@ -631,7 +642,10 @@ messages are lost and the configuration returns to its defaults. The request
 level of the bridge is cleared at once, and the bridge, acting on its
 synchronised copy of the core reset, completes the pending access and every new
 access with apb_slverr = 1. After rst_n is released the core accepts only a
-request that rises after its reset ended.
+request that rises after its reset ended. An access that starts within five
+pclk cycles after rst_n is released may still complete with apb_slverr set and
+read data 0, because the bridge sees the release through two synchronisers in
+series.
 
 While presetn is low the core keeps running. presetn resets only the request
 level and the bridge's state, never the held address, data and write flag, so a
@@ -809,7 +823,11 @@ the README.
 * A second burst within two bins of a tracked one, which the queue drops as a
   duplicate, can exceed the tracked burst's own bin when it is stronger, and
   the path correction then follows it. A burst 2.5 bins away and 8 dB stronger
-  leaves the path in place (c20_strong_neighbour).
+  leaves the path in place when it starts after the weaker burst's search
+  window (c20_strong_neighbour).
+* A stronger burst near a search's start bins whose preamble lies in the
+  window can win that search, and the weaker burst is then tracked on the
+  stronger one's bin. The reference algorithm gives the same result.
 * The path is held up to a quarter bin behind the burst within its bin, so
   when a fast-drifting burst crosses into the next bin the path can follow one
   or two frames late. In the model's sweep (tests/cases/path_sweep.rst) this

@@ -1590,7 +1590,7 @@ def print_numbers():
         print(f"  {label:30s} " + ", ".join(parts))
     print("Winner magnitude at the aligned window (bin centre, no drift)")
     for label, amplitude, phase, clip in (
-        ("weakest, |z| = 48", 48, 0.0, None),
+        ("weakest, |z| = 51 at 45 degrees", 51, 0.7853981633974483, None),
         ("strongest on axis, |z| = 127", 127, 0.0, None),
         ("full scale, I = Q = 127", 127.7 * 2 ** 0.5, 0.7853981633974483, (-128, 127)),
     ):

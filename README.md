@@ -38,6 +38,13 @@ below, rows marked release 1.1 are of the release 1.1 layout (runs 015 and
 016, byte-identical) or of its RTL, where so named; the others are release
 1.0's.
 
+Main is ahead of release 1.1 and is not signed off. It carries the release
+1.2 power work (clock gates on register groups and a clock tree of smaller
+cells) and the fix that keeps a burst's re-crossing a duplicate in the cycle
+after the tracker takes its winner (specification, sections 5 and 7.5),
+whose layout is not yet signed off. The committed views, runs/signoff.csv
+and the integration tables are release 1.1's, and hand-off is from 9afb64d.
+
 ## Release 1.0
 
 Release 1.0 is commit 486ecd4. Its release build is run 012 (runs/012):
@@ -92,9 +99,7 @@ wrote with `--record` from the same layout (setup +0.051078 ns, hold
 layout check of make signoff passes (runs/016, section 3.3). Every database
 from synthesis to the final stage is byte-identical to run 015's; the GDS
 differs only in its header timestamps. So the README's release 1.1 figures
-are runs/signoff.csv's, of the released layout. The commits after 9afb64d
-hold run 016's record and documents and change no file that the build
-reads.
+are runs/signoff.csv's, of the released layout.
 
 Release 1.0 (commit 486ecd4, run 012) stays as released, and is rebuilt by
 `RELEASE=1 make signoff` from a clean checkout of 486ecd4 with an empty

@@ -320,13 +320,14 @@ rejected (``ev_winner_rejected``).
 Lane l takes hypotheses l, l + LANES, l + 2 LANES and so on, and starts l cycles
 after lane 0, so that at search cycle n it reads window frame (n - l) mod 32.
 Frames of one window lie in consecutive banks, so the lanes always read distinct
-banks, and 8 - LANES banks are free in every cycle.
+banks, and 8 - LANES banks are free in every cycle. At eight lanes no bank is
+free, so the writer takes no beat while a search runs.
 
 At its start a search copies into the start cache the words of window frames 0
 and 1 that any hypothesis can read (bins est - 1 to est + 2 of frames S and
 S + 1, at most two words each, four in all) with their exponents and mask
-bits. The lanes read those two frames from the cache, so the writer may
-run two frames ahead of a running search.
+bits. The lanes read those two frames from the cache, so below eight lanes the
+writer may run two frames ahead of a running search.
 
 A search takes 6144 / LANES + LANES - 1 cycles plus the pipeline depth. The
 register SEARCH_CYCLES holds the cycles of the most recent search from its first
@@ -343,7 +344,9 @@ one frame ahead of the running search; during its last search it may run two.
 The schedule of the case c13_workload (three drifting copies overlapping in
 time and one rejected tone, 69 frames, 10 searches) is given below, estimated
 by the reference model with 6144 / LANES + 40 cycles a search and measured by
-the bench at four lanes.
+the bench. At eight lanes the estimate adds every search to the frames, since
+the writer waits for each. The measured six- and eight-lane figures are of
+the RTL with LANES set in the package, which is not laid out.
 
 .. table:: Sustained workload
 
@@ -351,8 +354,8 @@ the bench at four lanes.
    LANES   Frames  Searches  Estimated cycles     Measured cycles
    ======  ======  ========  ===================  ==================
    4       69      10        45,471               45,710
-   6       69      10        40,351               not built
-   8       69      10        38,239               not built
+   6       69      10        40,351               40,590
+   8       69      10        43,408               43,318
    ======  ======  ========  ===================  ==================
 
 Without the start cache the searches would stall the input for their whole

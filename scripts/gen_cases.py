@@ -1088,7 +1088,146 @@ def case_list():
             ),
         )
     )
+
+    # A taken winner stays a duplicate source without a gap (specification,
+    # sections 5 and 7.5). The first burst after reset crosses again at bin 31
+    # in the frame after its search window, and a pause of malformed frames
+    # before that frame, found by simulation of the RTL at four lanes, brings
+    # the crossing's judgement to the cycle after the tracker takes the winner.
+    # The burst table's current bins start at 0, so only the queue's winner
+    # and the new burst's bin can make the crossing a duplicate.
+    burst = Burst(1, 36.5, payload_bits(2401), amplitude=110, drift=hertz(-12 * STEP))
+    last = burst.start + TAKEN_DUE_DELAY + 1
+    pause = [
+        Frame(bins=[(0, 0)] * BINS, kind="early", last_beat=TAKEN_CUT_BEAT),
+        Frame(bins=[(0, 0)] * BINS, kind="missing", trailing=TAKEN_TRAILING),
+    ]
+    pause_beats = sum(frame.beats for frame in pause)
+    cases.append(
+        Case(
+            "c24_taken_winner",
+            f"burst from bin 36.5 drifting -12/64 bin a frame, whose one search ends on frame {last}, then a frame cut"
+            f" at beat {TAKEN_CUT_BEAT} and one without tlast ({pause_beats} beats in all), so that its crossing at"
+            f" bin 31 in frame {last + 1} is judged in the cycle after the tracker takes its winner (a duplicate)",
+            [burst],
+            80,
+            24,
+            Registers(search=0x100 | TAKEN_DUE_DELAY, payload=4, combine=0),
+            noise=0.0,
+            malformed=[(last + 1, frame) for frame in pause],
+            back_to_back=True,
+            check=combined(
+                found_all(["burst"]),
+                counters_equal(
+                    malformed=2, cand_posted=1, cand_dropped=0, searches_done=1, burst_allocated=1, message_count=1
+                ),
+                crossing_after_pause(0, 31, pause_beats),
+                taken_winner_needed(0, 31),
+            ),
+        )
+    )
     return cases
+
+
+# Case c24_taken_winner: DUE_DELAY, and the pause after the search window's
+# last frame, a frame with tlast on beat TAKEN_CUT_BEAT and a frame without
+# tlast followed by TAKEN_TRAILING beats. Found by simulation of the RTL: a
+# pause of one frame without tlast moves bin 31's judgement by four cycles a
+# beat and misses the cycle after the handshake by one, while after a frame
+# cut short the judgement no longer follows the beat count alone and meets it.
+# Backpressure on the input would move it again, so the case is sent back to
+# back.
+TAKEN_DUE_DELAY = 30
+TAKEN_CUT_BEAT = 1
+TAKEN_TRAILING = 242
+
+
+def crossing_after_pause(index, bin_index, pause_beats):
+    """Burst index is allocated once, from its first candidate, whose one search ends on frame N. Malformed frames
+    of pause_beats beats lie between frames N and N + 1, and the burst's crossing at bin_index in frame N + 1 is a
+    duplicate both of the winner (its queue allowance) and of the burst (2 bins of its k_h(31))."""
+
+    def check(case, result):
+        source = case.bursts[index]
+        found = bursts_of(result, source)
+        if len(found) != 1 or len(result.bursts) != 1:
+            return [f"burst {index}: {len(found)} of {len(result.bursts)} allocated bursts on its path"]
+        burst = found[0]
+        candidate = burst.candidate
+        problems = []
+        if candidate is not result.candidates[0] or candidate.crossing != source.start + 1:
+            problems.append(f"burst {index} is allocated from a candidate of frame {candidate.crossing}")
+        if len(candidate.history) != 1 or candidate.history[0][1] != burst.last:
+            problems.append(f"burst {index}: searches {candidate.history}, expected one ending on frame {burst.last}")
+        number = burst.last + 1
+        items = stimulus(case)
+        good = [n for n, item in enumerate(items) if item.kind == "good"]
+        between = items[good[burst.last] + 1 : good[number]]
+        if any(item.kind == "good" for item in between) or sum(item.beats for item in between) != pause_beats:
+            problems.append(f"frames {burst.last} and {number} are not {pause_beats} malformed beats apart")
+        if not any(entry[1] == number and entry[2] == bin_index for entry in result.duplicates):
+            problems.append(f"no duplicate at bin {bin_index} in frame {number}")
+        if abs(bin_index - projected_bin(candidate, number)) > duplicate_allowance(number, candidate.crossing):
+            problems.append(f"bin {bin_index} in frame {number} lies outside the winner's allowance")
+        if abs(bin_index - path_bin(burst.start_bin, burst.drift, WINDOW - 1)) > 2:
+            problems.append(f"bin {bin_index} in frame {number} lies more than 2 bins from the burst's k_h(31)")
+        if bin_index <= 2:
+            problems.append(f"bin {bin_index} lies within 2 bins of the current bins' reset value 0")
+        return problems
+
+    return check
+
+
+class TakenWinnerGap(Simulation):
+    """The block with a gap after the tracker takes a winner: the candidate judged in that cycle, at the frame and
+    bin in gap_crossing, sees neither the winner of candidate taken in the queue nor its burst's bin, which still
+    reads as the entry's previous one, 0 after reset."""
+
+    gap_crossing = None
+    taken = 0
+
+    def is_duplicate(self, k, number):
+        if (number, k) != self.gap_crossing or len(self.candidates) <= self.taken:
+            return super().is_duplicate(k, number)
+        winner = self.candidates[self.taken]
+        queue = self.queue
+        saved = [(burst, burst.current_bin) for burst in self.bursts if burst.candidate is winner]
+        self.queue = [candidate for candidate in queue if candidate is not winner]
+        for burst, _ in saved:
+            burst.current_bin = 0
+        found = super().is_duplicate(k, number)
+        self.queue = queue
+        for burst, value in saved:
+            burst.current_bin = value
+        return found
+
+
+def taken_winner_needed(index, bin_index):
+    """With the gap of TakenWinnerGap at bin_index in the frame after burst index's window, the crossing is posted
+    and searched, and a second burst is allocated from it."""
+
+    def check(case, result):
+        found = bursts_of(result, case.bursts[index])
+        if not found:
+            return [f"burst {index} not allocated"]
+        items = stimulus(case)
+        plain = Simulation(items, case.registers, Timing(lanes=4)).run().counters
+        faulty = TakenWinnerGap(items, case.registers, Timing(lanes=4))
+        faulty.gap_crossing = (found[0].last + 1, bin_index)
+        faulty.taken = result.candidates.index(found[0].candidate)
+        gap = faulty.run()
+        problems = []
+        for name, step in (("cand_posted", 1), ("cand_duplicate", -1), ("searches_done", 1), ("burst_allocated", 1)):
+            if gap.counters[name] != plain[name] + step:
+                problems.append(f"with the gap, {name} is {gap.counters[name]} against {plain[name]}")
+        if not any(c.crossing == found[0].last + 1 and c.bin == bin_index for c in gap.candidates):
+            problems.append(f"with the gap, bin {bin_index} in frame {found[0].last + 1} is not posted")
+        second = [burst for burst in gap.bursts if burst.candidate.crossing == found[0].last + 1]
+        if len(gap.bursts) != 2 or len(second) != 1:
+            problems.append(f"with the gap, {len(gap.bursts)} bursts are allocated, {len(second)} from the crossing")
+        return problems
+
+    return check
 
 
 def last_frame_duplicate(index):

@@ -44,7 +44,7 @@
       "+test=cases +stall=30 +seed=2 +cases=c05_combine3,c08_malformed,c10_same_due",
       "+test=cases +stall=60 +seed=3 +cases=c06_levels,c12_late_peak",
       "+test=cases +stall=45 +seed=6 +cases=c01_single_centre,c04_drift_bin511,c18_edge_race",
-      "+test=cases +cases=c16_many_bursts,c17_search_order,c22_discard_current,c23_discard_resend",
+      "+test=cases +cases=c16_many_bursts,c17_search_order,c22_discard_current,c23_discard_resend,c24_taken_winner",
       "+test=cases +cases=c18_edge_race,c19_path_offset,c20_strong_neighbour,c21_completion_sweep",
       "+test=registers +seed=4",
       "+test=resets +seed=5"

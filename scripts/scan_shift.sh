@@ -147,6 +147,9 @@ out = Path(sys.argv[1])
 CHAINS = 16
 PCLK_CHAIN = 15
 
+# Synchroniser first stages, found by name as the flow finds them
+FIRST_STAGE = re.compile(r"sync\.stage1")
+
 
 def strip_comments(text):
     return re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
@@ -410,6 +413,8 @@ for chain, record in enumerate(chains):
     wanted = "pclk" if chain == PCLK_CHAIN else "clk"
     if record["clocks"] and record["clocks"] != [wanted]:
         faults.append(f"chain {chain} is clocked by {', '.join(record['clocks'])}, not {wanted} alone")
+    if record["flops"] and FIRST_STAGE.search(record["flops"][-1]):
+        faults.append(f"chain {chain} ends on {record['flops'][-1]}, a synchroniser's first stage")
 lengths = [len(record["flops"]) for chain, record in enumerate(chains) if chain != PCLK_CHAIN]
 if not broken and max(lengths) - min(lengths) > 1:
     faults.append(f"clk chains hold {min(lengths)} to {max(lengths)} flip-flops, more than one apart")
@@ -418,6 +423,23 @@ if off_chain:
     faults.append(f"{len(off_chain)} scan flip-flops are on no chain, {off_chain[0]} first")
 if plain_flops:
     faults.append(f"{len(plain_flops)} flip-flops have no scan input, {plain_flops[0]} first")
+
+# Test enable of every clock gate, back through buffers
+gates = sorted(inst for inst, (cell, _) in insts.items() if cells[cell][0] == "gate")
+gate_faults = []
+for inst in gates:
+    if "SCE" not in cells[insts[inst][0]][1]:
+        gate_faults.append(f"{inst} ({insts[inst][0]}) has none")
+        continue
+    net = pin_net(inst, "SCE")
+    if net is None:
+        gate_faults.append(f"{inst} has it open")
+        continue
+    source, inverted = trace_back(net, False)
+    if source != ("port", "scan_en") or inverted:
+        gate_faults.append(f"{inst} takes {'~' if inverted else ''}{describe(source)}")
+if gate_faults:
+    faults.append(f"{len(gate_faults)} of {len(gates)} clock gates lack scan_en on their test enable, such as {gate_faults[0]}")
 
 # ==============================================================================
 # Report and bench settings
@@ -431,6 +453,8 @@ with open(out / "chains.rpt", "w") as report:
         report.write(f"{chain:>5}  {len(record['flops']):>6}  {record['inverted']:>8}  {clock:<8}  {ends}\n")
     report.write(f"{'scan flip-flops':<24} {len(scan_flops):>8}\n")
     report.write(f"{'on chains':<24} {len(owner):>8}\n")
+    report.write(f"{'clock gates':<24} {len(gates):>8}\n")
+    report.write(f"{'on scan_en':<24} {len(gates) - len(gate_faults):>8}\n")
     for line in faults:
         report.write(f"FAULT: {line}\n")
 print((out / "chains.rpt").read_text(), end="")

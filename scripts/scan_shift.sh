@@ -15,12 +15,16 @@ input=${1:-$build/6_final.odb}
 name=$(basename "${input%.*}")
 out=${OUT:-build/scan_shift/$name}
 seed=${SEED:-1}
+verdict="SCAN SHIFT"
+if [ -n "${TRACE_ONLY:-}" ]; then
+  verdict="SCAN TRACE"
+fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 if [ ! -f "$input" ]; then
   echo "ERROR: $input does not exist"
-  echo "SCAN SHIFT FAIL"
+  echo "$verdict FAIL"
   exit 1
 fi
 rm -rf "$out"
@@ -78,7 +82,7 @@ EOF
   SCAN_INPUT=$input SCAN_NETLIST=$out/netlist.v \
     openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 || {
     tail -n 20 "$out/write_netlist.log"
-    echo "SCAN SHIFT FAIL"
+    echo "$verdict FAIL"
     exit 1
   }
   grep '^renamed instance' "$out/write_netlist.log" || true
@@ -481,8 +485,18 @@ with open(out / "scan_chains.svh", "w") as include:
 sys.exit(2 if broken else 0)
 EOF
 if [ "$status" -ne 0 ]; then
-  echo "SCAN SHIFT FAIL"
+  echo "$verdict FAIL"
   exit 1
+fi
+
+# TRACE_ONLY stops here, and any fault of the trace fails it
+if [ -n "${TRACE_ONLY:-}" ]; then
+  if [ ! -f "$out/chains.rpt" ] || grep -q '^FAULT:' "$out/chains.rpt"; then
+    echo "SCAN TRACE FAIL"
+    exit 1
+  fi
+  echo "SCAN TRACE PASS"
+  exit 0
 fi
 
 # ------------------------------------------------------------------------------

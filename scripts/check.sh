@@ -83,6 +83,39 @@ early_signoff() {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Without a placed database make would run a failed placement again
+scan_chains() {
+  if [ ! -f "$BUILD/3_2_detail_place.odb" ]; then
+    echo "ERROR: no placed database $BUILD/3_2_detail_place.odb"
+    return 1
+  fi
+  make scan-chains BUILD="$BUILD" THREADS="$THREADS"
+}
+
+# The chain trace of the scan shift check, without its simulation
+scan_chain_trace() {
+  TRACE_ONLY=1 OUT="$out/scan_chain_trace" bash scripts/scan_shift.sh "$BUILD/3_3_scan_chains.odb"
+}
+
+# The trace must find every fault that tests/cases/scan_chain_faults.tcl plants
+scan_chain_faults() {
+  local log="$out/scan_chain_faults.check"
+  if DAMAGE=tests/cases/scan_chain_faults.tcl TRACE_ONLY=1 OUT="$out/scan_chain_faults" \
+    bash scripts/scan_shift.sh "$BUILD/3_3_scan_chains.odb" > "$log" 2>&1; then
+    echo "the chain trace passed a damaged database"
+    return 1
+  fi
+  grep '^planted:' "$out/scan_chain_faults/write_netlist.log"
+  grep -E '^FAULT: clk chains hold [0-9]+ to [0-9]+ flip-flops, more than one apart$' "$log" &&
+    grep -E '^FAULT: chain 15 is clocked by clk, pclk, not pclk alone$' "$log" &&
+    grep -E "^FAULT: chain 15 ends on u_bridge\.u_irq_sync\.stage1.*, a synchroniser's first stage$" "$log" &&
+    grep -E '^FAULT: 1 of [0-9]+ clock gates lack scan_en on their test enable, such as u_bridge\.u_hold_gate\.u_cell takes ' "$log"
+}
+
+# ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
 
@@ -97,5 +130,8 @@ step grid_estimate grid_estimate
 step utilization utilization
 step own_check_faults own_check_faults
 step early_signoff early_signoff
+step scan_chains scan_chains
+step scan_chain_trace scan_chain_trace
+step scan_chain_faults scan_chain_faults
 
 finish

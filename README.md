@@ -408,7 +408,10 @@ lock,design,bench,coverage,mutants`, the four-state reset simulation and its
 planted faults, the flow through detailed placement, the floorplan check on the
 placed database and on a planted bad input, the floorplan-stage grid estimate,
 the starting utilization, the planted faults of the IR, TopMetal2 and
-utilization checks, and `signoff run --early` on the placed database. It takes
+utilization checks, and `signoff run --early` on the placed database. It then
+stitches the scan chains and holds them to the specification, section 15, with
+the chain trace of the scan shift check on the stitched database and on a
+planted bad input, which adds about a minute. It takes
 about 40 minutes on 15 cores. A step whose name is a key in signoff/pending
 still runs and prints its misses, and is reported as OPEN instead of failing
 the checks. `.ci/run` installs what it needs and calls it.

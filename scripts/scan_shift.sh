@@ -151,8 +151,8 @@ out = Path(sys.argv[1])
 CHAINS = 16
 PCLK_CHAIN = 15
 
-# Synchroniser first stages, found by name as the flow finds them
-FIRST_STAGE = re.compile(r"sync\.stage1")
+# First stages of sync_2ff and reset_sync, whatever their instance name
+FIRST_STAGE = re.compile(r"\.stage1(\$|$)")
 
 
 def strip_comments(text):

@@ -136,6 +136,14 @@ sources.VSS = [
   ["TopMetal1",  307.070,    9.000], ["TopMetal1", 1535.360,    9.000], ["TopMetal1", 2763.650,    9.000],
 ]
 
+# DRC
+
+# The kit's main deck alone, as a release run of this size reads it. With
+# the extra rules a record run's DRC took over two hours (run 015, no
+# marker), longer than a working session leaves after the flow.
+[decks]
+extra_rules = false
+
 # Release 1.2's budget at the workload, typical corner (specification,
 # section 14)
 [[goal]]

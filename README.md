@@ -416,8 +416,16 @@ the starting utilization, the planted faults of the IR, TopMetal2 and
 utilization checks, and `signoff run --early` on the placed database. It then
 stitches the scan chains and holds them to the specification, section 15, with
 the chain trace of the scan shift check on the stitched database and on a
-planted bad input, which adds about a minute. It takes
-about 40 minutes on 15 cores. A step whose name is a key in signoff/pending
+planted bad input, which adds about a minute. It takes about 26 minutes on
+15 cores (the landing before the chain steps took 25), which misses the
+requirements' 20-minute aim for CI: the sign-off function checks with their
+mutant run and the flow to placement take most of it. The chain trace checks
+the 16 chains' ends on scan_in and scan_out, their clocks, the balance of the
+clk chains, every flip-flop on one chain, no chain end on a synchroniser's
+first stage and scan_en on every clock gate; it does not check the order by
+placement. The flow's stitching finds first stages by the name pattern
+sync.stage1, which misses the three reset synchronisers, so a chain end on one
+of them would first show in this trace. A step whose name is a key in signoff/pending
 still runs and prints its misses, and is reported as OPEN instead of failing
 the checks. `.ci/run` installs what it needs and calls it.
 

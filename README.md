@@ -306,6 +306,16 @@ Open for release 1.1 (none of these is a sign-off item):
   10,000 cells leaves out the kit's extra DRC rules: run 016 ran the main
   deck's 590 rules; run 015's record run ran 862 on the same layout, with
   no marker.
+- Mutant 94 of main's mutant check (u_tracker.finish_valid stuck at 1 as
+  the load condition of u_tracker.derotated_q) survives because it is
+  equivalent. The register is read only through shifted_q by the write-back
+  registers, whose clock gate opens on shape_valid, which is finish_valid
+  delayed by one clock. A finish_valid cycle is never in IDLE, the only
+  state in which the tracker's clock gate can close, because DRAIN returns
+  to IDLE only with the engines empty and only a swept row starts a symbol.
+  The register therefore takes the same sum on the same edge with or
+  without the condition, and any extra load is overwritten before the next
+  read.
 
 Open for release 1.0 (none of these is a sign-off item):
 

@@ -33,6 +33,8 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    015  209ab4c  sign-off [22]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
    016  9afb64d  sign-off [23]_       +0.051  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.1%
    017  [24]_    clock tree [25]_     -       -         -        -            -       3070.72 x 2047.18 um, 56.1%
+   018  7662e44  ECO round 1 [26]_    -1.311  -         -0.136   0            3       3070.72 x 2047.18 um, 56.2%
+   019  b75be38  sign-off [27]_       +0.015  0.000     +0.050   0            0       3070.72 x 2047.18 um, 56.2%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -148,3 +150,14 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
 .. [25] The clock tree stage alone, with three sets of clock buffers, on run
    016's placed database; power estimated at the workload, no timing
    recorded (runs/017, section 6).
+
+.. [26] Release 1.2 from synthesis, stopped in the second ECO round when its
+   machine was replaced; slacks on the first round's extraction as that
+   round's report gives them, with scan_en free, paths not read; DRC is the
+   number of antenna nets left (runs/018).
+
+.. [27] Release 1.2 with the fix of the taken winner, from synthesis in an
+   empty folder at 12 threads, and its record run: SIGNOFF FAIL on clock
+   slew at the typical corner (11 pins) and two planted IR faults, the own
+   clock check on port registers at the slow corner; power 62.20 mW.
+   Slacks are sign-off's; DRC is the main deck's (runs/019).

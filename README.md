@@ -41,9 +41,18 @@ below, rows marked release 1.1 are of the release 1.1 layout (runs 015 and
 Main is ahead of release 1.1 and is not signed off. It carries the release
 1.2 power work (clock gates on register groups and a clock tree of smaller
 cells) and the fix that keeps a burst's re-crossing a duplicate in the cycle
-after the tracker takes its winner (specification, sections 5 and 7.5),
-whose layout is not yet signed off. The committed views, runs/signoff.csv
-and the integration tables are release 1.1's, and hand-off is from 9afb64d.
+after the tracker takes its winner (specification, sections 5 and 7.5).
+Release 1.2 will carry that fix: its layout, run 019 (runs/019, built from
+synthesis at b75be38, picture runs/layout_019.png), meets setup (+0.015 ns)
+and hold (+0.050 ns) in every mode and corner at 62.20 mW against the goal of 80.0 mW, but its record run
+ends in SIGNOFF FAIL on clock slew at the typical corner (191 ps against 150
+ps on 11 clock pins) and two planted IR faults that the lower power no
+longer trips, and the own clock check misses on the output stream's port
+registers at the slow corner (+0.400 ns against 0.300 ns). These stand in
+signoff/pending. The committed views, runs/signoff.csv, doc/ir_em.rst and
+the integration tables are release 1.1's, and hand-off is from 9afb64d.
+The layout is built from synthesis by the flow alone: no ECO script or
+patch of an earlier layout lies outside it.
 
 ## Release 1.0
 
@@ -288,6 +297,48 @@ check among them), its record check 21 of 21 against run 015's record,
 every own layout check passing, every database byte-identical to run 015's
 (runs/016). Release 1.1 is declared (section Release 1.1).
 
+Closed on main since release 1.1: the fix that keeps a taken winner
+counted as queued until its burst is active (b75be38), with case
+c24_taken_winner, which fails the bench on the RTL before it and passes
+after it; the chain trace in CI on the stitched database and on a planted
+bad input; and the specification's corrections of the level range (51 to
+127 at any carrier phase), the eight-lane workload (writer waits for every
+search; six and eight lanes measured on the RTL), the stronger neighbour,
+malformed frames, the first APB access after reset, the message counter,
+time-out order, run-time SEARCH and PAYLOAD writes and the fourth copy.
+
+Open on main, the release 1.2 work (run 019, not signed off):
+
+- The three misses of signoff/pending above. The clock slew and port
+  register misses need a scripted ECO on run 019's routed database, and the
+  IR faults heavier planted loads; then the record and the release build.
+- The record (runs/signoff.csv), views, IR report and integration tables
+  of release 1.2 are not yet written from a signed-off layout.
+- The mutant check catches 28 of 30 and 18 of 20. Besides the three
+  survivors of release 1.1 (two unreset flip-flops, and
+  u_detector.fetch_pointer_q, reloaded in its first clock of reset):
+  - Mutant 94 of the control draw, u_tracker.finish_valid stuck at 1 as
+    the load condition of u_tracker.derotated_q, survives because it is
+    equivalent. The register is read only through shifted_q by the write-back
+    registers, whose clock gate opens on shape_valid, which is finish_valid
+    delayed by one clock. A finish_valid cycle is never in IDLE, the only
+    state in which the tracker's clock gate can close, because DRAIN returns
+    to IDLE only with the engines empty and only a swept row starts a symbol.
+    The register therefore takes the same sum on the same edge with or
+    without the condition, and any extra load is overwritten before the next
+    read. A property proof of the tracker alone, run once outside the
+    repository, agrees.
+- The case c24_taken_winner meets the cycle after the handshake exactly at
+  four lanes, with the input sent back to back. A change of search, tracker,
+  writer or input timing can move that judgement and let the case pass on a
+  faulty design; its generator checks the frames and bins, not the cycle.
+- The flow's scan stitching finds synchroniser first stages by the pattern
+  sync.stage1, which misses the three reset synchronisers; CI's chain trace
+  checks every first stage.
+- CI takes about 26 minutes against the 20-minute aim.
+- The sign-off DRC runs the kit's main deck alone, as a release run of this
+  size does; the extra rules were not run on release 1.2's layout.
+
 Open for release 1.1 (none of these is a sign-off item):
 
 - The narrowest margin of the released layout is the capacitance at one
@@ -306,17 +357,6 @@ Open for release 1.1 (none of these is a sign-off item):
   10,000 cells leaves out the kit's extra DRC rules: run 016 ran the main
   deck's 590 rules; run 015's record run ran 862 on the same layout, with
   no marker.
-- Mutant 94 of main's mutant check (u_tracker.finish_valid stuck at 1 as
-  the load condition of u_tracker.derotated_q) survives because it is
-  equivalent. The register is read only through shifted_q by the write-back
-  registers, whose clock gate opens on shape_valid, which is finish_valid
-  delayed by one clock. A finish_valid cycle is never in IDLE, the only
-  state in which the tracker's clock gate can close, because DRAIN returns
-  to IDLE only with the engines empty and only a swept row starts a symbol.
-  The register therefore takes the same sum on the same edge with or
-  without the condition, and any extra load is overwritten before the next
-  read.
-
 Open for release 1.0 (none of these is a sign-off item):
 
 - Release 1.0's record was run 010's; its release run compared its figures

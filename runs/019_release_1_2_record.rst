@@ -97,9 +97,12 @@ signoff's step for the sign-off run). The misses stand in signoff/pending:
   than 0.300 ns after clk's mean arrival, worst +0.400 ns on
   u_output.m_axis_tdata[50]. The fast corner passes (+0.147 ns). Sign-off's
   own port skew passes.
-* Planted faults: ir_load_tripled and weak_vss_grid no longer take the drop
+* Planted faults: ir_load_tripled and weak_vss_grid no longer took the drop
   over its limit at the new power, and port_register_late cannot run while
-  its clean run fails on the port register miss.
+  its clean run fails on the port register miss. The IR faults now plant a
+  load five times heavier (ir_load_fivefold) and a VSS grid six times weaker;
+  ``signoff run --only faults`` on run 019's supply files catches both, and
+  9 of 10 faults pass.
 
 Run 019's runs/signoff.csv, views, IR report and integration tables were not
 committed, because the layout is not signed off; main keeps release 1.1's.
@@ -187,7 +190,6 @@ obstructions are the same.
 
 Release 1.2's layout meets its power goal (62.20 mW) and setup and hold in
 every mode and corner, but is not signed off: the typical-corner clock slew
-behind one clock gate, the output stream's port registers at the slow corner
-and two planted IR faults are open. The next step is a scripted ECO on this
-routed database for the first two and heavier planted loads for the faults,
-then the record again.
+behind one clock gate and the output stream's port registers at the slow
+corner are open, and with the latter the port register fault. The next step
+is a scripted ECO on this routed database for both, then the record again.

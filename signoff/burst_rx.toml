@@ -155,10 +155,10 @@ max = 80.0
 # make signoff copies them from a run of parasitics, power and IR ahead of the
 # full run (scripts/signoff.sh).
 
-# Supply load three times heavier
+# Supply load five times heavier
 [[fault]]
-name = "ir_load_tripled"
-build = "python3 tests/faults/ir_load_tripled.py build/supply/ir"
+name = "ir_load_fivefold"
+build = "python3 tests/faults/ir_load_fivefold.py build/supply/ir"
 command = "python3 scripts/ir_em_check.py build/supply/ir --odb build/flow/6_final.odb --work build/owncheck/ir_em"
 says = "IR AND CURRENT DENSITY CHECK FAIL"
 needs = [
@@ -217,9 +217,9 @@ says = "RESET XCHECK FAIL"
 
 # Planted faults of the own checks
 
-# The VSS pin voltages and the solver's log of the sign-off run, three times
-# over as from a grid of three times the resistance, which puts the VSS drop at
-# 1.25 x peak power over 24 mV
+# The VSS pin voltages and the solver's log of the sign-off run, six times
+# over as from a grid of six times the resistance, which puts the VSS drop at
+# 1.25 x peak power over 24 mV (three times did not at 62 mW, run 019)
 [[fault]]
 name = "weak_vss_grid"
 build = "python3 tests/cases/ir_em_report_faults.py --plant build/supply"

@@ -43,7 +43,7 @@ def cut_at_line_end(folder):
     replace(path, data[:data.rindex(b"\n", 0, len(data) * 3 // 4) + 1])
 
 
-# Every VSS pin voltage three times over, as from a grid of three times the
+# Every VSS pin voltage six times over, as from a grid of six times the
 # resistance, with the solver's log to match
 def weak_vss_grid(folder):
     path = f"{folder}/ir/VSS.voltage.csv"
@@ -51,10 +51,10 @@ def weak_vss_grid(folder):
         lines = handle.read().splitlines()
     for index in range(1, len(lines)):
         fields = lines[index].split(",")
-        fields[5] = f"{3.0 * float(fields[5]):.6f}"
+        fields[5] = f"{6.0 * float(fields[5]):.6f}"
         lines[index] = ",".join(fields)
     replace(path, ("\n".join(lines) + "\n").encode())
-    scale_log(folder, "VSS", ("Worstcase voltage", "Average voltage", "Average IR drop", "Worstcase IR drop"), 3.0)
+    scale_log(folder, "VSS", ("Worstcase voltage", "Average voltage", "Average IR drop", "Worstcase IR drop"), 6.0)
 
 
 # Every VSS current five times over, with the solver's log to match
@@ -114,7 +114,7 @@ def linked_copy(source, target):
 cases = [
     ("current file cut inside a line", cut_inside_line, "ERROR: ", "VDD.current.csv", False),
     ("current file cut at a line end", cut_at_line_end, "ERROR: ", "the solver's log", False),
-    ("VSS grid three times weaker", weak_vss_grid, "OVER: worst drop on VSS", "over 24 mV", True),
+    ("VSS grid six times weaker", weak_vss_grid, "OVER: worst drop on VSS", "over 24 mV", True),
     ("VSS currents five times over", heavy_vss_currents, "OVER: TopMetal1", "over 10.5 mA/um", True),
     ("instance power missing", no_instance_power, "ERROR: ", "instances.tsv does not exist", False),
 ]

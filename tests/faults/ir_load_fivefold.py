@@ -1,20 +1,21 @@
 # ------------------------------------------------------------------------------
-# ir_load_tripled.py : supply files of a load three times heavier
+# ir_load_fivefold.py : supply files of a load five times heavier
 # ------------------------------------------------------------------------------
 #
-# python3 tests/faults/ir_load_tripled.py [FOLDER], from the root of a copy of
+# python3 tests/faults/ir_load_fivefold.py [FOLDER], from the root of a copy of
 # the project. FOLDER is the sign-off run's ir/ folder, by default
 # build/signoff/burst_rx/ir.
 #
-# The grid is linear, so a load three times heavier triples every drop and
-# every current. Each file is written next to the original and then renamed
+# The grid is linear, so a load five times heavier multiplies every drop and
+# every current by five. At release 1.2's 62 mW three times was not enough
+# to pass the 24 mV limit at 1.25 x (run 019). Each file is written next to the original and then renamed
 # over it, so that a linked file is replaced and its target never written.
 
 import os
 import sys
 
 SUPPLY_VOLTS = 1.2
-FACTOR = 3.0
+FACTOR = 5.0
 
 folder = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/burst_rx/ir"
 

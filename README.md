@@ -46,8 +46,9 @@ Release 1.2 will carry that fix: its layout, run 019 (runs/019, built from
 synthesis at b75be38, picture runs/layout_019.png), meets setup (+0.015 ns)
 and hold (+0.050 ns) in every mode and corner at 62.20 mW against the goal of 80.0 mW, but its record run
 ends in SIGNOFF FAIL on clock slew at the typical corner (191 ps against 150
-ps on 11 clock pins) and two planted IR faults that the lower power no
-longer trips, and the own clock check misses on the output stream's port
+ps on 11 clock pins) and on two planted IR faults that the lower power no
+longer tripped (now heavier and caught on its supply files), and the own
+clock check misses on the output stream's port
 registers at the slow corner (+0.400 ns against 0.300 ns). These stand in
 signoff/pending. The committed views, runs/signoff.csv, doc/ir_em.rst and
 the integration tables are release 1.1's, and hand-off is from 9afb64d.
@@ -309,9 +310,9 @@ time-out order, run-time SEARCH and PAYLOAD writes and the fourth copy.
 
 Open on main, the release 1.2 work (run 019, not signed off):
 
-- The three misses of signoff/pending above. The clock slew and port
-  register misses need a scripted ECO on run 019's routed database, and the
-  IR faults heavier planted loads; then the record and the release build.
+- The misses of signoff/pending above. The clock slew and port register
+  misses need a scripted ECO on run 019's routed database; then the record
+  and the release build.
 - The record (runs/signoff.csv), views, IR report and integration tables
   of release 1.2 are not yet written from a signed-off layout.
 - The mutant check catches 28 of 30 and 18 of 20. Besides the three

@@ -336,7 +336,8 @@ Open on main, the release 1.2 work (run 019, not signed off):
 - The flow's scan stitching finds synchroniser first stages by the pattern
   sync.stage1, which misses the three reset synchronisers; CI's chain trace
   checks every first stage.
-- CI takes about 26 minutes against the 20-minute aim.
+- CI took 16 minutes in a clean run on an idle machine and 25 minutes at
+  the landing before, against the 20-minute aim.
 - The sign-off DRC runs the kit's main deck alone, as a release run of this
   size does; the extra rules were not run on release 1.2's layout.
 
@@ -467,10 +468,12 @@ the starting utilization, the planted faults of the IR, TopMetal2 and
 utilization checks, and `signoff run --early` on the placed database. It then
 stitches the scan chains and holds them to the specification, section 15, with
 the chain trace of the scan shift check on the stitched database and on a
-planted bad input, which adds about a minute. It takes about 26 minutes on
-15 cores (the landing before the chain steps took 25), which misses the
-requirements' 20-minute aim for CI: the sign-off function checks with their
-mutant run and the flow to placement take most of it. The chain trace checks
+planted bad input, which adds about a minute. From a clean clone with an
+empty HOME on an idle 15-core machine its steps took 965 s (the chain steps
+53 s), within the 20-minute aim for CI; the CI run of the landing before the
+chain steps took 25 minutes, so on a loaded machine it can miss the aim. The
+sign-off function checks with their mutant run and the flow to placement
+take most of it. The chain trace checks
 the 16 chains' ends on scan_in and scan_out, their clocks, the balance of the
 clk chains, every flip-flop on one chain, no chain end on a synchroniser's
 first stage and scan_en on every clock gate; it does not check the order by

@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        RESULTS_DIR=$(SYNTH)/results LOG_DIR=$(SYNTH)/logs \
        REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects
 
-.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair route-repair global-route detail-route eco final gds congestion ir-estimate clean-flow FORCE
+.PHONY: all check signoff synth floorplan macros pins scan grid global-place place scan-chains cts cts-repair route-repair global-route detail-route eco clock-eco final gds congestion ir-estimate clean-flow FORCE
 
 all: place
 
@@ -108,7 +108,13 @@ $(STAMPS)/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
 $(STAMPS)/eco_2.md5: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/eco.tcl,$(SDC) 2)
 
-$(STAMPS)/final.md5: $(BUILD)/5_4_eco.odb FORCE
+$(STAMPS)/clock_eco.md5: $(BUILD)/5_4_eco.odb FORCE
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/clock_eco.tcl,$(SDC) 1)
+
+$(STAMPS)/clock_eco_2.md5: $(BUILD)/5_5_clock_eco.odb FORCE
+	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/clock_eco.tcl,$(SDC) 2)
+
+$(STAMPS)/final.md5: $(BUILD)/5_6_clock_repair.odb FORCE
 	$(call stamp,$< $(COMMON) $(REPAIR) $(SHIFT_SDC) $(SDC) flow/final.tcl,$(SDC))
 
 $(STAMPS)/congestion.md5: $(BUILD)/4_2_cts_repair.odb FORCE
@@ -154,6 +160,7 @@ route-repair: $(BUILD)/5_0_route_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 detail-route: $(BUILD)/5_2_detail_route.odb
 eco: $(BUILD)/5_4_eco.odb
+clock-eco: $(BUILD)/5_6_clock_repair.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 congestion: $(REPORTS)/congestion.rpt
@@ -205,6 +212,14 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.md5
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco_2.md5
 	@mkdir -p $(LOGS) $(REPORTS)
 	ECO_ROUND=2 /usr/bin/time -f 'eco 2: %e s, %M KB' $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_2.log
+
+$(BUILD)/5_5_clock_eco.odb: $(STAMPS)/clock_eco.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_ECO_PASS=1 /usr/bin/time -f 'clock eco 1: %e s, %M KB' $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(LOGS)/clock_eco_1.log
+
+$(BUILD)/5_6_clock_repair.odb: $(STAMPS)/clock_eco_2.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_ECO_PASS=2 /usr/bin/time -f 'clock eco 2: %e s, %M KB' $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(LOGS)/clock_eco_2.log
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.md5
 	$(call run_stage,final)

@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/late.tcl
 source flow/repair.tcl
-load_design $build/5_4_eco.odb
+load_design $build/5_6_clock_repair.odb
 set_corner_rc
 set block [ord::get_db_block]
 

@@ -501,7 +501,8 @@ the integration notes. The own checks that read no sign-off output run beside
 the sign-off run. In run 016, the release build of release 1.1, the flow to GDS took 180 minutes (the ECO rounds 58 and 36 of them), the supply run 13 minutes and the sign-off run 37 minutes; make signoff took 3 h 57 min in all (run 012, release 1.0: 4 h 57 min).
 
 Other targets: `make synth`, `make floorplan`, `make place`,
-`make cts`, `make global-route`, `make detail-route`, `make eco`, `make gds`,
+`make cts`, `make global-route`, `make detail-route`, `make eco`,
+`make clock-eco`, `make gds`,
 `make congestion`, `make ir-estimate`, `make views`, `make check-views`,
 `make four-copies`, `make integration-notes`, and
 `python3 scripts/gen_cases.py` to regenerate the cases.

@@ -50,8 +50,11 @@ ps on 11 clock pins) and on two planted IR faults that the lower power no
 longer tripped (now heavier and caught on its supply files), and the own
 clock check misses on the output stream's port
 registers at the slow corner (+0.400 ns against 0.300 ns). These stand in
-signoff/pending. The committed views, runs/signoff.csv, doc/ir_em.rst and
-the integration tables are release 1.1's, and hand-off is from 9afb64d.
+signoff/pending. Since run 019 the flow has a clock ECO stage after the ECO
+rounds (flow/clock_eco.tcl, `make clock-eco`) for the two clock misses; no
+layout built with it is signed off yet. The committed views,
+runs/signoff.csv, doc/ir_em.rst and the integration tables are release
+1.1's, and hand-off is from 9afb64d.
 The layout is built from synthesis by the flow alone: no ECO script or
 patch of an earlier layout lies outside it.
 

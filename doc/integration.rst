@@ -23,46 +23,49 @@ Metal5, the supply grid uses Metal1, Metal5 and TopMetal1, and nothing is
 drawn on TopMetal2, which is left to the chip. Supply enters through ten
 TopMetal1 taps on the north and south edges.
 
-These notes describe release 1.1, commit 9afb64d. Every figure that comes
-from the layout is taken from run 016, the release build of release 1.1 (make
-signoff from a clean checkout of that commit with an empty build folder),
-and is written into these notes by scripts/integration_tables.tcl (section
-10). Its sign-off run ends in SIGNOFF PASS against the record of run 015,
-the record build, whose layout run 016 repeats byte for byte, and every own
-layout check passes on its layout. Release 1.0 and its notes stay at commit
-486ecd4 (run 012). Section 1.1 lists what changed for the chip
-between the two, and section 11 what is open.
+These notes describe the release 1.2 layout of run 020, its record build
+(make signoff from synthesis with an empty build folder, flow files of
+commit 9a7f9bf). Every figure that comes from the layout is taken from run
+020 and is written into these notes by scripts/integration_tables.tcl
+(section 10). Its sign-off run ends in SIGNOFF PASS, and every own layout
+check passes on its layout. Release 1.2's release build, a rebuild from a
+fresh clone of the commit that holds run 020's record, has not been run.
+Release 1.1 and its notes stay at commit 9afb64d (runs 015 and 016), and
+release 1.0 at 486ecd4 (run 012). Section 1.1 lists what changed for the
+chip between release 1.1 and this layout, and section 11 what is open.
 
-1.1 Changes from release 1.0
+1.1 Changes from release 1.1
 ----------------------------
 
-Release 1.1 changes the function of the burst tracker and the candidate
-detector (specification, sections 5, 7.2, 7.3, 8.3 and 9): a candidate of a
-burst that the tracker has just completed is a duplicate, and the tracker
-corrects its bin path from the energy of the neighbouring bins. The block
-was rebuilt from synthesis on release 1.0's floorplan. For the chip:
+The layout of run 020 lowers the block's power at the workload with clock
+gates on register groups and a clock tree of smaller cells, and keeps a
+burst's re-crossing a duplicate in the cycle after the tracker takes its
+winner (specification, sections 5 and 7.5). Every output of the workload is
+that of release 1.1. It was rebuilt from synthesis on release 1.1's
+floorplan. For the chip:
 
 * Outline, pins and taps: unchanged. The LEF abstract differs from release
-  1.0's only in the ANTENNAGATEAREA and ANTENNADIFFAREA of 14 signal pins
-  (apb_addr[2], apb_addr[3], apb_addr[4], apb_wdata[12], apb_wdata[15],
-  apb_wdata[17], apb_write, clk, m_axis_tready, rst_n, s_axis_tuser[0],
-  s_axis_tvalid, scan_en, scan_out[0]); every pin shape, the supply taps
-  and the obstructions are the same, so the chip's grid and routing stand.
-  The chip's antenna check must read the new areas.
+  1.1's only in the ANTENNAGATEAREA and ANTENNADIFFAREA of 17 signal pins
+  (apb_addr[3], apb_sel, apb_wdata[12], apb_wdata[15], clk, m_axis_tready,
+  rst_n, s_axis_tlast, s_axis_tuser[0] to [4], s_axis_tvalid, scan_en,
+  scan_in[15], test_mode); every pin shape, the supply taps and the
+  obstructions are the same, so the chip's grid and routing stand. The
+  chip's antenna check must read the new areas.
 * Port timing: the port budgets and the constraints (section 5) are
   unchanged, and the block meets them in both modes at every corner. The
   timing models have the same arcs with new values: the largest changes at
-  the slow corner are the setup and hold arcs of apb_wdata[17] (setup 2.006
-  to 0.451 ns, hold -1.847 to -0.270 ns), the clock-to-output of
-  m_axis_tdata[38] (+0.84 ns) and the clock tree arcs (up to 0.26 ns). The
-  chip's timing must be run again with the release 1.1 models.
-* Clocks: the mean clk insertion delay at the slow corner is 2.665 ns
-  (2.633 ns in 1.0) and the pclk mean 1.355 ns (1.332 ns); section 4.2
-  lists every corner.
-* Power: 89.46 mW on the workload at the typical corner (89.26 mW in 1.0);
-  the worst tap carries 30.7 mA at 1.25 times peak (30.3 mA), and the
-  block's own drop at 1.25 times is VDD 8.89 mV and VSS 8.64 mV (9.70 and
-  10.33 mV), which leaves the chip 15.11 mV of 24 mV (13.67 mV).
+  the slow corner are the setup arcs of apb_sel (3.987 to 5.944 ns) and
+  apb_enable (3.372 to 5.433 ns), the setup and hold arcs of apb_addr[4]
+  (setup 0.911 to -0.317 ns, hold -0.724 to 0.414 ns) and the
+  clock-to-output of s_axis_tready (3.991 to 5.290 ns). The chip's timing
+  must be run again with these models.
+* Clocks: the mean clk insertion delay at the slow corner is 2.843 ns
+  (2.665 ns in 1.1, latest flip-flop 4.043 ns against 3.362 ns) and the
+  pclk mean 1.498 ns (1.355 ns); section 4.2 lists every corner.
+* Power: 62.31 mW on the workload at the typical corner (89.46 mW in 1.1);
+  the worst tap carries 22.1 mA at 1.25 times peak (30.7 mA), and the
+  block's own drop at 1.25 times is VDD 6.26 mV and VSS 5.87 mV (8.89 and
+  8.64 mV), which leaves the chip 17.74 mV of 24 mV (15.11 mV).
 
 2 Outline and orientation
 =========================
@@ -177,7 +180,7 @@ sign-off run's extracted parasitics of each corner and the functional
 constraints, and each sink's delay is taken midway between its early and late
 arrival with the derates, as the port budgets count it. The shift mode has
 the same tree, and the sign-off run's clock arrivals are the same in both
-modes (run 016).
+modes (run 020).
 
 .. include:: integration_tables.rst
    :start-after: .. part clocks
@@ -422,10 +425,10 @@ abstract as read, and the chip draws only on TopMetal2 and TopVia2. The test
 measures TM2.a, TM2.b, TM2.bR and Slt.c on the drawn TopMetal2, and TV2.a to
 TV2.d on the cuts, with the rule values read from the kit.
 
-On the abstract of run 016's final database the test gives the results
+On the abstract of run 020's final database the test gives the results
 below.
 
-.. table:: Four copies, run 016
+.. table:: Four copies, run 020
 
    ==========================================  ===============  ===========
    Item                                        Measured         Limit
@@ -461,7 +464,7 @@ each one with the line that names it.
 
 The items below are not covered by the block and must be met at chip level.
 
-* TopMetal2. The block draws nothing on it (run 016), and every TopMetal2
+* TopMetal2. The block draws nothing on it (run 020), and every TopMetal2
   shape over a copy is the chip's, including the line pairs of section 8.3.
 * Static drop. The chip's drop from its supply pads to the taps of every copy
   must stay within 24 mV less the block's own worst drop, both at 1.25 times
@@ -473,7 +476,7 @@ The items below are not covered by the block and must be met at chip level.
   the kit LEF's DC limits as the block, TopMetal2 may carry 11.2 mA/um and a
   TopVia2 cut 7 mA.
 * Metal density and fill. The block's GDS holds no metal or active fill, and
-  the sign-off DRC of run 016 did not check density. The kit's global density
+  the sign-off DRC of run 020 did not check density. The kit's global density
   rules (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2) must be
   met by the chip's fill run, which must cover the copies as well. The block's
   own densities have not been measured.
@@ -512,24 +515,24 @@ a supply shape that fits no element of the grid, a scan chain that does not
 reach its output, sign-off files of another database, or a chip grid that
 does not fit the taps, the kit's rules or the current density limits. Its
 output names the run. The tables in this edition of the notes are those of run
-016, the release build of release 1.1.
+020, the record build of release 1.2.
 
 11 Open items
 =============
 
-The release build of release 1.1 (run 016) leaves no timing, electrical,
-clock, supply or layout item of the block open. The items below matter to
-the chip.
+The record build of release 1.2 (run 020) leaves no timing, electrical,
+clock, supply or layout item of the block open; its release build has not
+been run. The items below matter to the chip.
 
 * Metal density. The sign-off run did not check density, and the block
   holds no fill (section 9).
-* Margins. The narrowest are the capacitance of one buffer's output
-  (297.6 fF against 300 fF at the slow corner), the worst setup slack
-  (+0.051 ns at the slow corner, from m_axis_tready's budget into the output
-  stream's skid buffer) and the worst hold slack (+0.049 ns at the fast
-  corner). The slowest SRAM input slew is 0.5765 ns against 0.5952 ns (bank
-  3's A_DIN[48] read 0.5913 ns in release 1.0). The chip's port paths are
-  held by the budgets of section 5.
+* Margins. The narrowest are the worst setup slack (+0.022 ns at the slow
+  corner, from m_axis_tready's budget into the output stream's data
+  register m_axis_tdata[3]), the worst hold slack (+0.049 ns at the fast
+  corner), the slowest SRAM input slew (0.5828 ns against 0.5952 ns, tracker
+  store 3's A_ADDR[8]) and the capacitance of one buffer's output (283 fF
+  against 300 fF at the slow corner). The chip's port paths are held by the
+  budgets of section 5.
 * Function. The specification's known limitations (specification,
   section 16): the current bin follows the tracker's progress, a stronger
   burst within two bins can draw the path, a fast-drifting burst crossing

@@ -4,12 +4,12 @@
    ----------------------------------------------------------------------------
 
 .. Written by scripts/integration_tables.tcl from 6_final.odb of
-   run 016 and the sign-off run on it (parasitics, ir and power), with the
+   run 020 and the sign-off run on it (parasitics, ir and power), with the
    chip grid of chip_grid.toml. Do not edit; run make integration-notes.
 
 .. part outline
 
-.. table:: Outline, run 016
+.. table:: Outline, run 020
 
    ==================  =======================================
    Quantity            Value
@@ -24,48 +24,48 @@
 
 .. part taps
 
-.. table:: Supply taps and their currents, run 016
+.. table:: Supply taps and their currents, run 020
 
    ===  =====  =======  =======  =============  =========  =============  ===========
    Net  Edge   x (um)   y (um)   Size (um)      Layer      Workload (mA)  1.25 x (mA)
    ===  =====  =======  =======  =============  =========  =============  ===========
-   VDD  north  307.07   2038.18  12.00 x 16.00  TopMetal1  13.57          16.97
-   VSS  south  307.07   9.00     12.00 x 16.00  TopMetal1  10.19          12.74
-   VSS  north  921.22   2038.18  12.00 x 16.00  TopMetal1  24.53          30.66
-   VDD  south  921.22   9.00     12.00 x 16.00  TopMetal1  20.56          25.70
-   VDD  north  1535.36  2038.18  12.00 x 16.00  TopMetal1  20.10          25.13
-   VSS  south  1535.36  9.00     12.00 x 16.00  TopMetal1  18.64          23.29
-   VSS  north  2149.50  2038.18  12.00 x 16.00  TopMetal1  15.85          19.81
-   VDD  south  2149.50  9.00     12.00 x 16.00  TopMetal1  15.67          19.59
-   VDD  north  2763.65  2038.18  12.00 x 16.00  TopMetal1  4.63           5.79
-   VSS  south  2763.65  9.00     12.00 x 16.00  TopMetal1  5.34           6.67
-   VDD  all                                                74.54          93.18
-   VSS  all                                                74.55          93.18
+   VDD  north  307.07   2038.18  12.00 x 16.00  TopMetal1  11.87          14.84
+   VSS  south  307.07   9.00     12.00 x 16.00  TopMetal1  9.08           11.35
+   VSS  north  921.22   2038.18  12.00 x 16.00  TopMetal1  17.69          22.11
+   VDD  south  921.22   9.00     12.00 x 16.00  TopMetal1  15.56          19.45
+   VDD  north  1535.36  2038.18  12.00 x 16.00  TopMetal1  10.53          13.16
+   VSS  south  1535.36  9.00     12.00 x 16.00  TopMetal1  12.13          15.17
+   VSS  north  2149.50  2038.18  12.00 x 16.00  TopMetal1  8.79           10.98
+   VDD  south  2149.50  9.00     12.00 x 16.00  TopMetal1  10.79          13.49
+   VDD  north  2763.65  2038.18  12.00 x 16.00  TopMetal1  3.17           3.96
+   VSS  south  2763.65  9.00     12.00 x 16.00  TopMetal1  4.24           5.30
+   VDD  all                                                51.92          64.90
+   VSS  all                                                51.92          64.90
    ===  =====  =======  =======  =============  =========  =============  ===========
 
 .. end taps
 
 .. part drop
 
-.. table:: Static drop, run 016
+.. table:: Static drop, run 020
 
    ===============================  =================
    Quantity                         Value
    ===============================  =================
-   workload power                   89.5 mW
+   workload power                   62.3 mW
    supply                           1.20 V
-   VDD drop in the block, workload  7.11 mV
-   VSS drop in the block, workload  6.91 mV
-   VDD drop in the block, 1.25 x    8.89 mV
-   VSS drop in the block, 1.25 x    8.64 mV
-   left to the chip, 1.25 x         15.11 mV of 24 mV
+   VDD drop in the block, workload  5.01 mV
+   VSS drop in the block, workload  4.70 mV
+   VDD drop in the block, 1.25 x    6.26 mV
+   VSS drop in the block, 1.25 x    5.87 mV
+   left to the chip, 1.25 x         17.74 mV of 24 mV
    ===============================  =================
 
 .. end drop
 
 .. part orientations
 
-.. table:: Tap nets and x (um) by orientation, run 016
+.. table:: Tap nets and x (um) by orientation, run 020
 
    ===========  =============================================================  =============================================================
    Orientation  North edge, west to east                                       South edge, west to east
@@ -80,7 +80,7 @@
 
 .. part grid
 
-.. table:: Supply grid of the block, run 016
+.. table:: Supply grid of the block, run 020
 
    ========================  ===  =========  ===  ==========  ==========  ====================  ====================  =====
    Element                   Net  Layer      Dir  Width (um)  Pitch (um)  Position (um)         Extent (um)           Count
@@ -107,7 +107,7 @@
 
 .. part vias
 
-.. table:: Via arrays of the grid, run 016
+.. table:: Via arrays of the grid, run 020
 
    =======  =============  ========  ==========  ============================================  ====  ====
    Cut      Cuts (x by y)  Cut (um)  Space (um)  Joins                                         VDD   VSS
@@ -131,7 +131,7 @@
 
 .. part chip_grid
 
-.. table:: Chip grid over four copies, checked against the taps of run 016
+.. table:: Chip grid over four copies, checked against the taps of run 020
 
    ================================  =========================================================
    Item                              Value
@@ -149,9 +149,9 @@
    lines past the outermost copies   20.00 um
    TopVia2 array in each tap         6 x 2 cuts of 0.90 um at 1.96 um pitch, 0.50 um enclosure
    TopVia2 cuts in a tap, fewest     12, at least 12 required
-   worst tap, 1.25 x                 30.7 mA, 2.56 mA a cut of 7.00 mA allowed
-   busiest line, 1.25 x              101.0 mA from 2 copies, 224.0 mA allowed
-   TopVia2 array, estimate           0.018 ohm, 0.56 mV at the worst tap
+   worst tap, 1.25 x                 22.1 mA, 1.84 mA a cut of 7.00 mA allowed
+   busiest line, 1.25 x              66.2 mA from 2 copies, 224.0 mA allowed
+   TopVia2 array, estimate           0.018 ohm, 0.41 mV at the worst tap
    TopMetal2 line, estimate          0.725 ohm per mm
    ================================  =========================================================
 
@@ -159,7 +159,7 @@
 
 .. part pins_west
 
-.. table:: Pins on the west edge, centres, run 016
+.. table:: Pins on the west edge, centres, run 020
 
    ================  =========  ======  ======  ========  ===========
    Pin               Direction  Layer   x (um)  y (um)    Size (um)
@@ -242,7 +242,7 @@
 
 .. part pins_east
 
-.. table:: Pins on the east edge, centres, run 016
+.. table:: Pins on the east edge, centres, run 020
 
    ================  =========  ======  ========  =======  ===========
    Pin               Direction  Layer   x (um)    y (um)   Size (um)
@@ -404,7 +404,7 @@
 
 .. part pins_south
 
-.. table:: Pins on the south edge, centres, run 016
+.. table:: Pins on the south edge, centres, run 020
 
    ============  =========  ======  ========  ======  ===========
    Pin           Direction  Layer   x (um)    y (um)  Size (um)
@@ -457,27 +457,27 @@ No signal pin lies on the north edge.
 
 .. part clocks
 
-.. table:: Clock insertion delay from the pin, run 016
+.. table:: Clock insertion delay from the pin, run 020
 
    =====  ==========  ===============  =====  ========  =========  ========
    Clock  Sinks       Corner           Count  Min (ns)  Mean (ns)  Max (ns)
    =====  ==========  ===============  =====  ========  =========  ========
-   clk    flip-flops  slow_1p08V_125C  10022  2.277     2.665      3.362
-   clk    flip-flops  typ_1p20V_25C    10022  1.483     1.710      2.156
-   clk    flip-flops  fast_1p32V_m40C  10022  1.036     1.184      1.473
-   clk    SRAMs       slow_1p08V_125C  15     1.526     1.555      1.592
-   clk    SRAMs       typ_1p20V_25C    15     0.965     0.984      1.001
-   clk    SRAMs       fast_1p32V_m40C  15     0.646     0.662      0.677
-   pclk   flip-flops  slow_1p08V_125C  89     1.216     1.355      1.427
-   pclk   flip-flops  typ_1p20V_25C    89     0.781     0.862      0.897
-   pclk   flip-flops  fast_1p32V_m40C  89     0.537     0.594      0.616
+   clk    flip-flops  slow_1p08V_125C  10023  2.420     2.843      4.043
+   clk    flip-flops  typ_1p20V_25C    10023  1.538     1.799      2.523
+   clk    flip-flops  fast_1p32V_m40C  10023  1.036     1.214      1.655
+   clk    SRAMs       slow_1p08V_125C  15     1.672     1.711      1.773
+   clk    SRAMs       typ_1p20V_25C    15     1.042     1.066      1.105
+   clk    SRAMs       fast_1p32V_m40C  15     0.679     0.698      0.725
+   pclk   flip-flops  slow_1p08V_125C  89     1.403     1.498      1.791
+   pclk   flip-flops  typ_1p20V_25C    89     0.867     0.942      1.145
+   pclk   flip-flops  fast_1p32V_m40C  89     0.581     0.637      0.777
    =====  ==========  ===============  =====  ========  =========  ========
 
 .. end clocks
 
 .. part scan
 
-.. table:: Scan chains, traced in run 016
+.. table:: Scan chains, traced in run 020
 
    =====  =====  ===========  ============  ==========
    Chain  Clock  Input        Output        Flip-flops
@@ -486,12 +486,12 @@ No signal pin lies on the north edge.
    1      clk    scan_in[1]   scan_out[1]   668
    2      clk    scan_in[2]   scan_out[2]   668
    3      clk    scan_in[3]   scan_out[3]   668
-   4      clk    scan_in[4]   scan_out[4]   668
+   4      clk    scan_in[4]   scan_out[4]   669
    5      clk    scan_in[5]   scan_out[5]   668
    6      clk    scan_in[6]   scan_out[6]   668
-   7      clk    scan_in[7]   scan_out[7]   669
+   7      clk    scan_in[7]   scan_out[7]   668
    8      clk    scan_in[8]   scan_out[8]   668
-   9      clk    scan_in[9]   scan_out[9]   668
+   9      clk    scan_in[9]   scan_out[9]   669
    10     clk    scan_in[10]  scan_out[10]  668
    11     clk    scan_in[11]  scan_out[11]  668
    12     clk    scan_in[12]  scan_out[12]  668

@@ -8,9 +8,9 @@ burst_rx supply drop and current density
 ========================================
 
 This report was written by scripts/ir_em_report.py from the final layout of run
-016 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
+020 and the files of its sign-off run (signoff 1.6d). scripts/signoff.sh writes
 it again after each sign-off run, so it must not be edited by hand. Every
-figure below is of run 016.
+figure below is of run 020.
 
 1 Grid and analysis
 ===================
@@ -26,7 +26,7 @@ every resistor of the grid.
 The grid is linear, so every drop and every current grows in proportion to the
 load. The workload's power is taken as peak power, and the figures at 1.25
 times peak power are the solved ones multiplied by 1.25. The solved layout has
-the SHA-256 digest 1ce0b0fdf7131799, which the sign-off run recorded for it.
+the SHA-256 digest 1c7495132d6f237f, which the sign-off run recorded for it.
 
 2 Workload and power
 ====================
@@ -50,17 +50,17 @@ times.
    ===============================================  =========  ==========  ======
    Drawn by                                         1.0 x, mW  1.25 x, mW  Share
    ===============================================  =========  ==========  ======
-   SRAM macros                                      20.99      26.23       23.5%
-   clock network (buffers, inverters, clock gates)  32.24      40.30       36.0%
-   registers (flip-flops with their clock pins)     26.18      32.73       29.3%
-   combinational logic                              10.06      12.57       11.2%
-   total                                            89.46      111.82      100.0%
+   SRAM macros                                      20.99      26.23       33.7%
+   clock network (buffers, inverters, clock gates)  15.12      18.90       24.3%
+   registers (flip-flops with their clock pins)     16.03      20.04       25.7%
+   combinational logic                              10.16      12.70       16.3%
+   total                                            62.31      77.88       100.0%
    ===============================================  =========  ==========  ======
 
-Internal power is 70.59 mW, switching power 18.84 mW and leakage 0.028 mW. The
+Internal power is 47.87 mW, switching power 14.41 mW and leakage 0.028 mW. The
 SRAMs are 13 RM_IHPSG13_1P_512x64_c2_bm_bist drawing 20.86 mW and 2
 RM_IHPSG13_1P_64x64_c2_bm_bist drawing 0.12 mW. At 1.25 times each rail carries
-93.2 mA. Glitches are not counted, because the activity comes from a simulation
+64.9 mA. Glitches are not counted, because the activity comes from a simulation
 without cell delays.
 
 3 Static drop
@@ -75,8 +75,8 @@ times peak power. Every pin lies within its supply.
    ====  =======  =========  ==========  =========  ===============  ===================  ======
    Rail  Pins     1.0 x, mV  1.25 x, mV  Limit, mV  x, y (um)        Pin                  Result
    ====  =======  =========  ==========  =========  ===============  ===================  ======
-   VDD   309,654  7.11       8.89        24         2189.12, 673.94  FILLER_172_4515/VDD  pass
-   VSS   309,639  6.91       8.64        24         2188.88, 677.72  FILLER_173_4518/VSS  pass
+   VDD   309,929  5.01       6.26        24         2191.52, 628.58  FILLER_161_4520/VDD  pass
+   VSS   309,914  4.70       5.87        24         2188.64, 624.80  FILLER_159_4514/VSS  pass
    ====  =======  =========  ==========  =========  ===============  ===================  ======
 
 4 Current density
@@ -92,27 +92,27 @@ them. The place is the middle of the segment or via group.
 
 .. table:: Worst current density
 
-   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
-   Layer      LEF limit   Allowed (70%)  1.25 x  Of limit  Rail  x, y (um)         Current                  Result
-   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
-   Metal1     1 mA/um     0.7            0.2983  29.8%     VSS   993.59, 987.68    0.131 mA over 0.44 um    pass
-   Via1       0.4 mA/cut  0.28           0.0334  8.4%      VSS   529.90, 1607.60   0.134 mA over 4 cuts     pass
-   Metal2     2 mA/um     1.4            none                                                               n/a
-   Via2       0.4 mA/cut  0.28           0.0334  8.4%      VSS   530.05, 1607.60   0.134 mA over 4 cuts     pass
-   Metal3     2 mA/um     1.4            none                                                               n/a
-   Via3       0.4 mA/cut  0.28           0.0334  8.4%      VSS   530.05, 1607.60   0.134 mA over 4 cuts     pass
-   Metal4     2 mA/um     1.4            0.1474  7.4%      VSS   840.75, 1943.12   0.414 mA over 2.81 um    pass
-   Via4       0.4 mA/cut  0.28           0.0334  8.4%      VSS   529.42, 1607.60   0.134 mA over 4 cuts     pass
-   Metal5     2 mA/um     1.4            0.2675  13.4%     VSS   833.34, 1943.96   1.337 mA over 5.00 um    pass
-   TopVia1    1.4 mA/cut  0.98           0.0517  3.7%      VDD   1585.95, 2035.87  0.310 mA over 6 cuts     pass
-   TopMetal1  15 mA/um    10.5           2.5552  17.0%     VSS   921.22, 2032.68   30.662 mA over 12.00 um  pass
-   =========  ==========  =============  ======  ========  ====  ================  =======================  ======
+   =========  ==========  =============  ======  ========  ====  ===============  =======================  ======
+   Layer      LEF limit   Allowed (70%)  1.25 x  Of limit  Rail  x, y (um)        Current                  Result
+   =========  ==========  =============  ======  ========  ====  ===============  =======================  ======
+   Metal1     1 mA/um     0.7            0.2143  21.4%     VSS   985.43, 957.44   0.094 mA over 0.44 um    pass
+   Via1       0.4 mA/cut  0.28           0.0197  4.9%      VSS   998.87, 957.44   0.079 mA over 4 cuts     pass
+   Metal2     2 mA/um     1.4            none                                                              n/a
+   Via2       0.4 mA/cut  0.28           0.0197  4.9%      VSS   999.10, 957.44   0.079 mA over 4 cuts     pass
+   Metal3     2 mA/um     1.4            none                                                              n/a
+   Via3       0.4 mA/cut  0.28           0.0197  4.9%      VSS   999.10, 957.44   0.079 mA over 4 cuts     pass
+   Metal4     2 mA/um     1.4            0.1358  6.8%      VSS   840.75, 1943.12  0.382 mA over 2.81 um    pass
+   Via4       0.4 mA/cut  0.28           0.0197  4.9%      VSS   998.47, 957.44   0.079 mA over 4 cuts     pass
+   Metal5     2 mA/um     1.4            0.2465  12.3%     VSS   833.34, 1943.96  1.232 mA over 5.00 um    pass
+   TopVia1    1.4 mA/cut  0.98           0.0365  2.6%      VSS   834.77, 1943.00  0.547 mA over 15 cuts    pass
+   TopMetal1  15 mA/um    10.5           1.8427  12.3%     VSS   921.22, 2032.68  22.113 mA over 12.00 um  pass
+   =========  ==========  =============  ======  ========  ====  ===============  =======================  ======
 
 Metal2 and Metal3 hold only the pads of the rail via stacks, so no current runs
 along them in the solved network. The current that passes through them is
 judged on the vias above and below.
 
-Segments inside the supply pins of cells and SRAMs (61,769 on Metal1 and 8,555
+Segments inside the supply pins of cells and SRAMs (60,195 on Metal1 and 8,555
 on Metal4) are not judged here, since those pins are their libraries' own.
 
 5 Share of the chip's drop budget
@@ -128,11 +128,11 @@ block's tap pins.
    ====  =========  ============  ====================
    Rail  Block, mV  Of the limit  Left to the chip, mV
    ====  =========  ============  ====================
-   VDD   8.89       37%           15.11
-   VSS   8.64       36%           15.36
+   VDD   6.26       26%           17.74
+   VSS   5.87       24%           18.13
    ====  =========  ============  ====================
 
-The chip's grid must therefore drop at most 15.11 mV on VDD to any tap pin
+The chip's grid must therefore drop at most 17.74 mV on VDD to any tap pin
 while every slice draws 1.25 times its peak power. Had peak power been the
-specification's estimate of 110 mW instead of the workload's 89.46 mW, the
-block would take 10.93 mV on VDD and leave 13.07 mV.
+specification's estimate of 110 mW instead of the workload's 62.31 mW, the
+block would take 11.06 mV on VDD and leave 12.94 mV.

@@ -35,6 +35,7 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    017  [24]_    clock tree [25]_     -       -         -        -            -       3070.72 x 2047.18 um, 56.1%
    018  7662e44  ECO round 1 [26]_    -1.311  -         -0.136   0            3       3070.72 x 2047.18 um, 56.2%
    019  b75be38  sign-off [27]_       +0.015  0.000     +0.050   0            0       3070.72 x 2047.18 um, 56.2%
+   020  9a7f9bf  sign-off [28]_       +0.022  0.000     +0.049   0            0       3070.72 x 2047.18 um, 56.2%
    ===  =======  ===================  ======  ========  =======  ===========  ======  ===========================
 
 .. [1] Global route estimate of an earlier netlist of the same session, not of
@@ -161,3 +162,10 @@ placement parasitics and ideal clocks. A dash means the stage was not reached.
    slew at the typical corner (11 pins) and two planted IR faults, the own
    clock check on port registers at the slow corner; power 62.20 mW.
    Slacks are sign-off's; DRC is the main deck's (runs/019).
+
+.. [28] Release 1.2 with the fix of the taken winner and the clock ECO
+   stage, from synthesis in an empty folder at 12 threads, and its record
+   run: `signoff run --record` ends in SIGNOFF PASS (31 passed; frozen,
+   levels and record not applicable) and writes runs/signoff.csv, and every
+   own layout check passes; power 62.31 mW. Slacks are sign-off's; DRC is
+   the main deck's (runs/020).

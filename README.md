@@ -38,25 +38,26 @@ below, rows marked release 1.1 are of the release 1.1 layout (runs 015 and
 016, byte-identical) or of its RTL, where so named; the others are release
 1.0's.
 
-Main is ahead of release 1.1 and is not signed off. It carries the release
-1.2 power work (clock gates on register groups and a clock tree of smaller
-cells) and the fix that keeps a burst's re-crossing a duplicate in the cycle
-after the tracker takes its winner (specification, sections 5 and 7.5).
-Release 1.2 will carry that fix: its layout, run 019 (runs/019, built from
-synthesis at b75be38, picture runs/layout_019.png), meets setup (+0.015 ns)
-and hold (+0.050 ns) in every mode and corner at 62.20 mW against the goal of 80.0 mW, but its record run
-ends in SIGNOFF FAIL on clock slew at the typical corner (191 ps against 150
-ps on 11 clock pins) and on two planted IR faults that the lower power no
-longer tripped (now heavier and caught on its supply files), and the own
-clock check misses on the output stream's port
-registers at the slow corner (+0.400 ns against 0.300 ns). These stand in
-signoff/pending. Since run 019 the flow has a clock ECO stage after the ECO
-rounds (flow/clock_eco.tcl, `make clock-eco`) for the two clock misses; no
-layout built with it is signed off yet. The committed views,
-runs/signoff.csv, doc/ir_em.rst and the integration tables are release
-1.1's, and hand-off is from 9afb64d.
-The layout is built from synthesis by the flow alone: no ECO script or
-patch of an earlier layout lies outside it.
+Main is ahead of release 1.1. It carries the release 1.2 power work (clock
+gates on register groups and a clock tree of smaller cells) and the fix that
+keeps a burst's re-crossing a duplicate in the cycle after the tracker takes
+its winner (specification, sections 5 and 7.5). Release 1.2 carries that
+fix. Its layout, run 020 (runs/020, built from synthesis in an empty folder
+at the pinned 12 threads with the flow files of 9a7f9bf, picture
+runs/layout_020.png), is signed off by its record run:
+`SIGNOFF PASS burst_rx: 31 passed; not applicable: frozen, levels, record`,
+with every own layout check of make signoff passing and signoff/pending
+empty. It meets setup (+0.022 ns) and hold (+0.049 ns) in every mode and
+corner, at 62.31 mW on the workload against the goal of 80.0 mW (release
+1.1: 89.46 mW). The layout is built from synthesis by the flow alone, whose
+clock ECO stage (flow/clock_eco.tcl, `make clock-eco`) after the ECO rounds
+closes the clock slew and port register misses of the earlier build, run
+019; no ECO script or patch of an earlier layout lies outside the flow.
+The committed views, runs/signoff.csv, doc/ir_em.rst and the integration
+tables are run 020's. Release 1.2 is not yet declared: its release build,
+`RELEASE=1 make signoff` from a fresh clone of the commit that holds run
+020's record, has not been run, so hand-off of a released layout is still
+from 9afb64d (release 1.1), whose views stay at that commit.
 
 ## Release 1.0
 
@@ -71,7 +72,7 @@ and every own layout check of make signoff passes on its layout (runs/012,
 section 3.5). The sign-off command does not accept --record together with
 --release (a release compares its figures with the record and may not
 write it), so the build's release run compared its figures with the
-committed runs/signoff.csv, and its record check passed 21 of 21 figures (for example setup +0.13886 ns against the recorded +0.13896 ns, power 89.262 mW against 89.265 mW). runs/signoff.csv at 486ecd4 is therefore the record written by run 010's `--record` run (runs/010); no record was written from the release layout itself (section Closed and open). On main, runs/signoff.csv is now release 1.1's record (run 015). The commits after
+committed runs/signoff.csv, and its record check passed 21 of 21 figures (for example setup +0.13886 ns against the recorded +0.13896 ns, power 89.262 mW against 89.265 mW). runs/signoff.csv at 486ecd4 is therefore the record written by run 010's `--record` run (runs/010); no record was written from the release layout itself (section Closed and open). On main, runs/signoff.csv is now the record of release 1.2's layout (run 020); 9afb64d holds release 1.1's (run 015). The commits after
 486ecd4 hold this build's record, its layout picture, doc/ir_em.rst and the
 layout tables of the integration notes as that build wrote them, and
 documents; they change no file that the build reads.
@@ -120,8 +121,9 @@ build folder (section Release 1.0).
 
 The hand-off files of release 1.1 are those that `make views` writes at
 9afb64d (section Hand-off); the LEF abstract and the three timing models
-committed in views/ are byte-identical to run 016's, and its sign-off run's
-rebuilt check passed on them.
+committed in views/ at 9afb64d are byte-identical to run 016's, and its
+sign-off run's rebuilt check passed on them. On main, views/ now holds run
+020's.
 
 What changed from release 1.0, in short: the function in two places of the
 specification (below); 80,130 cells at synthesis against 78,512 (2.1%
@@ -256,6 +258,13 @@ and hold as sign-off.
 | full sign-off, release 1.1 | release build: SIGNOFF PASS burst_rx: 32 passed; not applicable: frozen, levels (record 21 of 21 figures of run 015's record); record build: SIGNOFF PASS, 30 passed, lock, frozen, levels and record not applicable | signoff run --release, runs/016 (--record, runs/015) | 9afb64d (209ab4c) |
 | hand-off views and the four-copies test | every view written; models within 0.234 ps (slow), 0.153 ps (typical), 0.096 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 012 wrote | make views, make check-views, make four-copies, sign-off rebuilt, run 012 (runs/012) | 486ecd4 |
 | hand-off views and four copies, release 1.1 | every view written; models within 0.229 ps (slow), 0.152 ps (typical), 0.107 ps (fast) of the layout; four copies pass, 6 bad inputs caught; rebuilt: the committed LEF and models equal the ones run 016 wrote (byte-identical to run 015's) | make views, make check-views, make four-copies, sign-off rebuilt, run 016 | 9afb64d |
+| power at the workload, release 1.2 layout, at most 80.0 mW | 62.31 mW at the typical corner (clock network 15.12, registers 16.03, SRAM 20.99, logic 10.16; release 1.1: 89.46) | run 020 sign-off, runs/signoff.csv (runs/020) | 9a7f9bf |
+| slack after extraction, release 1.2 layout | sign-off: every setup, recovery, hold and removal item passes in func and shift at every corner (worst setup +0.022 ns, m_axis_tready to m_axis_tdata[3]; worst hold +0.049 ns) | run 020 sign-off, runs/signoff.csv | 9a7f9bf |
+| electrical limits, release 1.2 layout | worst capacitance 283 fF (300 fF), no driver within 5% of its limit; worst slew 0.5828 ns (0.5952 ns); electrical 19 of 19 items | run 020 sign-off, scripts/cap_margin.tcl | 9a7f9bf |
+| clock slew, port registers and SRAM offset, release 1.2 layout | clock slew 97.5 ps (150 ps) at the typical corner; port registers +0.294 ns (pclk) and +0.220 ns (clk) at the slow corner, 0 beyond 0.300 ns; every SRAM 1.070 to 1.170 ns ahead at the slow corner; clocks 16 of 16 items | run 020 sign-off, scripts/check_clocks.tcl | 9a7f9bf |
+| static drop and current density, release 1.2 layout | VDD 6.26 mV, VSS 5.87 mV at 1.25 x (24 mV); sign-off ir PASS (VDD 5.01 mV, VSS 4.70 mV at 1.0 x) | scripts/ir_em_check.py and doc/ir_em.rst on run 020's sign-off files | 9a7f9bf |
+| full sign-off, release 1.2 layout | record build: SIGNOFF PASS burst_rx: 31 passed; not applicable: frozen, levels, record; every own layout check passes; release build not run | signoff run --record, runs/020 | 9a7f9bf |
+| hand-off views and four copies, release 1.2 layout | every view written; models within 0.262 ps (slow), 0.154 ps (typical), 0.101 ps (fast) of the layout; four copies pass, 6 bad inputs caught; the committed LEF and models are the ones run 020 wrote (rebuilt: pass) | make views, make check-views, make four-copies, sign-off rebuilt, run 020 | 9a7f9bf |
 
 ## RTL freeze
 
@@ -311,13 +320,24 @@ search; six and eight lanes measured on the RTL), the stronger neighbour,
 malformed frames, the first APB access after reset, the message counter,
 time-out order, run-time SEARCH and PAYLOAD writes and the fourth copy.
 
-Open on main, the release 1.2 work (run 019, not signed off):
+Closed on main for release 1.2's layout: the clock ECO stage after the ECO
+rounds (flow/clock_eco.tcl), and the record build, run 020, from synthesis
+with the fix of the taken winner: SIGNOFF PASS of `signoff run --record`,
+every own layout check, runs/signoff.csv, the committed LEF and Liberty
+views, the integration tables and the IR and EM report from its layout
+(runs/020).
 
-- The misses of signoff/pending above. The clock slew and port register
-  misses need a scripted ECO on run 019's routed database; then the record
-  and the release build.
-- The record (runs/signoff.csv), views, IR report and integration tables
-  of release 1.2 are not yet written from a signed-off layout.
+Open on main, release 1.2:
+
+- The release build: `RELEASE=1 make signoff` from a fresh clone of the
+  commit that holds run 020's record, with an empty build folder (about 4 h
+  at 12 threads), and the declaration of release 1.2 with it.
+- The narrowest margins of run 020's layout: setup +0.022 ns on
+  m_axis_tready's input budget into the output data register
+  m_axis_tdata[3] (+0.094 ns in run 019, before the clock ECO moved the
+  output stream's registers towards clk's mean), hold +0.049 ns, and the
+  pclk port register u_bridge.req_wdata[20] at +0.294 ns of the own check's
+  0.300 ns at the slow corner.
 - The mutant check catches 28 of 30 and 18 of 20. Besides the three
   survivors of release 1.1 (two unreset flip-flops, and
   u_detector.fetch_pointer_q, reloaded in its first clock of reset):
@@ -342,7 +362,7 @@ Open on main, the release 1.2 work (run 019, not signed off):
 - CI took 16 minutes in a clean run on an idle machine and 25 minutes at
   the landing before, against the 20-minute aim.
 - The sign-off DRC runs the kit's main deck alone, as a release run of this
-  size does; the extra rules were not run on release 1.2's layout.
+  size does; the extra rules were not run on release 1.2's layout (run 020).
 
 Open for release 1.1 (none of these is a sign-off item):
 
@@ -501,7 +521,7 @@ port skew, utilization, IR and current density at 1.25 times peak power and
 the report doc/ir_em.rst, nothing on TopMetal2, the four-copies test, the
 planted faults of the clock, scan and view checks, and the layout tables of
 the integration notes. The own checks that read no sign-off output run beside
-the sign-off run. In run 016, the release build of release 1.1, the flow to GDS took 180 minutes (the ECO rounds 58 and 36 of them), the supply run 13 minutes and the sign-off run 37 minutes; make signoff took 3 h 57 min in all (run 012, release 1.0: 4 h 57 min).
+the sign-off run. In run 016, the release build of release 1.1, the flow to GDS took 180 minutes (the ECO rounds 58 and 36 of them), the supply run 13 minutes and the sign-off run 37 minutes; make signoff took 3 h 57 min in all (run 012, release 1.0: 4 h 57 min). In run 020, the record build of release 1.2's layout, the flow to GDS took 2 h 33 min (the ECO rounds 37 and 30 minutes, the clock ECO's two passes 12 and 19), the supply run 10 minutes and the sign-off run 25 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make detail-route`, `make eco`,

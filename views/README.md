@@ -6,17 +6,17 @@ The views describe the routed burst_rx block to the top level that places it.
 the GDS. The abstract and the three timing models are committed in this folder
 as well, and the sign-off run compares them with the ones just built.
 
-The committed abstract and the three timing models are those of release 1.1.
-They were written by `make views` (`flow/views.tcl`, `flow/timing_model.tcl`)
-from the final database of run 015, the record build of release 1.1 (flow
-files of commit e052362), at the 12 threads that `make signoff` pins, and that
-run's sign-off run compared them with the ones it had just built (rebuilt
-check: pass). Run 016, the release build of release 1.1 (commit 9afb64d, a
-clean checkout with an empty build folder), wrote the same four files byte
-for byte, and its sign-off run's rebuilt check passed on them. Against release 1.0 (commit 486ecd4, run 012) the abstract
-differs only in the antenna areas of 14 signal pins; its outline, pin shapes,
-supply taps and obstructions are unchanged (runs/015, section 3.5). Release
-1.0's views stay at its commit.
+The committed abstract and the three timing models are those of the release
+1.2 layout of run 020, its record build, signed off by that run's sign-off
+run (SIGNOFF PASS). They were written by `make views` (`flow/views.tcl`,
+`flow/timing_model.tcl`) from the final database of run 020 (flow files of
+commit 9a7f9bf) at the 12 threads that `make signoff` pins, and that run's
+sign-off run compared them with the ones it had just built (rebuilt check:
+pass). Release 1.2's release build has not been run. Against release 1.1
+(commit 9afb64d, runs 015 and 016) the abstract differs only in the antenna
+areas of 17 signal pins; its outline, pin shapes, supply taps and
+obstructions are unchanged (runs/020, section 4). Release 1.1's and 1.0's
+views stay at their commits.
 
 ## 1. Files
 
@@ -113,14 +113,14 @@ largest latency over the registers' clock pins. An arc that differs by more
 than 1 ps fails the check, as do an arc that only one side has, a line of the
 model that the check does not understand, and a missing file.
 
-The results on run 016, the release build of release 1.1, are listed below;
-run 015's were the same (release 1.0, run 012: 0.234, 0.153 and 0.096 ps).
+The results on run 020, the record build of release 1.2, are listed below
+(release 1.1, run 016: 0.229, 0.152 and 0.107 ps).
 
 | Corner | Arcs compared | Largest difference |
 |---|---|---|
-| slow | 757 | 0.229 ps |
-| typ | 757 | 0.152 ps |
-| fast | 757 | 0.107 ps |
+| slow | 757 | 0.262 ps |
+| typ | 757 | 0.154 ps |
+| fast | 757 | 0.101 ps |
 
 `tests/cases/views_faults.sh` runs the check on damaged copies of the slow
 model. It must fail on a setup arc moved by 5 ps together with a hold arc left

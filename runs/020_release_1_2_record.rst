@@ -170,8 +170,7 @@ u_output 0.76, u_writer 0.71, u_input 0.62). The clock ECO's buffers cost
                                                                                    store 3 A_ADDR[8]
    clock slew, typical             82.2 of 150 ps          191 of 150 ps, 11 pins  97.5 of 150 ps
    SRAM clock offset, slow         1.073 to 1.138 ns       1.051 to 1.152 ns       1.070 to 1.170 ns
-   port registers of clk,          +0.229 / +0.164 ns      +0.400 / +0.147 ns      +0.220 / +0.125 ns
-   slow / fast
+   clk port registers, slow/fast   +0.229 / +0.164 ns      +0.400 / +0.147 ns      +0.220 / +0.125 ns
    drop at 1.25 x, own check       VDD 8.89, VSS 8.64 mV   VDD 5.90, VSS 5.80 mV   VDD 6.26, VSS 5.87 mV
    drop at 1.0 x, sign-off         VDD 7.11, VSS 6.91 mV   4.72 mV                 VDD 5.01, VSS 4.70 mV
    ==============================  ======================  ======================  ======================

@@ -359,8 +359,9 @@ Open on main, release 1.2:
 - The flow's scan stitching finds synchroniser first stages by the pattern
   sync.stage1, which misses the three reset synchronisers; CI's chain trace
   checks every first stage.
-- CI took 16 minutes in a clean run on an idle machine and 25 minutes at
-  the landing before, against the 20-minute aim.
+- CI time against the 20-minute aim: a clean run of 80d287d with an empty
+  HOME took 1,051 s on an idle machine, and the last landing's CI 1,162 s;
+  a loaded machine can take it over the aim.
 - The sign-off DRC runs the kit's main deck alone, as a release run of this
   size does; the extra rules were not run on release 1.2's layout (run 020).
 
